@@ -9,7 +9,7 @@ package cpr_pkg;
   localparam int WSUM_WIDTH = 18;
   localparam int COEFFS = 8;
   localparam int GAIN_WIDTH = 12;
-  localparam int GAIN_SHIFT = 17;
+  localparam int GAIN_SHIFT = 26 - JONES_WIDTH;
   localparam int SCAN_CHAINS = 8;
   localparam int SUBCARRIERS = 4;
 
