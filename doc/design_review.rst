@@ -65,3 +65,16 @@ R5     moderate  a 45 degree polarization rotation with a -45        input level
                  degree common phase takes X to 144, beyond a byte   seed and target 1.6 of unitary; output levels     range
                                                                      and thresholds unchanged
 =====  ========  ==================================================  ================================================  ==============================
+
+Found during implementation
+---------------------------
+
+The reference model showed one more limit of the plan.
+
+=====  ========  ==================================================  ================================================  ==============================
+item   severity  failing case                                        fix                                               covered by
+=====  ========  ==================================================  ================================================  ==============================
+R6     moderate  a restart or reset with the channel rotated by      the acquisition range (about 19 degrees) is       model ``test_acquisition``;
+                 more than about 19 degrees locks the loop to a      stated in the interface document; software        bench ``test=acquire`` stays
+                 rotated constellation                               restarts only within it                           within the range
+=====  ========  ==================================================  ================================================  ==============================

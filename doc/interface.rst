@@ -301,6 +301,15 @@ The output for word r(a) uses the estimate centered on it, e(a+D) with D = W/4 +
 
 The output word enters the FIFO at advance a+D+3 = a+W/4+12 and keeps the symbol order.
 
+Acquisition range
+~~~~~~~~~~~~~~~~~
+
+The estimator is decision-directed and starts from the seed, so it acquires only a channel that lies near the seed. The model finds
+the limit at about 19 degrees of common phase or polarization angle, at every window length and without noise. Beyond it the loop
+locks to a rotated copy of the constellation, and the decisions are wrong. Once locked it tracks any rotation that is slow against
+the window, through 45 degrees and beyond. A restart seeds the estimate again, so software restarts only while the channel is within
+the acquisition range, which normally means right after the equalizers have converged.
+
 Cases where requests meet
 -------------------------
 

@@ -227,18 +227,18 @@ Timing budgets
 The top's port budgets come from the requirements. The partition budgets below are set against the mean clock arrival at the
 partition's registers and leave the top its share of each path.
 
-==============================================  =========  ===================================================================
-partition port                                  budget     top's share of the path
-==============================================  =========  ===================================================================
-``sym_valid_in``, ``sym_data_in``               in 550 ps  SRAM clock to output 218 ps plus 10% for its typical-only view, up
-                                                           to 140 um of M7 and a buffer
-``est_in``                                      in 350 ps  E register in the spine and up to 50 um of wire
-``adv_in``, ``restart_in``, settings, ``rst``   in 400 ps  registers at the channel crossing, fanout of four partitions
-``wsum_out``, ``wsum_full_out``                 out 600 ps 19-bit pair adder at the port row into stage 7
-``out_valid``, ``out_data``                     out 660 ps the demapper's 560 ps plus 100 ps for the run to the south pins
-``out_afull``                                   out 600 ps the advance request logic at the channel crossing
-``out_ready``                                   in 600 ps  the demapper's 500 ps plus 100 ps from the south pins
-==============================================  =========  ===================================================================
+==============================================  ==========  ===================================================================
+partition port                                  budget      top's share of the path
+==============================================  ==========  ===================================================================
+``sym_valid_in``, ``sym_data_in``               in 550 ps   SRAM clock to output 218 ps plus 10% for its typical-only view, up
+                                                            to 140 um of M7 and a buffer
+``est_in``                                      in 350 ps   E register in the spine and up to 50 um of wire
+``adv_in``, ``restart_in``, settings, ``rst``   in 400 ps   registers at the channel crossing, fanout of four partitions
+``wsum_out``, ``wsum_full_out``                 out 600 ps  19-bit pair adder at the port row into stage 7
+``out_valid``, ``out_data``                     out 660 ps  the demapper's 560 ps plus 100 ps for the run to the south pins
+``out_afull``                                   out 600 ps  the advance request logic at the channel crossing
+``out_ready``                                   in 600 ps   the demapper's 500 ps plus 100 ps from the south pins
+==============================================  ==========  ===================================================================
 
 In shift mode every partition port is timed at 20% of the 10 ns scan period.
 
