@@ -25,7 +25,7 @@ The equalizers normalize their output so that the 16QAM levels of an undistorted
 has a radius of 85, and the worst case of a 45 degree polarization rotation combined with a common phase adds two corners to
 120, which still fits in a byte. The block delivers its output at levels near ±32 and ±96, and the demapper slices at 0 and ±64.
 
-A Jones estimate E is a 2x2 complex matrix held as eight signed coefficients of ``JONES_WIDTH`` bits (9 in this design; 8 to 10 are
+A Jones estimate E is a 2x2 complex matrix held as eight signed coefficients of ``JONES_WIDTH`` bits (8 in this design; 8 to 10 are
 supported by the RTL), with 1.0 at 2\ :sup:`JONES_WIDTH-2`. Wherever the coefficients travel as one bus, coefficient c occupies bits
 ``c*w +: w``:
 
@@ -151,7 +151,7 @@ address  name             type  reset     fields
 0x0A     ``GAIN``         RO    G0(3)     [11:0] gain G
 0x0B     ``ADV_COUNT``    RO    0         [31:0] advances since reset, wrapping
 0x0C     ``RESTART_ADV``  RO    0         [31:0] the number of the advance that applied the last restart
-0x0D     ``WIDTH``        RO    9         [3:0] ``JONES_WIDTH``
+0x0D     ``WIDTH``        RO    8         [3:0] ``JONES_WIDTH``
 =======  ===============  ====  ========  ============================================================================
 
 Unused bits read 0. Other addresses read 0 and ignore writes. ``ACTIVE`` reads 0x00044003 after reset.
@@ -262,7 +262,7 @@ The top adds the four partitions' sums and scales them by the gain G:
   before that advance;
 * after advance b+2, ``E = sat(rnd(St x GB(b), 26-J), J)`` for each coefficient if the window was full, else the seed.
 
-The seed is E11 re = E22 re = round(1.6 x 2\ :sup:`J-2`) (205 at J = 9), and every other coefficient 0. The estimation loop is therefore 9
+The seed is E11 re = E22 re = round(1.6 x 2\ :sup:`J-2`) (102 at J = 8), and every other coefficient 0. The estimation loop is therefore 9
 advances long, from E(a) through e(a+1), the decisions after a+4, the sums after a+6 and stages 7 and 8 to E(a+9). The estimate is
 live from the first computed E on (``STATUS[2]``) until the next restart or reset.
 
@@ -286,7 +286,7 @@ n counts:
 * on the advance at which n leaves 0, the energy Q is taken: the sum of the squares of the eight coefficients that the E register
   held before that advance;
 * on the advance at which n leaves 9, G moves: G = max(G - step, 1) if Q > Qt + Qt/32, G = min(G + step, 4095) if
-  Q < Qt - Qt/32, else G stays; Qt is twice the square of the seed (84,050 at J = 9) and Qt/32 is rounded down (2,626);
+  Q < Qt - Qt/32, else G stays; Qt is twice the square of the seed (20,808 at J = 8) and Qt/32 is rounded down (650);
 * on the advance at which n leaves 15, GB = G.
 
 A step of 0 freezes the gain.

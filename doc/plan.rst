@@ -25,7 +25,7 @@ scan shift clock                       ``scan_clk``, 10 ns, asynchronous to ``cl
 modes                                  ``func``, ``shift``
 resets                                 ``rst_n`` at the top, ``rst`` (synchronous, high) at the partition
 SRAM                                   ``fakeregfile_128x64`` behind ``cpr_sram_128x64``
-sizing parameter                       ``JONES_WIDTH`` in ``cpr_pkg``, 9
+sizing parameter                       ``JONES_WIDTH`` in ``cpr_pkg``, 8
 =====================================  ===========================================================
 
 In shift mode the partition's ``clk`` port carries an SDC clock named ``scan_clk``.
@@ -54,8 +54,9 @@ stage  where         work
 =====  ============  ===================================================================================================
 
 The loop is therefore 9 cycles long, with one cycle to spare. The gain changes at most once per 64 advances, so it is held
-Booth-encoded (radix 4, six digits of a 12-bit unsigned value) and stage 9 is no full multiply: stage 8 registers the six selected
-and shifted multiples of the total (or a carry-save pair made from them), and stage 9 adds them, rounds and saturates.
+Booth-encoded and stage 9 is no full multiply. Radix-4 recoding reads the 12-bit gain as signed in six digits, so a seventh row adds
+the total times 2\ :sup:`12` when the gain's top bit is set (G0 is 2,097 at W = 16, and G may reach 4,095). Stage 8 registers the
+seven selected and shifted multiples of the total, and stage 9 adds them, rounds and saturates.
 
 Window and history
 ~~~~~~~~~~~~~~~~~~
@@ -132,10 +133,10 @@ Combiner and gain loop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The pair adders of stage 7 sit at the port rows of the facing partitions, and stages 8 and 9 are spread along the spine between
-them, so only one pair sum and one E trunk per coefficient (8 x (19 + 9) = 224 nets) run the spine's length.
+them, so only one pair sum and one E trunk per coefficient (8 x (19 + 8) = 216 nets) run the spine's length.
 
 The gain loop runs on advances after the estimate is live. Every 64 advances it squares the eight coefficients of E one at a time
-(one 9 x 9 multiplier), compares the energy with the target 2 x 205\ :sup:`2` with a deadband of 1/32, and moves the 12-bit gain by
+(one 8 x 8 multiplier), compares the energy with twice the square of the seed, with a deadband of 1/32, and moves the 12-bit gain by
 the configured step. The new gain is Booth-encoded into GB, which stage 8 uses. The gain at reset and restart is G0 of the window,
 which sets E to 1.6 times a unitary matrix for nominal input levels, whatever the window length.
 

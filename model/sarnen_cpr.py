@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass
 
-JONES_WIDTH = 9
+JONES_WIDTH = 8
 LANES = 4
 HISTORY_STAGES = 64
 SUM_WIDTH = 18

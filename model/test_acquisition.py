@@ -5,7 +5,7 @@ import unittest
 
 import numpy as np
 
-from sarnen_cpr import Settings, run, seed_value
+from sarnen_cpr import JONES_WIDTH, Settings, run, seed_value
 from stimulus import Channel, decision_errors, generate, jones_matrices
 
 ROTATED = Channel(polarization_angle=12.0, polarization_phase=30.0, common_phase=12.0)
@@ -29,7 +29,7 @@ def alignment(e, channel):
 
 def unitary_ratio(e):
     """Frobenius norm of E against 1.6 times a unitary matrix."""
-    return float(np.linalg.norm(as_matrix(e))) / (math.sqrt(2) * 1.6 * 128)
+    return float(np.linalg.norm(as_matrix(e))) / (math.sqrt(2) * 1.6 * (1 << (JONES_WIDTH - 2)))
 
 
 class AcquisitionTest(unittest.TestCase):
@@ -78,7 +78,7 @@ class GainTest(unittest.TestCase):
 
         self.assertEqual(result.gains[restart_at], 2097)
         self.assertEqual(result.encoded_gains[restart_at], 2097)
-        self.assertEqual(result.estimates[restart_at], (seed_value(9), 0, 0, 0, 0, 0, seed_value(9), 0))
+        self.assertEqual(result.estimates[restart_at], (seed_value(JONES_WIDTH), 0, 0, 0, 0, 0, seed_value(JONES_WIDTH), 0))
 
         first_live = result.live.index(True, restart_at)
         ratio = unitary_ratio(result.estimates[first_live])

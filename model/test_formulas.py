@@ -2,12 +2,12 @@
 
 import unittest
 
-from sarnen_cpr import (GAIN_MAX, Settings, cut_byte, cut_coefficient, derotate, energy_target, output_byte,
+from sarnen_cpr import (GAIN_MAX, JONES_WIDTH, Settings, cut_byte, cut_coefficient, derotate, energy_target, output_byte,
                         pack_word, run, scale_estimate, seed_estimate, slice_component, unpack_word, word_product)
 from stimulus import Channel, generate
 
 
-def closed_form(lanes, settings, restarts, width=9):
+def closed_form(lanes, settings, restarts, width=JONES_WIDTH):
     """Every value X(a) written from the values of earlier advances."""
     count = len(lanes[0])
     restart_at = dict(restarts)

@@ -3,7 +3,7 @@
 import copy
 import unittest
 
-from sarnen_cpr import SarnenCpr, Settings, seed_estimate, unpack_word, word_product
+from sarnen_cpr import JONES_WIDTH, SarnenCpr, Settings, seed_estimate, unpack_word, word_product
 from stimulus import Channel, generate
 
 CHANNEL = Channel(polarization_angle=10.0, polarization_phase=20.0, common_phase=10.0, noise=1.0)
@@ -72,8 +72,8 @@ class LoopTimingTest(unittest.TestCase):
             core, _ = self.run_core(settings, settings.half_window + 12)
             first = settings.half_window + 9
             self.assertEqual(core.live_flags.index(True), first, f"code {code}")
-            self.assertTrue(all(e == seed_estimate(9) for e in core.estimates[:first]))
-            self.assertNotEqual(core.estimates[first], seed_estimate(9))
+            self.assertTrue(all(e == seed_estimate(JONES_WIDTH) for e in core.estimates[:first]))
+            self.assertNotEqual(core.estimates[first], seed_estimate(JONES_WIDTH))
 
     def test_forced_estimate_reaches_estimate_nine_advances_later(self):
         core, stimulus = self.run_core(Settings(), 200)

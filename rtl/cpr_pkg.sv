@@ -2,7 +2,7 @@
 package cpr_pkg;
 
   // Jones coefficient width, 8 to 10; 1.0 is 2**(JONES_WIDTH-2)
-  localparam int JONES_WIDTH = 9;
+  localparam int JONES_WIDTH = 8;
 
   localparam int SYMBOL_WIDTH = 32;
   localparam int WORD_WIDTH = 64;
