@@ -1027,6 +1027,37 @@ module sarnen_cpr_tb;
     finish_epoch();
   endtask
 
+  // traffic on ENABLE alone after reset, so both levels run on their reset settings
+  task automatic test_reset_settings(int words);
+    int no_discards[SUBCARRIERS] = '{0, 0, 0, 0};
+    int advances;
+    logic [31:0] state[$];
+
+    // A weak signal keeps the gain climbing by the step, and rotation with noise spreads the
+    // tentative components over every slicer threshold, so a wrong reset setting shows.
+    new_source(0.12, 0.0003, 6.0, 7.0, 6.0);
+    source.level = 17.0;
+    queue_words(words);
+    epoch.start_segment(no_discards);
+    cfg_write_one(CTRL, 1);
+    configuration.quiet = 1'b0;
+
+    // gain, ACTIVE and STATUS at stalls along the way
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(words / 4);
+      hold_input(advances);
+      take_snapshot(advances);
+      release_input();
+    end
+    read_state(state);
+    if (state[0][1] !== 1'b0 || state[4] !== 32'd0)
+      fail($sformatf("restart: STATUS reads %h and RESTART_ADV %0d after traffic started on ENABLE alone", state[0], state[4]));
+
+    // the first restart leaves the reset settings
+    restart_at_stall(5, 56, 8);
+    finish_epoch();
+  endtask
+
   // acquisition from reset and from a restart, with rotated Jones matrices
   task automatic test_acquire(int words);
     int no_discards[SUBCARRIERS] = '{0, 0, 0, 0};
@@ -1229,6 +1260,7 @@ module sarnen_cpr_tb;
       "reset": test_reset(words > 0 ? words : 1600);
       "acquire": test_acquire(words > 0 ? words : 2400);
       "vectors": test_vectors();
+      "reset_settings": test_reset_settings(words > 0 ? words : 2000);
       default: fail($sformatf("bench: unknown test %s", test_name));
     endcase
 
