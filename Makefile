@@ -1,0 +1,183 @@
+# Sarnen-CPR: synthesis to layout of the partition and the top
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+ABSTRACT_SOURCE ?= 3_place
+BUILD ?= build/flow
+PARTITION_VIEWS = $(BUILD)/cpr_subcarrier/views
+
+# Synthesis must map plain flops to DFFHQN*, which have a scan twin, so it
+# leaves out DFFHQx4 and the scan flops. After the scan swap, timing repair
+# may resize the scan flops. The platform sets DONT_USE_CELLS itself, so each
+# list goes on make's command line.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# build/ may be a link to a cache folder that a fresh machine lacks.
+$(shell mkdir -p "$$(readlink -m build)")
+
+.PHONY: all ci ci-flow signoff abstract clean-flow FORCE
+all: final-sarnen_cpr
+
+# the own checks beside sign-off
+include checks.mk
+
+# The top's track plan leaves a third of M7 to the chip. The platform sets
+# MAKE_TRACKS itself too, so the top's script goes on the command line.
+ORFS_ARGS_sarnen_cpr = MAKE_TRACKS=$(CURDIR)/flow/scripts/sarnen_cpr_tracks.tcl \
+  PARTITION_VIEWS=$(CURDIR)/$(PARTITION_VIEWS)
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+  'DONT_USE_CELLS=$(DONT_USE)' $(ORFS_ARGS_$(1))
+reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
+stamp = flow/stamp.sh $@
+level_rtl = $(shell $(call orfs,$(1)) print-VERILOG_FILES | sed 's/^VERILOG_FILES: //; s|$(CURDIR)/||g')
+
+# flow variables that each stage reads
+SYNTH_VARS = VERILOG_FILES SDC_FILE SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_BLACKBOXES \
+  SYNTH_ARGS SYNTH_MINIMUM_KEEP_SIZE CORNER ASAP7_USE_VT ADDER_MAP_FILE ABC_CLOCK_PERIOD_IN_PS \
+  ABC_AREA DONT_USE_CELLS LIB_FILES
+FLOORPLAN_VARS = DIE_AREA CORE_AREA WEST_MARGIN SOUTH_MARGIN SPINE CHANNEL CORNERS SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS \
+  IO_CONSTRAINTS MACRO_PLACEMENT_TCL PDN_TCL POST_PDN_TCL MAKE_TRACKS TAPCELL_TCL POST_FLOORPLAN_TCL \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y SCAN_CHAINS SCAN_CHAIN_LIMIT \
+  DONT_USE_CELLS
+PLACE_VARS = PLACE_DENSITY PLACE_PINS_ARGS PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL \
+  POST_DETAIL_PLACE_TCL GPL_TIMING_DRIVEN \
+  GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT
+CTS_VARS = CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL LEVEL_SDC HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+ROUTE_VARS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL ROUTING_LAYER_ADJUSTMENT DETAILED_ROUTE_ARGS
+FINAL_VARS = PRE_FINAL_REPORT_TCL USE_FILL GDS_ALLOW_EMPTY
+
+# Values of a stage's variables as the flow sees them, with the checkout's
+# own path taken out so that another clone hashes alike.
+settings = $(call orfs,$(1)) $(4) $(addprefix print-,$(2)) | sed 's|$(CURDIR)/||g' > $(BUILD)/$(1)/stamps/$(3).settings
+
+# stages of one level
+# Each stage's hash covers its own inputs and the previous stage's hash, and
+# the stamp is rewritten only when that hash changes, so a stage reruns when
+# its inputs' content changes and never for a date alone.
+define level_stages
+$(BUILD)/$(1)/stamps/synth.hash: FORCE $(2)
+	@mkdir -p $(BUILD)/$(1)/stamps
+	@$$(call settings,$(1),$$(SYNTH_VARS),synth,SYNTH_STAGE=1 'DONT_USE_CELLS=$$(SYNTH_DONT_USE)')
+	@$$(stamp) $(BUILD)/$(1)/stamps/synth.settings $$(call level_rtl,$(1)) \
+	  flow/constraints/$(1).func.sdc $(3)
+
+$(BUILD)/$(1)/stamps/synth.done: $(BUILD)/$(1)/stamps/synth.hash $(2)
+	$$(call orfs,$(1)) SYNTH_STAGE=1 'DONT_USE_CELLS=$$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
+	scripts/synth_cells.py $$(call reports,$(1))/synth_stat.txt > $(BUILD)/$(1)/synth_cells.txt
+	cat $(BUILD)/$(1)/synth_cells.txt
+	touch $$@
+
+$(BUILD)/$(1)/stamps/floorplan.hash: FORCE $(BUILD)/$(1)/stamps/synth.hash
+	@$$(call settings,$(1),$$(FLOORPLAN_VARS),floorplan)
+	@$$(stamp) $(BUILD)/$(1)/stamps/floorplan.settings $(BUILD)/$(1)/stamps/synth.hash flow/scripts/scan_swap.tcl \
+	  flow/scripts/pin_rows.tcl flow/scripts/$(1)_pins.tcl flow/scripts/$(1)_macros.tcl \
+	  flow/scripts/$(1)_pdn.tcl $(4)
+
+$(BUILD)/$(1)/stamps/floorplan.done: $(BUILD)/$(1)/stamps/floorplan.hash $(BUILD)/$(1)/stamps/synth.done
+	$$(call orfs,$(1)) do-1_synth do-floorplan
+	touch $$@
+
+$(BUILD)/$(1)/stamps/place.hash: FORCE $(BUILD)/$(1)/stamps/floorplan.hash
+	@$$(call settings,$(1),$$(PLACE_VARS),place)
+	@$$(stamp) $(BUILD)/$(1)/stamps/place.settings $(BUILD)/$(1)/stamps/floorplan.hash flow/scripts/scan_stitch.tcl \
+	  flow/scripts/connect_supplies.tcl $(5)
+
+$(BUILD)/$(1)/stamps/place.done: $(BUILD)/$(1)/stamps/place.hash $(BUILD)/$(1)/stamps/floorplan.done
+	$$(call orfs,$(1)) do-place
+	touch $$@
+
+$(BUILD)/$(1)/stamps/cts.hash: FORCE $(BUILD)/$(1)/stamps/place.hash
+	@$$(call settings,$(1),$$(CTS_VARS),cts)
+	@$$(stamp) $(BUILD)/$(1)/stamps/cts.settings $(BUILD)/$(1)/stamps/place.hash flow/scripts/post_cts.tcl
+
+$(BUILD)/$(1)/stamps/cts.done: $(BUILD)/$(1)/stamps/cts.hash $(BUILD)/$(1)/stamps/place.done
+	$$(call orfs,$(1)) do-cts
+	touch $$@
+
+$(BUILD)/$(1)/stamps/route.hash: FORCE $(BUILD)/$(1)/stamps/cts.hash
+	@$$(call settings,$(1),$$(ROUTE_VARS),route)
+	@$$(stamp) $(BUILD)/$(1)/stamps/route.settings $(BUILD)/$(1)/stamps/cts.hash
+
+$(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.hash $(BUILD)/$(1)/stamps/cts.done
+	$$(call orfs,$(1)) do-route
+	touch $$@
+
+$(BUILD)/$(1)/stamps/final.hash: FORCE $(BUILD)/$(1)/stamps/route.hash
+	@$$(call settings,$(1),$$(FINAL_VARS),final)
+	@$$(stamp) $(BUILD)/$(1)/stamps/final.settings $(BUILD)/$(1)/stamps/route.hash
+
+$(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/final.hash $(BUILD)/$(1)/stamps/route.done
+	$$(call orfs,$(1)) do-finish do-gds
+	touch $$@
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
+synth-$(1): $(BUILD)/$(1)/stamps/synth.done
+floorplan-$(1): $(BUILD)/$(1)/stamps/floorplan.done
+place-$(1): $(BUILD)/$(1)/stamps/place.done
+cts-$(1): $(BUILD)/$(1)/stamps/cts.done
+route-$(1): $(BUILD)/$(1)/stamps/route.done
+final-$(1): $(BUILD)/$(1)/stamps/final.done
+endef
+
+# The top reads the partition's views from synthesis on.
+TOP_VIEW_FILES = $(PARTITION_VIEWS)/cpr_subcarrier.lef $(PARTITION_VIEWS)/cpr_subcarrier_slow.lib \
+  $(PARTITION_VIEWS)/cpr_subcarrier_typical.lib $(PARTITION_VIEWS)/cpr_subcarrier_fast.lib
+
+$(eval $(call level_stages,cpr_subcarrier,,,,))
+$(eval $(call level_stages,sarnen_cpr,$(BUILD)/cpr_subcarrier/stamps/abstract.done,\
+  $(TOP_VIEW_FILES),flow/scripts/sarnen_cpr_tracks.tcl flow/scripts/sarnen_cpr_m7_reserve.tcl,\
+  flow/scripts/sarnen_cpr_clock_root.tcl flow/scripts/sarnen_cpr_scan_pins.tcl))
+
+# partition views
+# The views come from ABSTRACT_SOURCE of the partition's run: 3_place or 4_cts
+# lets the top start early, 6_final gives the views that are handed off.
+ABSTRACT_STAGE_3_place = place
+ABSTRACT_STAGE_4_cts = cts
+ABSTRACT_STAGE_6_final = final
+
+$(BUILD)/cpr_subcarrier/stamps/abstract.hash: FORCE \
+  $(BUILD)/cpr_subcarrier/stamps/$(ABSTRACT_STAGE_$(ABSTRACT_SOURCE)).hash
+	@$(stamp) $(BUILD)/cpr_subcarrier/stamps/$(ABSTRACT_STAGE_$(ABSTRACT_SOURCE)).hash \
+	  flow/scripts/abstract.tcl setting:ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
+
+$(BUILD)/cpr_subcarrier/stamps/abstract.done: $(BUILD)/cpr_subcarrier/stamps/abstract.hash \
+  $(BUILD)/cpr_subcarrier/stamps/$(ABSTRACT_STAGE_$(ABSTRACT_SOURCE)).done
+	mkdir -p $(PARTITION_VIEWS)
+	for corner in slow typical fast; do \
+	  $(call orfs,cpr_subcarrier) CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+	    VIEWS_DIR=$(CURDIR)/$(PARTITION_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	    run || exit 1; \
+	done
+	touch $@
+
+abstract: $(BUILD)/cpr_subcarrier/stamps/abstract.done
+
+# an own OpenROAD script in a level's flow environment, for example
+#   make run-cpr_subcarrier SCRIPT=scripts/placed_timing.tcl ARGS='CORNERS=slow TIMING_STAGE=3_place'
+run-%:
+	$(call orfs,$*) $(ARGS) RUN_SCRIPT=$(abspath $(SCRIPT)) \
+	  RUN_LOG_NAME_STEM=$(basename $(notdir $(SCRIPT))) run
+
+# continuous integration
+ci:
+	scripts/ci.sh
+
+ci-flow:
+	scripts/ci_flow.sh
+
+# whole sign-off of both levels from final layouts
+signoff:
+	$(MAKE) final-cpr_subcarrier
+	$(MAKE) abstract ABSTRACT_SOURCE=6_final
+	signoff run signoff/cpr_subcarrier.toml
+	$(MAKE) final-sarnen_cpr ABSTRACT_SOURCE=6_final
+	signoff run signoff/sarnen_cpr.toml
+
+clean-flow:
+	rm -rf $(BUILD)/cpr_subcarrier $(BUILD)/sarnen_cpr
+
+FORCE:

@@ -1,0 +1,50 @@
+# Own checks beside signoff: reset to known values, estimation loop length and scan shift
+
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_LEVELS ?= cpr_subcarrier sarnen_cpr
+SCAN_STAGE ?= 3_place
+SCAN_SELFTEST = build/checks/scan_selftest
+
+.PHONY: checks check-reset-x check-loop check-loop-netlist check-selftest $(addprefix check-scan-,$(CHECK_LEVELS))
+
+checks: check-reset-x check-loop $(addprefix check-scan-,$(CHECK_LEVELS))
+
+check-reset-x:
+	$(PYTHON) scripts/check_reset_x.py --flow-home $(FLOW_HOME)
+
+check-loop:
+	$(PYTHON) scripts/check_loop_latency.py --flow-home $(FLOW_HOME)
+
+# The same count on the placed netlists of both levels, or on the final ones
+# with SCAN_STAGE=6_final.
+LOOP_NETLISTS = build/checks/loop_netlist
+
+check-loop-netlist:
+	$(PYTHON) scripts/check_scan_shift.py sarnen_cpr --stage $(SCAN_STAGE) --work $(LOOP_NETLISTS) --write-netlist
+	$(PYTHON) scripts/check_loop_latency.py --flow-home $(FLOW_HOME) --work $(LOOP_NETLISTS) --top sarnen_cpr \
+	  --netlist $(LOOP_NETLISTS)/sarnen_cpr.v --netlist $(LOOP_NETLISTS)/cpr_subcarrier.v
+
+$(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%:
+	$(PYTHON) scripts/check_scan_shift.py $* --stage $(SCAN_STAGE) --flow-home $(FLOW_HOME)
+
+# Each check must miss on its bad input with exit status 1. Status 2 means
+# that it could not run, which fails here too. The scan check is given a
+# broken chain, which its trace finds, and a flop that does not shift, which
+# only its simulation finds.
+expect_miss = status=0; $(1) || status=$$?; \
+  if [ $$status -ne 1 ]; then echo "check-selftest: exit $$status, not a miss: $(1)"; exit 1; fi
+
+check-selftest:
+	@$(call expect_miss,$(PYTHON) scripts/check_reset_x.py --flow-home $(FLOW_HOME) \
+	  --work build/checks/reset_x_selftest --patch tests/cases/check_reset_x_fifo_valid.patch)
+	@$(call expect_miss,$(PYTHON) scripts/check_loop_latency.py --flow-home $(FLOW_HOME) \
+	  --work build/checks/loop_selftest --top check_loop_eleven tests/cases/check_loop_eleven.sv)
+	$(PYTHON) scripts/check_scan_shift.py cpr_subcarrier --stage $(SCAN_STAGE) --work $(SCAN_SELFTEST) --write-netlist
+	$(PYTHON) tests/cases/check_scan_break_chain.py $(SCAN_SELFTEST)/cpr_subcarrier.v $(SCAN_SELFTEST)/broken_si.v --pin SI
+	@$(call expect_miss,$(PYTHON) scripts/check_scan_shift.py cpr_subcarrier --flow-home $(FLOW_HOME) \
+	  --work $(SCAN_SELFTEST) --netlist $(SCAN_SELFTEST)/broken_si.v)
+	$(PYTHON) tests/cases/check_scan_break_chain.py $(SCAN_SELFTEST)/cpr_subcarrier.v $(SCAN_SELFTEST)/broken_se.v --pin SE
+	@$(call expect_miss,$(PYTHON) scripts/check_scan_shift.py cpr_subcarrier --flow-home $(FLOW_HOME) \
+	  --work $(SCAN_SELFTEST) --netlist $(SCAN_SELFTEST)/broken_se.v)
+	@echo "check-selftest: every check missed its bad input"

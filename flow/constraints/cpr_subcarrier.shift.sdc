@@ -1,0 +1,31 @@
+# cpr_subcarrier, scan shift mode (ps, fF)
+
+# scan clock
+# In shift mode the top's clock mux passes scan_clk, so the partition's clk port
+# carries it.
+set clk_period 10000
+create_clock -name scan_clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The register file has a typical view only, so it carries a 10% derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+# every port at a fifth of the shift period
+set shift_budget [expr {0.2 * $clk_period}]
+set shift_inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max $shift_budget $shift_inputs
+set_input_delay {*}$outside -min 0 $shift_inputs
+set_output_delay {*}$outside -max $shift_budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,51 @@
+# sarnen_cpr, the top level with four hardened partitions
+
+export DESIGN_NAME = sarnen_cpr
+export DESIGN_NICKNAME = sarnen_cpr
+DESIGN_JSON = design.json
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
+
+# partition views from its own run
+# Synthesis takes the partition from its slow view as a black box, so that the
+# netlist instantiates it with its ports alone and reads none of its RTL.
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/cpr_subcarrier/views
+PARTITION_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/cpr_subcarrier.json))
+SHARED_FILES = $(addprefix $(PROJECT_ROOT)/rtl/,cpr_pkg.sv cpr_clock_gate.sv cpr_sram_128x64.sv)
+export VERILOG_FILES := $(filter-out $(filter-out $(SHARED_FILES),$(PARTITION_FILES)),$(VERILOG_FILES))
+export ADDITIONAL_LIBS += $(PARTITION_VIEWS)/cpr_subcarrier_slow.lib
+export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/cpr_subcarrier.lef
+export SLOW_LIB_FILES += $(PARTITION_VIEWS)/cpr_subcarrier_slow.lib
+export TYPICAL_LIB_FILES += $(PARTITION_VIEWS)/cpr_subcarrier_typical.lib
+export FAST_LIB_FILES += $(PARTITION_VIEWS)/cpr_subcarrier_fast.lib
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/cpr_subcarrier.gds
+
+# synthesis
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+# Two columns of 109.08 um partitions with 4.32 um margins for the west and
+# east pins' buffers and an 11.976 um spine make 238.776 um. Two rows of
+# 108 um partitions over a 5.04 um south margin with a 10.08 um channel, and a
+# 49.68 um band, make 280.8 um. The outline change takes 5% of that (14.04 um)
+# off the band, which keeps 35.64 um for the upright register files and rows.
+# The spine and the south margin end the partitions on the 0.048 um M5 grid,
+# so that the mirrored east column's north and south pins stay on the top's
+# tracks. The floorplan scripts place partitions and pins by these widths.
+export WEST_MARGIN = 4.320
+export SOUTH_MARGIN = 5.040
+export SPINE = 11.976
+export CHANNEL = 10.080
+export DIE_AREA = 0 0 238.776 280.800
+export CORE_AREA = 1.080 1.080 237.696 279.720
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/sarnen_cpr_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_m7_reserve.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_clock_root.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_scan_pins.tcl

@@ -1,0 +1,44 @@
+# Partition views for the top: abstract LEF and one Liberty view a corner
+
+# Each corner is written in a session of its own. With several corners
+# loaded, every view gets the slow clock-to-output, which hides hold at the top.
+set corner $::env(CORNERS)
+set stage $::env(ABSTRACT_SOURCE)
+set views $::env(VIEWS_DIR)
+
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# constraints without input drivers
+# write_timing_model counts the driving cell into every arc, and the top then
+# adds its own driver on top, so the drivers are left out of the views.
+rename set_driving_cell flow_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(SDC_FILE)
+rename set_driving_cell {}
+rename flow_set_driving_cell set_driving_cell
+
+# parasitics and clocks of the source stage
+set stage_number [string index $stage 0]
+if {$stage_number >= 6 && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
+if {$stage_number >= 4} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name cpr_subcarrier_$corner $views/cpr_subcarrier_$corner.lib
+
+# abstract and layout, written once
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/cpr_subcarrier.lef
+  if {[file exists $::env(RESULTS_DIR)/6_final.gds]} {
+    file copy -force $::env(RESULTS_DIR)/6_final.gds $views/cpr_subcarrier.gds
+  }
+}

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# The test command: model tests, sign-off's function checks, the partition's flow through placement and the own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export OMP_NUM_THREADS=2
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1 log=build/ci/$1.log
+  shift
+  local start=$SECONDS status=0
+  "$@" > "$log" 2>&1 || status=$?
+  if [ $status -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "pass  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name ($((SECONDS - start)) s), exit $status, last lines of $log:"
+    tail -n 20 "$log"
+  fi
+}
+
+# The function checks run beside the partition's placement, on their own cores.
+function_checks() {
+  signoff run signoff/sarnen_cpr.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_top &&
+    signoff run signoff/cpr_subcarrier.toml --only lock,design,bench -j 6 --out build/ci/signoff_partition
+}
+
+step model python3 -m unittest discover -s model -p 'test_*.py'
+function_checks > build/ci/function.log 2>&1 &
+function_pid=$!
+step flow env NUM_CORES=8 scripts/ci_flow.sh
+status=0
+wait $function_pid || status=$?
+if [ $status -eq 0 ]; then
+  passed=$((passed + 1))
+  echo "pass  signoff function checks"
+else
+  failed=$((failed + 1))
+  echo "FAIL  signoff function checks, exit $status:"
+fi
+grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|fail |error ' build/ci/function.log
+
+step reset-x make -f checks.mk check-reset-x
+step loop make -f checks.mk check-loop
+step scan-partition make -f checks.mk check-scan-cpr_subcarrier
+step checks-selftest make -f checks.mk check-selftest
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
