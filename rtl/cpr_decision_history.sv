@@ -9,16 +9,15 @@ module cpr_decision_history (
   // Stage i holds the decisions taken i + 1 advances before those at the
   // input. The tap is registered as the 64th stage, so it is taken one stage
   // early at W/2 - 2 = 8k + 6 and the multiplexer stays off the product path.
+  // The stages are one packed vector, so that synthesis keeps them as plain
+  // flops with the RTL's names instead of mapping an array.
   localparam int DEPTH = 63;
 
-  logic [15:0] stage [DEPTH];
-  logic [15:0] taps [8];
+  logic [DEPTH-1:0][15:0] stage;
+  logic [7:0][15:0] taps;
 
   always_ff @(posedge clk) begin
-    stage[0] <= decisions;
-    for (int i = 1; i < DEPTH; i++) begin
-      stage[i] <= stage[i-1];
-    end
+    stage <= {stage[DEPTH-2:0], decisions};
     trailing_decisions <= taps[window_code];
   end
 

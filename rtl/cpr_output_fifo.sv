@@ -1,9 +1,14 @@
-// Output FIFO of 8 words, written on advances and read on the ungated clock
+// Output FIFO of 8 words, written on advances and read on the ungated clock.
+// The oldest word sits in a head register that drives out_valid and out_data
+// directly, and up to 7 younger words wait in storage behind it. The head is
+// loaded from the storage on a read, or straight from the write when the
+// storage is empty, so a word can enter and leave in consecutive cycles.
 module cpr_output_fifo
   import cpr_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  rst_next,
   input  logic                  write,
   input  logic [WORD_WIDTH-1:0] write_data,
   output logic                  out_valid,
@@ -12,19 +17,28 @@ module cpr_output_fifo
   output logic                  out_afull
 );
 
-  localparam int DEPTH = 8;
+  localparam int STORAGE_DEPTH = 7;
 
-  logic [WORD_WIDTH-1:0] entry [DEPTH];
+  function automatic logic [2:0] following(logic [2:0] pointer);
+    return pointer == 3'(STORAGE_DEPTH - 1) ? 3'd0 : pointer + 3'd1;
+  endfunction
+
+  logic [WORD_WIDTH-1:0] entry [STORAGE_DEPTH];
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
   logic [3:0] count;
   logic [3:0] count_next;
-  logic not_empty;
+  logic storage_empty;
   logic read;
+  logic head_clear;
+  logic head_load;
+  logic head_valid_next;
+  logic [WORD_WIDTH-1:0] head_source;
+  logic write_stored;
 
-  // The valid output is masked while the reset is applied, so no word is
-  // handed over in the cycle before the FIFO state clears.
-  assign out_valid = not_empty & ~rst;
+  // Count includes the head word, and the head is valid exactly while the
+  // count is nonzero, so the storage is empty below a count of 2.
+  assign storage_empty = count < 4'd2;
   assign read = out_valid & out_ready;
 
   always_comb begin
@@ -36,6 +50,11 @@ module cpr_output_fifo
     end
   end
 
+  // Every write lands in the free entry at the write pointer, which only
+  // moves when the word stays in storage. A word that goes straight to the
+  // head leaves a stale copy in a free entry.
+  assign write_stored = write & out_valid & ~(out_ready & storage_empty);
+
   // The almost-full flag is set while fewer than 4 entries are free, which
   // covers the three advances that can still arrive before the top sees it.
   always_ff @(posedge clk) begin
@@ -43,17 +62,15 @@ module cpr_output_fifo
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      not_empty <= 1'b0;
       out_afull <= 1'b0;
     end else begin
-      if (write) begin
-        write_pointer <= write_pointer + 3'd1;
+      if (write_stored) begin
+        write_pointer <= following(write_pointer);
       end
-      if (read) begin
-        read_pointer <= read_pointer + 3'd1;
+      if (read && !storage_empty) begin
+        read_pointer <= following(read_pointer);
       end
       count <= count_next;
-      not_empty <= count_next != 4'd0;
       out_afull <= count_next > 4'd4;
     end
   end
@@ -65,7 +82,27 @@ module cpr_output_fifo
     end
   end
 
-  // The port shows zeros while empty, and so during reset.
-  assign out_data = out_valid ? entry[read_pointer] : '0;
+  // head register
+  // The head clears one edge ahead of the rest, on the reset that rst takes
+  // at the next edge, so the port shows no word in any cycle of the reset.
+  // It reloads whenever it is free or taken, which keeps out_ready to one
+  // gate before the load select, and shows other data only while out_valid
+  // is 0.
+  assign head_clear = rst | rst_next;
+  assign head_source = storage_empty ? write_data : entry[read_pointer];
+  assign head_load = out_ready | ~out_valid;
+  assign head_valid_next = write | (out_valid & ~(out_ready & storage_empty));
+
+  always_ff @(posedge clk) begin
+    if (head_clear) begin
+      out_valid <= 1'b0;
+      out_data <= '0;
+    end else begin
+      out_valid <= head_valid_next;
+      if (head_load) begin
+        out_data <= head_source;
+      end
+    end
+  end
 
 endmodule

@@ -247,6 +247,7 @@ module cpr_subcarrier
   cpr_output_fifo u_fifo (
     .clk        (clk),
     .rst        (rst_local),
+    .rst_next   (rst),
     .write      (fifo_write),
     .write_data (output_word),
     .out_valid  (out_valid),

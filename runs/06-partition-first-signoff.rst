@@ -1,0 +1,56 @@
+Run 06: the partition to GDS and its first full sign-off
+========================================================
+
+The partition went from synthesis to GDS in one run (``make final-cpr_subcarrier`` with ``NUM_CORES=8``, in its own
+build folder), and ``signoff run signoff/cpr_subcarrier.toml`` judged it in full, both modes, all three corners. Detailed
+routing took 31 minutes and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The verdict was ``SIGNOFF FAIL`` with 23 checks passed and five failed::
+
+    FAIL  electrical   3 of 13 items passed
+            fail slew/func/SS: 3462 pins over; worst u_tentative.real_by_in_phase[1][10]$_DFF_P_/SE 74.67 ns (at most 0.32)
+            fail capacitance/shift/SS: 1 pins over; worst scan_en 4059 fF (at most 92.16)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+    FAIL  slack        32 of 36 items passed
+            fail output_setup/func/SS: -0.028486 ns (at least 0), _74711_/QN to out_data[54]; 17 of 219 endpoints miss
+            fail setup/shift/SS: -28.949 ns (at least 0), scan_en to u_await.read_word[34]$_DFF_P_/SE
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 256 of 2749 registers' next states differ from the RTL: u_history.stage[10][0], ...
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 0.57443 % (at most 0.5), 4.02 mV at clkbuf_1_0__f_clk (31.212, 68.85)
+            fail drop/VSS: 0.66971 % (at most 0.5), 4.69 mV at clkbuf_1_0__f_clk (31.212, 68.58)
+    ERROR record       runs/signoff.csv has no row for cpr_subcarrier
+
+Passed: placement, grid, size, structure, macros, design, bench, equiv, crossings, coverage, parasitics, corners, mutants,
+lvs, exceptions, clocks, constrained, sdc, routing, gatesim, power and drc (36 of 121 windows, no rule beyond a stock
+block's).
+
+=============================  ==========================  ================================================
+figure                         run 06                      cause and fix
+=============================  ==========================  ================================================
+setup, func, SS                -28.5 ps (17 endpoints)     the FIFO's 8-way read mux sits between its
+                                                           entries and ``out_data``; the FIFO gets an
+                                                           output register (RTL)
+setup, shift, SS               -28.9 ns                    ``scan_en`` drove all 3,462 SE pins unbuffered,
+                                                           because the functional SDC holds it at 0 and repair
+                                                           skipped it; ``post_cts.tcl`` lifts the case while
+                                                           ``repair_design`` buffers it (274 buffers in a trial)
+hold, all corners              +11.3 ps at FF              none needed
+static IR drop                 0.57% VDD, 0.67% VSS        M5 and M6 straps from 5.4 to 2.7 um pitch
+rtl registers                  256 differ                  Yosys mapped the history's unpacked array with names
+                                                           that do not pair with the RTL's; the history is now
+                                                           one packed vector (RTL)
+power (workload)               34.5 mW, 13.1 of it macros  estimate: the register file model is typical only
+clock latency, skew            345 ps, 34 ps               none needed
+port skew                      18.9 ps                     none needed
+utilization                    53.4%                       none needed
+=============================  ==========================  ================================================
+
+The mutant check passed (the bar is 26 of 30 and 14 of 20) with two survivors. One is the negative saturation of the
+6-bit coefficient cut, which no run reaches because the gain loop holds E near 1.6; the bench gets a run that drives a
+coefficient below -126. The other inverts the restart condition on the partition's slicer-level register, which the
+top's ports cannot show, because the top holds ``slicer_level_in`` at the active level from the launch of a restart and
+the words processed across the restart are dropped.
