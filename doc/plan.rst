@@ -179,7 +179,13 @@ A partition is a rectangle sized for 52% starting utilization (cells, taps and m
 supply pins on M6 straps. Its two SRAMs stand upright along the outer edge, mirrored so that their pins face inward: the
 trailing-edge SRAM in the north half beside the correlator, the await SRAM in the south half beside the output derotator. The symbol
 input sits on the north edge, the output link on the south edge, and the loop ports, the advance and reset inputs and ``clk`` (at
-mid-height) on the inner edge. The first estimate, about 92 x 92 um, is replaced by the outline from the first synthesis below.
+mid-height) on the inner edge.
+
+The first estimate of 92 x 92 um assumed 29,000 cells. The first synthesis gave 39,828 cells and 4,977 um2 at J = 8 (run 01 and
+run 03). With 252 um2 more once the flops take their scan twins, about 40 um2 of taps and 550 um2 of register files, 5,819 um2
+fill 51.4% of a 106.92 x 105.84 um core. The partition's outline is therefore 109.08 x 108.0 um, with its width 0.024 um past a
+multiple of 0.048 um so that the mirrored copies keep their north and south M5 pins on the top's tracks, and its height on the
+2.16 um grid of rows and M4 tracks.
 
 Top
 ~~~
@@ -193,17 +199,18 @@ no repeaters over the partitions.
 ==========================  =========  ================================================================
 region                      size (um)  contents
 ==========================  =========  ================================================================
-spine                       12 wide    combiner stages 7 to 9 (about 1,100 um2 of its 2,300)
-horizontal channel          10 high    clock entry and root, advance and reset distribution, scan wiring
-south margin                5 high     output port buffers
-north band                  48 high    four deskew SRAMs upright, input registers, deskew control,
+spine                       11.976     combiner stages 7 to 9
+horizontal channel          10.08      clock entry and root, advance and reset distribution, scan wiring
+south margin                5.04       output port buffers
+west and east margins       4.32       the west and east pins' buffers and wiring
+north band                  49.68      four deskew SRAMs upright, input registers, deskew control,
                                        configuration
 ==========================  =========  ================================================================
 
 The deskew SRAMs stand upright in the band, one above each lane's partition column position, with their pins facing the lane's
 logic. ASAP7 is a FinFET process, so a macro may be mirrored or turned by 180 degrees but never by 90. Upright, an SRAM is 33.6 um
-high, and the band is made 48 um high so that about 35.6 um remain after the outline change takes 5% of the die height from it. With
-92 um partitions the die is 196 x 247 um (2 x 92 + 12 wide, 5 + 2 x 92 + 10 + 48 high).
+high, and the band is made 49.68 um high so that 35.64 um remain after the outline change takes 5% of the die height (14.04 um)
+from it. The die is 238.776 x 280.8 um (2 x 109.08 + 2 x 4.32 + 11.976 wide, 5.04 + 2 x 108 + 10.08 + 49.68 high).
 
 Pins
 ~~~~
@@ -277,8 +284,11 @@ Size
 ----
 
 A partition was estimated at 29,000 cells, most of them in the two derotators' 64 multipliers, the 1,024 history flops and the window
-sums. The top was estimated at 12,000 cells of its own: the deskew, configuration, combiner and gain loop. ``JONES_WIDTH`` is chosen
-within 8 to 10 from the first synthesis, to come nearest these sizes, and SLVT cells stay at or below 25% of each level's cells.
+sums. The top was estimated at 12,000 cells of its own: the deskew, configuration, combiner and gain loop. ``JONES_WIDTH`` was chosen
+within 8 to 10 from the first synthesis, to come nearest these sizes: the partition had 39,386, 40,472 and 42,144 cells at 8, 9 and
+10 (run 01), so J = 8. Both levels came out larger than planned: 39,828 partition cells and 20,944 of the top's own at J = 8 after
+the combiner's carry-save change (runs 03 and 04). SLVT cells stay at or below 25% of each level's cells: synthesis uses RVT and LVT
+only, and SLVT enters only through timing repair after the clock tree (run 02).
 
 Verification
 ------------
