@@ -193,6 +193,10 @@ package cpr_checker;
     logic [31:0] snapshot_active[$];
     logic [31:0] snapshot_gain[$];
 
+    // saturated coefficient cuts of every checked epoch, kept across resets
+    int saturated_low[COEFFS] = '{default: 0};
+    int saturated_high[COEFFS] = '{default: 0};
+
     function new();
       model = new();
     endfunction
@@ -296,6 +300,10 @@ package cpr_checker;
       if (!complete)
         advances = shortest();
       run_model(advances);
+      for (int c = 0; c < COEFFS; c++) begin
+        saturated_low[c] += model.saturated_low[c];
+        saturated_high[c] += model.saturated_high[c];
+      end
       if (complete && model.missing_words > 0)
         failure_log::report($sformatf("advance: ADV_COUNT %0d exceeds the %0d words sent per lane", advances, shortest()));
 

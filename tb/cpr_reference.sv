@@ -97,6 +97,10 @@ package cpr_reference;
     bit stage_valid[];
     int missing_words;
 
+    // advances at which the 6-bit cut of each coefficient saturates, below and above
+    int saturated_low[COEFFS];
+    int saturated_high[COEFFS];
+
     function void clear();
       for (int lane = 0; lane < LANES; lane++) begin
         advance_word[lane].delete();
@@ -207,6 +211,10 @@ package cpr_reference;
       stage_valid = new[total + 1];
       products = new[(total + 1) * LANES * COEFFS];
       missing_words = 0;
+      for (int c = 0; c < COEFFS; c++) begin
+        saturated_low[c] = 0;
+        saturated_high[c] = 0;
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         expected_word[lane].delete();
         expected_entry[lane].delete();
@@ -280,6 +288,16 @@ package cpr_reference;
             for (int c = 0; c < COEFFS; c++)
               products[(a * LANES + lane) * COEFFS + c] = word_sum[c];
           end
+          if (a - 2 < advance_word[0].size())
+            for (int c = 0; c < COEFFS; c++) begin
+              longint cut;
+
+              cut = rnd(coefficient(a - 1, c), JONES_WIDTH - 6);
+              if (cut < -31)
+                saturated_low[c]++;
+              if (cut > 31)
+                saturated_high[c]++;
+            end
         end
 
         // stage 9 from stage 8, stage 8 from stage 7, stage 7 from the sums before this advance

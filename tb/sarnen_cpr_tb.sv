@@ -376,6 +376,15 @@ module sarnen_cpr_tb;
     end
   endfunction
 
+  // words while the common phase and the polarization angle turn at a steady rate
+  function automatic void queue_turn(int count, real phase_deg, real angle);
+    source.phase_rate = phase_deg * PI / 180.0 / real'(count);
+    source.angle_rate = angle / real'(count);
+    queue_words(count);
+    source.phase_rate = 0.0;
+    source.angle_rate = 0.0;
+  endfunction
+
   function automatic void queue_junk(int k, int count);
     for (int i = 0; i < count; i++) begin
       send_queue[k].push_back({$urandom, $urandom});
@@ -1058,11 +1067,19 @@ module sarnen_cpr_tb;
     finish_epoch();
   endtask
 
-  // acquisition from reset and from a restart, with rotated Jones matrices
+  localparam string COEFFICIENT_NAME[COEFFS] = '{"E11 re", "E11 im", "E12 re", "E12 im", "E21 re", "E21 im", "E22 re", "E22 im"};
+
+  // acquisition from reset and from a restart, with rotated Jones matrices, then tracking far out
   task automatic test_acquire(int words);
     int no_discards[SUBCARRIERS] = '{0, 0, 0, 0};
     int advances;
     int first_restart;
+    int tracking_restart;
+    int tracking_first;
+    int step_first;
+    int clipped;
+    int saturated_low;
+    int saturated_high;
 
     // 10 degrees of polarization rotation and 8 degrees of common phase, well inside the acquisition range
     new_source(0.17, 0.0, 5.0, 8.0, 0.3);
@@ -1077,15 +1094,62 @@ module sarnen_cpr_tb;
     first_restart = advances + 1;
     set_settings(5, 64, 4);
     request_restart_stalled(advances);
+    clipped = source.clipped;
     new_source(-0.15, 0.0, -4.0, -9.0, 0.3);
     queue_words(words / 2);
     confirm_restart(first_restart);
-    finish_epoch();
 
+    // The common phase turns slowly to 165 degrees at the nominal level, and the level then rises
+    // by 35% in one step. E overshoots the 8-bit range, and a gain step of 1 keeps it there while
+    // the phase turns on through 310 degrees, so both parts of E11 and E22 reach -127 and 127. The
+    // polarization then turns to 87 degrees at the nominal level, and a second step and a turn of
+    // 380 degrees do the same for E12 and E21.
+    wait_senders_idle(words * 4);
+    wait_stalled(advances);
+    take_snapshot(advances);
+    tracking_restart = advances + 1;
+    tracking_first = epoch.stream_length(0);
+    set_settings(3, 64, 1);
+    request_restart_stalled(advances);
+    clipped += source.clipped;
+    new_source(0.05, 0.0, 4.0, 6.0, 0.3);
+    queue_words(words / 16);
+    queue_turn(words / 2, 159.0, 0.0);
+    queue_words(words / 12);
+    step_first = tracking_first + words / 16 + words / 2 + words / 12;
+    source.level = 27.0;
+    queue_words(words / 8);
+    queue_turn(words, 310.0, 0.0);
+    source.level = 20.0;
+    queue_turn(words / 2, 0.0, 1.47);
+    queue_words(words / 12);
+    source.level = 27.0;
+    queue_turn(words * 5 / 4, 380.0, 0.0);
+    queue_words(words / 12);
+    confirm_restart(tracking_restart);
+    finish_epoch();
+    clipped += source.clipped;
+
+    // The overshoot lifts the inner levels past the slicer thresholds, so decisions are judged
+    // only before the step. The reference still checks every output word.
     epoch.judge_acquisition("reset", 400, first_restart - 2 - 40, 1'b1);
-    epoch.judge_acquisition("restart", first_restart - 1 + 300, 1 << 30, 1'b1);
-    if (source.clipped > 0)
-      fail($sformatf("stimulus: %0d input components clipped", source.clipped));
+    epoch.judge_acquisition("restart", first_restart - 1 + 300, tracking_first - 1, 1'b1);
+    epoch.judge_acquisition("tracking", tracking_first + words / 16, step_first - 1, 1'b1);
+    if (clipped > 0)
+      fail($sformatf("stimulus: %0d input components clipped", clipped));
+
+    // saturation of the 6-bit coefficient cut
+    saturated_low = 0;
+    saturated_high = 0;
+    for (int c = 0; c < COEFFS; c++) begin
+      saturated_low += epoch.saturated_low[c];
+      saturated_high += epoch.saturated_high[c];
+      if (epoch.saturated_low[c] == 0 || epoch.saturated_high[c] == 0)
+        fail($sformatf("acquire: the 6-bit cut of %s saturated at %0d advances low and %0d high; the level steps must reach both limits",
+                       COEFFICIENT_NAME[c], epoch.saturated_low[c], epoch.saturated_high[c]));
+    end
+    $display("FIGURE c6_saturated_low %0d", saturated_low);
+    $display("FIGURE c6_saturated_high %0d", saturated_high);
   endtask
 
   // the Python model's vector files, word for word
