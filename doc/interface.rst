@@ -258,8 +258,8 @@ Estimate
 The top adds the four partitions' sums and scales them by the gain G:
 
 * after advance b, stage 7 holds Sn = S(sc1) + S(sc2) and Ss = S(sc0) + S(sc3) of the sums after advance b-1, with the full flag;
-* after advance b+1, stage 8 holds the total St = Sn + Ss, formed into partial products with GB(b), the gain register's value
-  before that advance;
+* after advance b+1, stage 8 holds St x GB(b) in carry-save form, where St = Sn + Ss is the total and GB(b) the gain register's
+  value before that advance (the total itself is never formed: the gain's rows are taken of Sn and Ss separately);
 * after advance b+2, ``E = sat(rnd(St x GB(b), 26-J), J)`` for each coefficient if the window was full, else the seed.
 
 The seed is E11 re = E22 re = round(1.6 x 2\ :sup:`J-2`) (102 at J = 8), and every other coefficient 0. The estimation loop is therefore 9

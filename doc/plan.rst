@@ -49,14 +49,18 @@ stage  where         work
                      ``wsum_out``
 7      top, spine    register the pair sums of facing partitions at their port rows (sc1 + sc2 north, sc0 + sc3 south),
                      19 bits
-8      top, spine    add the pair sums (20 bits) and form the partial products against the Booth-encoded gain
+8      top, spine    multiply the pair sums by the Booth-encoded gain into one carry-save pair (no carry-propagate add)
 9      top, spine    finish the products, round to ``JONES_WIDTH`` bits with saturation; this is E
 =====  ============  ===================================================================================================
 
 The loop is therefore 9 cycles long, with one cycle to spare. The gain changes at most once per 64 advances, so it is held
 Booth-encoded and stage 9 is no full multiply. Radix-4 recoding reads the 12-bit gain as signed in six digits, so a seventh row adds
-the total times 2\ :sup:`12` when the gain's top bit is set (G0 is 2,097 at W = 16, and G may reach 4,095). Stage 8 registers the
-seven selected and shifted multiples of the total, and stage 9 adds them, rounds and saturates.
+the total times 2\ :sup:`12` when the gain's top bit is set (G0 is 2,097 at W = 16, and G may reach 4,095). Stage 8 takes the seven
+rows of each pair sum separately (St x G = Sn x G + Ss x G), so the 20-bit add of the pair sums never stands in front of the row
+selection, compresses the fifteen rows (with one of constants) to a carry-save pair in six levels of 3:2 counters and registers
+it. Stage 9 adds the pair, rounds and saturates, deciding the saturation from the bits above the sign for both values of their
+carry in. The first placement of the top missed by 75.5 ps with the carry-propagate add in stage 8, and met with +18.4 ps
+without it (run 03 and run 04).
 
 Window and history
 ~~~~~~~~~~~~~~~~~~

@@ -1,15 +1,17 @@
-// Product of one coefficient's window total and the Booth-encoded gain, left as a carry-save pair. Six radix-4
-// digits read the 12-bit gain as a signed value, so a seventh row adds the total at weight 2**12 when the gain's
-// top bit is set. Each row carries its sign as an inverted top bit, and the constant that this leaves, together
-// with the rounding constant and the rows' two's-complement increments, forms one more row.
+// Product of one coefficient's two pair sums and the Booth-encoded gain, left as a carry-save pair. Each pair sum
+// gets six radix-4 digit rows, which read the 12-bit gain as a signed value, and a seventh row at weight 2**12 for
+// the gain's top bit. Every row carries its sign as an inverted top bit, and the constant that this leaves, with
+// the rounding constant and the negative digits' increments, forms one more row. A 3:2 compressor tree reduces the
+// fifteen rows to two.
 module cpr_booth_rows
   import cpr_pkg::*;
 #(
-  localparam int TOTAL_WIDTH = WSUM_WIDTH + 2,
-  localparam int PRODUCT_WIDTH = TOTAL_WIDTH + GAIN_WIDTH,
+  localparam int PAIR_WIDTH = WSUM_WIDTH + 1,
+  localparam int PRODUCT_WIDTH = PAIR_WIDTH + 1 + GAIN_WIDTH,
   localparam int GAIN_DIGITS = GAIN_WIDTH / 2
 ) (
-  input  logic [TOTAL_WIDTH-1:0]   total,
+  input  logic [PAIR_WIDTH-1:0]    north,
+  input  logic [PAIR_WIDTH-1:0]    south,
   input  logic [GAIN_DIGITS-1:0]   digit_negative,
   input  logic [GAIN_DIGITS-1:0]   digit_one,
   input  logic [GAIN_DIGITS-1:0]   digit_two,
@@ -18,16 +20,37 @@ module cpr_booth_rows
   output logic [PRODUCT_WIDTH-1:0] carry
 );
 
-  localparam int ROW_WIDTH = TOTAL_WIDTH + 1;
+  localparam int ROW_WIDTH = PAIR_WIDTH + 1;
   localparam int TOP_SHIFT = 2 * GAIN_DIGITS;
+  localparam int ROWS = 2 * (GAIN_DIGITS + 1) + 1;
 
+  // rows left after each level of 3:2 compressors
+  function automatic int rows_after(int level);
+    int count;
+    count = ROWS;
+    for (int i = 0; i < level; i++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int level_count();
+    int level;
+    level = 0;
+    while (rows_after(level) > 2) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  // Both pair sums take every sign correction, so the constant holds two of each.
   function automatic logic [PRODUCT_WIDTH-1:0] sign_constant();
     logic [PRODUCT_WIDTH-1:0] value;
     value = PRODUCT_WIDTH'(1) << (GAIN_SHIFT - 1);
     for (int i = 0; i < GAIN_DIGITS; i++) begin
-      value = value - (PRODUCT_WIDTH'(1) << (ROW_WIDTH - 1 + 2 * i));
+      value = value - (PRODUCT_WIDTH'(2) << (ROW_WIDTH - 1 + 2 * i));
     end
-    value = value - (PRODUCT_WIDTH'(1) << (TOTAL_WIDTH - 1 + TOP_SHIFT));
+    value = value - (PRODUCT_WIDTH'(2) << (PAIR_WIDTH - 1 + TOP_SHIFT));
     return value;
   endfunction
 
@@ -47,71 +70,79 @@ module cpr_booth_rows
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
+  localparam int LEVELS = level_count();
   localparam logic [PRODUCT_WIDTH-1:0] SIGN_CONSTANT = sign_constant();
 
-  logic [PRODUCT_WIDTH-1:0] rows [GAIN_DIGITS + 2];
+  logic [PAIR_WIDTH-1:0]    pair [2];
+  logic [PRODUCT_WIDTH-1:0] rows [ROWS];
   logic [PRODUCT_WIDTH-1:0] increments;
-  logic [TOTAL_WIDTH-1:0]   top_multiple;
 
-  // digit rows
-  for (genvar i = 0; i < GAIN_DIGITS; i++) begin : g_digit
-    logic [ROW_WIDTH-1:0] magnitude;
-    logic [ROW_WIDTH-1:0] row;
+  assign pair[0] = north;
+  assign pair[1] = south;
 
-    always_comb begin
-      magnitude = '0;
-      if (digit_two[i]) begin
-        magnitude = {total, 1'b0};
-      end else if (digit_one[i]) begin
-        magnitude = {total[TOTAL_WIDTH-1], total};
+  // digit rows and top rows of each pair sum
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    logic [PAIR_WIDTH-1:0] top_multiple;
+
+    for (genvar i = 0; i < GAIN_DIGITS; i++) begin : g_digit
+      logic [ROW_WIDTH-1:0] magnitude;
+      logic [ROW_WIDTH-1:0] row;
+
+      always_comb begin
+        magnitude = '0;
+        if (digit_two[i]) begin
+          magnitude = {pair[p], 1'b0};
+        end else if (digit_one[i]) begin
+          magnitude = {pair[p][PAIR_WIDTH-1], pair[p]};
+        end
       end
+
+      assign row = magnitude ^ {ROW_WIDTH{digit_negative[i]}};
+      assign rows[p * GAIN_DIGITS + i] = PRODUCT_WIDTH'({~row[ROW_WIDTH-1], row[ROW_WIDTH-2:0]}) << (2 * i);
     end
 
-    assign row = magnitude ^ {ROW_WIDTH{digit_negative[i]}};
-    assign rows[i] = PRODUCT_WIDTH'({~row[ROW_WIDTH-1], row[ROW_WIDTH-2:0]}) << (2 * i);
+    assign top_multiple = gain_top ? pair[p] : '0;
+    assign rows[2 * GAIN_DIGITS + p] = PRODUCT_WIDTH'({~top_multiple[PAIR_WIDTH-1], top_multiple[PAIR_WIDTH-2:0]})
+                                       << TOP_SHIFT;
   end
 
-  // top bit of the unsigned gain
-  assign top_multiple = gain_top ? total : '0;
-  assign rows[GAIN_DIGITS] = PRODUCT_WIDTH'({~top_multiple[TOTAL_WIDTH-1], top_multiple[TOTAL_WIDTH-2:0]})
-                             << TOP_SHIFT;
-
-  // The increments sit at bits 0 to 10 and the constant has no bit below GAIN_SHIFT-1, so they share a row.
+  // A negative digit needs a one at its weight for each pair sum, and the two ones make one bit a place higher.
+  // These bits sit at 1 to 11 and the constant has no bit below GAIN_SHIFT-1, so they share the last row.
   always_comb begin
     increments = '0;
     for (int i = 0; i < GAIN_DIGITS; i++) begin
-      increments[2 * i] = digit_negative[i];
+      increments[2 * i + 1] = digit_negative[i];
     end
   end
 
-  assign rows[GAIN_DIGITS + 1] = SIGN_CONSTANT | increments;
+  assign rows[ROWS-1] = SIGN_CONSTANT | increments;
 
-  // compressor tree, eight rows to two
-  logic [PRODUCT_WIDTH-1:0] sum_a;
-  logic [PRODUCT_WIDTH-1:0] carry_a;
-  logic [PRODUCT_WIDTH-1:0] sum_b;
-  logic [PRODUCT_WIDTH-1:0] carry_b;
-  logic [PRODUCT_WIDTH-1:0] sum_c;
-  logic [PRODUCT_WIDTH-1:0] carry_c;
-  logic [PRODUCT_WIDTH-1:0] sum_d;
-  logic [PRODUCT_WIDTH-1:0] carry_d;
-  logic [PRODUCT_WIDTH-1:0] sum_e;
-  logic [PRODUCT_WIDTH-1:0] carry_e;
+  // compressor tree
+  // Each level takes the rows three at a time and passes on the one or two left over.
+  for (genvar l = 0; l < LEVELS; l++) begin : g_level
+    localparam int INPUTS = rows_after(l);
+    localparam int ADDERS = INPUTS / 3;
 
-  assign sum_a = csa_sum(rows[0], rows[1], rows[2]);
-  assign carry_a = csa_carry(rows[0], rows[1], rows[2]);
-  assign sum_b = csa_sum(rows[3], rows[4], rows[5]);
-  assign carry_b = csa_carry(rows[3], rows[4], rows[5]);
+    logic [PRODUCT_WIDTH-1:0] source [INPUTS];
+    logic [PRODUCT_WIDTH-1:0] result [rows_after(l + 1)];
 
-  assign sum_c = csa_sum(sum_a, carry_a, sum_b);
-  assign carry_c = csa_carry(sum_a, carry_a, sum_b);
-  assign sum_d = csa_sum(carry_b, rows[6], rows[7]);
-  assign carry_d = csa_carry(carry_b, rows[6], rows[7]);
+    if (l == 0) begin : g_first
+      assign source = rows;
+    end else begin : g_next
+      assign source = g_level[l-1].result;
+    end
 
-  assign sum_e = csa_sum(sum_c, carry_c, sum_d);
-  assign carry_e = csa_carry(sum_c, carry_c, sum_d);
+    for (genvar k = 0; k < ADDERS; k++) begin : g_adder
+      assign result[2 * k] = csa_sum(source[3 * k], source[3 * k + 1], source[3 * k + 2]);
+      assign result[2 * k + 1] = csa_carry(source[3 * k], source[3 * k + 1], source[3 * k + 2]);
+    end
 
-  assign sum = csa_sum(sum_e, carry_e, carry_d);
-  assign carry = csa_carry(sum_e, carry_e, carry_d);
+    for (genvar k = 3 * ADDERS; k < INPUTS; k++) begin : g_pass
+      assign result[k - ADDERS] = source[k];
+    end
+  end
+
+  assign sum = g_level[LEVELS-1].result[0];
+  assign carry = g_level[LEVELS-1].result[1];
 
 endmodule

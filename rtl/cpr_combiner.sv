@@ -1,13 +1,12 @@
 // Stages 7 to 9 of the estimation loop. Stage 7 adds the window sums of facing partitions (sc1 with sc2 north,
-// sc0 with sc3 south), stage 8 totals the pair sums and multiplies them by the Booth-encoded gain into a
-// carry-save pair, and stage 9 resolves the pair, rounds and saturates it into the estimate E. A full flag
-// travels with the sums, and E holds the seed until a full window reaches it.
+// sc0 with sc3 south), stage 8 multiplies both pair sums by the Booth-encoded gain into one carry-save pair, and
+// stage 9 resolves the pair, rounds and saturates it into the estimate E. A full flag travels with the sums, and
+// E holds the seed until a full window reaches it.
 module cpr_combiner
   import cpr_pkg::*;
 #(
   localparam int PAIR_WIDTH = WSUM_WIDTH + 1,
-  localparam int TOTAL_WIDTH = WSUM_WIDTH + 2,
-  localparam int PRODUCT_WIDTH = TOTAL_WIDTH + GAIN_WIDTH,
+  localparam int PRODUCT_WIDTH = PAIR_WIDTH + 1 + GAIN_WIDTH,
   localparam int GAIN_DIGITS = GAIN_WIDTH / 2
 ) (
   input  logic                                         clk,
@@ -31,10 +30,11 @@ module cpr_combiner
   output logic                                         estimate_live
 );
 
-  localparam int QUOTIENT_WIDTH = PRODUCT_WIDTH - GAIN_SHIFT;
+  localparam int SIGN_BIT = GAIN_SHIFT + JONES_WIDTH - 1;
+  localparam int HIGH_WIDTH = PRODUCT_WIDTH - SIGN_BIT;
   localparam int COEFF_LIMIT = (1 << (JONES_WIDTH - 1)) - 1;
-  localparam logic signed [QUOTIENT_WIDTH-1:0] UPPER = QUOTIENT_WIDTH'(COEFF_LIMIT);
-  localparam logic signed [QUOTIENT_WIDTH-1:0] LOWER = QUOTIENT_WIDTH'(-COEFF_LIMIT);
+  localparam logic [JONES_WIDTH-1:0] UPPER = JONES_WIDTH'(COEFF_LIMIT);
+  localparam logic [JONES_WIDTH-1:0] LOWER = JONES_WIDTH'(-COEFF_LIMIT);
 
   logic core_clk;
   logic clear;
@@ -69,17 +69,21 @@ module cpr_combiner
   for (genvar c = 0; c < COEFFS; c++) begin : g_coeff
     localparam logic [JONES_WIDTH-1:0] SEED_VALUE = (c == 0 || c == 6) ? JONES_WIDTH'(SEED) : '0;
 
-    logic signed [PAIR_WIDTH-1:0]     north_sum;
-    logic signed [PAIR_WIDTH-1:0]     south_sum;
-    logic [TOTAL_WIDTH-1:0]           total;
-    logic [PRODUCT_WIDTH-1:0]         rows_sum;
-    logic [PRODUCT_WIDTH-1:0]         rows_carry;
-    logic [PRODUCT_WIDTH-1:0]         product_sum;
-    logic [PRODUCT_WIDTH-1:0]         product_carry;
-    logic [PRODUCT_WIDTH-1:0]         product;
-    logic signed [QUOTIENT_WIDTH-1:0] quotient;
-    logic [JONES_WIDTH-1:0]           limited;
-    logic [JONES_WIDTH-1:0]           coefficient;
+    logic signed [PAIR_WIDTH-1:0] north_sum;
+    logic signed [PAIR_WIDTH-1:0] south_sum;
+    logic [PRODUCT_WIDTH-1:0]     rows_sum;
+    logic [PRODUCT_WIDTH-1:0]     rows_carry;
+    logic [PRODUCT_WIDTH-1:0]     product_sum;
+    logic [PRODUCT_WIDTH-1:0]     product_carry;
+    logic [SIGN_BIT:0]            low_part;
+    logic [HIGH_WIDTH-1:0]        high_part;
+    logic                         high_carry;
+    logic                         high_zero;
+    logic                         high_ones;
+    logic                         negative;
+    logic [JONES_WIDTH-2:0]       magnitude;
+    logic [JONES_WIDTH-1:0]       limited;
+    logic [JONES_WIDTH-1:0]       coefficient;
 
     // stage 7, pair sums
     always_ff @(posedge core_clk) begin
@@ -89,11 +93,13 @@ module cpr_combiner
                    + PAIR_WIDTH'($signed(wsum[3][c*WSUM_WIDTH +: WSUM_WIDTH]));
     end
 
-    // stage 8, total and carry-save product
-    assign total = TOTAL_WIDTH'(north_sum) + TOTAL_WIDTH'(south_sum);
-
+    // stage 8, carry-save product
+    // The pair sums are multiplied apart (St x G = Sn x G + Ss x G) and never added here, because a 20-bit
+    // carry-propagate add in front of the Booth selection does not fit the stage. Their extra rows cost two
+    // compressor levels, and the one carry-propagate add is left to stage 9.
     cpr_booth_rows u_rows (
-      .total          (total),
+      .north          (north_sum),
+      .south          (south_sum),
       .digit_negative (digit_negative),
       .digit_one      (digit_one),
       .digit_two      (digit_two),
@@ -108,16 +114,27 @@ module cpr_combiner
     end
 
     // stage 9, resolve, round and saturate
-    assign product = product_sum + product_carry;
-    assign quotient = QUOTIENT_WIDTH'(product >> GAIN_SHIFT);
+    // The bits from the coefficient's sign up are added apart and judged for both values of the carry into
+    // them, so the saturation waits for that carry alone and not for a compare behind the whole add.
+    assign low_part = {1'b0, product_sum[SIGN_BIT-1:0]} + {1'b0, product_carry[SIGN_BIT-1:0]};
+    assign high_part = product_sum[PRODUCT_WIDTH-1:SIGN_BIT] + product_carry[PRODUCT_WIDTH-1:SIGN_BIT];
+    assign high_carry = low_part[SIGN_BIT];
+    assign magnitude = low_part[SIGN_BIT-1:GAIN_SHIFT];
 
+    assign high_zero = high_carry ? (&high_part) : (high_part == '0);
+    assign high_ones = high_carry ? (high_part == {{(HIGH_WIDTH - 1){1'b1}}, 1'b0}) : (&high_part);
+    assign negative = high_part[HIGH_WIDTH-1] ^ (high_carry & (&high_part[HIGH_WIDTH-2:0]));
+
+    // A high part of all ones with a zero magnitude is -2**(J-1), which saturates like the values below it.
     always_comb begin
-      if (quotient > UPPER) begin
-        limited = UPPER[JONES_WIDTH-1:0];
-      end else if (quotient < LOWER) begin
-        limited = LOWER[JONES_WIDTH-1:0];
+      if (high_zero) begin
+        limited = {1'b0, magnitude};
+      end else if (high_ones && magnitude != '0) begin
+        limited = {1'b1, magnitude};
+      end else if (negative) begin
+        limited = LOWER;
       end else begin
-        limited = quotient[JONES_WIDTH-1:0];
+        limited = UPPER;
       end
     end
 
