@@ -81,7 +81,7 @@ PARTITION_REGISTERS = [
     "u_fifo.write_pointer",
     "u_fifo.read_pointer",
     "u_fifo.count",
-    "u_fifo.not_empty",
+    "u_fifo.out_valid",
     "u_fifo.out_afull",
 ]
 

@@ -7,9 +7,13 @@ set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # scan held in capture
-# Scan shift is timed in its own mode, so the enable is held low here and the
-# clock gates' test enables stay off.
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is timed in its own mode, so sign-off holds the enable low here and
+# the clock gates' test enables stay off. The flow leaves the enable free and
+# times it as an input below, so that placement buffers its load of every scan
+# flop and repair fixes the hold of the enable, which shift mode needs.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -59,3 +63,7 @@ set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}

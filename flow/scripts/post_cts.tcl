@@ -9,13 +9,6 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# scan enable tree
-# The functional SDC holds scan_en at 0, which hides its load of every scan
-# flop from repair, so the case is lifted while repair_design buffers it.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-
 repair_timing_helper
 detailed_placement
 check_placement -verbose
