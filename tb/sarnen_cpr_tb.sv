@@ -972,6 +972,18 @@ module sarnen_cpr_tb;
     take_snapshot(advances);
     if (epoch.snapshot_gain[$] != 4095)
       fail($sformatf("gain: GAIN reads %0d after 700 silent words at step 255, expected the limit 4095", epoch.snapshot_gain[$]));
+
+    // source words at the gain limit
+    // Silent words give zero outputs whatever the estimate, so estimates made at a high gain reach the outputs only here.
+    for (int k = 0; k < SUBCARRIERS; k++) begin
+      send_queue[k].delete();
+      send_ideal[k].delete();
+    end
+    queue_words(48);
+    release_input();
+    wait_senders_idle(5000);
+    hold_input(advances);
+
     replace_input(300, {8{8'h7f}});
     restart_at_stall(7, 64, 200);
     wait_senders_idle(5000);
