@@ -47,5 +47,13 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_clock_root.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_regions.tcl
+# The combiner's stage-8 and stage-9 clusters are fenced for global placement
+# only: coefficients 4 to 7 in the channel, and 0 to 3, whose window-sum pins
+# lie nearest the band, at the band's foot. The channel's rows cannot take all
+# eight at the fill below.
+export COMBINER_CHANNEL_COEFFS ?= 4 5 6 7
+export BAND_FENCE_HEIGHT ?= 16
+export FENCE_UTILIZATION ?= 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_scan_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_fence_release.tcl

@@ -3,8 +3,9 @@ Flow runs
 
 Setup at the slow corner, hold at both corners, with 5% derates and 33 ps of setup uncertainty. Before the clock tree the
 clocks are ideal and hold is not judged. Area is that of the cells, taps and macros. Top figures rest on the partition's
-placed views and are estimates. Overflow is the global router's total. No run has reached detailed routing, so there is no
-DRC count.
+placed views and are estimates. Overflow is the global router's total. DRC is the router's marker count after detailed routing
+(sign-off's own DRC is in the run records). Runs 07a and 07b are sign-off's figures on the routed, extracted partition; their
+hold column is the worst of both modes.
 
 ===  ==================  ========  ============  ========  ========  =========  ========  ===  ==========  ===============================
 run  level               J         stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)  record
@@ -19,4 +20,9 @@ run  level               J         stage         WNS (ps)  TNS (ps)  hold (ps)  
 04b  ``sarnen_cpr``      8         placed        +27.5     0                                   51,450      ``04-top-global-route.rst``
 04c  ``sarnen_cpr``      8         global route  -1,722    -237,099             0              51,450      ``04-top-global-route.rst``
 05   ``cpr_subcarrier``  8         clock tree    +3.4      0         +15.0                     6,036       ``05-partition-clock-tree.rst``
+06a  ``sarnen_cpr``      8         global route  -1,498    -393,627             2,740          51,570      ``06-top-fences.rst``
+06b  ``sarnen_cpr``      8         global route                                 stopped        51,677      ``06-top-fences.rst``
+06c  ``sarnen_cpr``      8         clock tree    -43.1     -572      +15.1      2,719          52,072      ``06-top-fences.rst``
+07a  ``cpr_subcarrier``  8         sign-off      -28.5     -373      +11.3      0         0    5,437       ``07-partition-signoff.rst``
+07b  ``cpr_subcarrier``  8         sign-off      +5.9      0         -62.7      0         0    5,550       ``07-partition-signoff.rst``
 ===  ==================  ========  ============  ========  ========  =========  ========  ===  ==========  ===============================

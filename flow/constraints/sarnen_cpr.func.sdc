@@ -8,9 +8,13 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # clock mux and scan held in capture
 # The mux passes clk and every scan cell captures, so the shift paths and the
-# clock gates' test enables are timed in shift mode only.
+# clock gates' test enables are timed in shift mode only. The flow leaves the
+# scan enable free and times it as an input below, so that placement buffers its
+# load and repair fixes its hold, which shift mode needs.
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -60,3 +64,7 @@ set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}

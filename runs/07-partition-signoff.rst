@@ -1,5 +1,5 @@
-Run 06: the partition to GDS and its first full sign-off
-========================================================
+Run 07: the partition to GDS and its full sign-off
+==================================================
 
 The partition went from synthesis to GDS in one run (``make final-cpr_subcarrier`` with ``NUM_CORES=8``, in its own
 build folder), and ``signoff run signoff/cpr_subcarrier.toml`` judged it in full, both modes, all three corners. Detailed
@@ -8,7 +8,7 @@ routing took 31 minutes and ended clean::
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.
 
-The verdict was ``SIGNOFF FAIL`` with 23 checks passed and five failed::
+In run 07a (the partition RTL of commit b55ed71) the verdict was ``SIGNOFF FAIL`` with 23 checks passed and five failed::
 
     FAIL  electrical   3 of 13 items passed
             fail slew/func/SS: 3462 pins over; worst u_tentative.real_by_in_phase[1][10]$_DFF_P_/SE 74.67 ns (at most 0.32)
@@ -29,7 +29,7 @@ lvs, exceptions, clocks, constrained, sdc, routing, gatesim, power and drc (36 o
 block's).
 
 =============================  ==========================  ================================================
-figure                         run 06                      cause and fix
+figure                         run 07a                     cause and fix
 =============================  ==========================  ================================================
 setup, func, SS                -28.5 ps (17 endpoints)     the FIFO's 8-way read mux sits between its
                                                            entries and ``out_data``; the FIFO gets an
@@ -54,3 +54,43 @@ The mutant check passed (the bar is 26 of 30 and 14 of 20) with two survivors. O
 coefficient below -126. The other inverts the restart condition on the partition's slicer-level register, which the
 top's ports cannot show, because the top holds ``slicer_level_in`` at the active level from the launch of a restart and
 the words processed across the restart are dropped.
+
+Second run
+----------
+
+Run 07b repeated the flow and the whole sign-off with the FIFO's output register, the packed history, the scan-enable tree
+in ``post_cts.tcl`` and the 2.7 um straps (commit 3fd18e8). Routing ended with 0 markers. The verdict was ``SIGNOFF FAIL``
+with 25 checks passed::
+
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+    FAIL  slack        33 of 36 items passed
+            fail hold/shift/SS: -0.062719 ns (at least 0), scan_en to u_fifo.entry[0][39]$_DFFE_PP_/SE; 46 of 10539 endpoints miss
+            fail hold/shift/FF: -0.034343 ns (at least 0), scan_en to u_fifo.entry[0][39]$_DFFE_PP_/SE; 46 of 10539 endpoints miss
+    ERROR record       runs/signoff.csv has no row for cpr_subcarrier
+
+=============================  ==========================  ==========================
+figure                         run 07a                     run 07b
+=============================  ==========================  ==========================
+setup, func, SS                -28.5 ps                    +5.9 ps
+setup, shift, SS               -28.9 ns                    +6.6 ns
+hold, func, FF                 +11.3 ps                    +7.9 ps
+hold, shift, SS                passed                      -62.7 ps (46 endpoints)
+static IR drop                 0.67%                       0.32%
+rtl check                      256 registers differ        passed
+clock slew at typical          not read                    59.3 ps (limit 60)
+clock latency and skew         345 ps, 34 ps               339 ps, 48 ps
+port skew                      18.9 ps                     35.0 ps
+power (workload, estimate)     34.5 mW                     34.5 mW
+cell area                      5,437 um2                   5,550 um2
+utilization                    53.4%                       54.4%
+=============================  ==========================  ==========================
+
+The repair that buffered ``scan_en`` after the clock tree ran with the functional SDC, which holds the enable at 0, so
+nothing repaired the hold of the new tree in shift mode, and the port still fed a few loads directly. The flow now leaves the
+enable free in its own reading of the functional SDC (sign-off still holds it at 0) and times it as an input with a minimum
+delay of 0, so placement buffers it at the port and repair fixes its hold like any other input. This third run was started
+but had not finished when these records were written.
+
+The mutant check left one survivor, the restart condition on the slicer-level register, which the top's ports cannot show.
+The DRC check ran on 36 of the die's 121 windows and found no rule beyond a stock block's.
