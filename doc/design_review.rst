@@ -12,31 +12,31 @@ First review
 =====  ========  ==================================================  ================================================  ==============================
 item   severity  failing case                                        fix                                               covered by
 =====  ========  ==================================================  ================================================  ==============================
-O1     serious   at W = 16 after a restart the first 8 advances      accumulators cleared at reset and restart; a      model ``test_review`` O1;
+O1     serious   at W = 16 after a restart the first 8 advances      accumulators cleared at reset and restart; a      model ``test_window``;    
                  subtract trailing products of stale SRAM words      fill counter forces trailing products to zero     bench ``test=acquire`` and
                  and history codes, and the sliding sum never        until W/2 words have entered                      ``test=restart`` (exact
                  forgets them                                                                                          output comparison)
-O2     serious   coefficients cut to 5 bits by dropping bits         6-bit coefficients and data, rounded to nearest   model ``test_review`` O2
+O2     serious   coefficients cut to 5 bits by dropping bits         6-bit coefficients and data, rounded to nearest   model ``test_slicer``
                  decide a clean corner as 1 instead of 3 at an       with saturation
                  estimate one LSB off identity
-O3     moderate  a 20 x 12 multiply, round and saturate do not fit   gain held Booth-encoded, partial products in      placed timing of the top
-                 one stage at SS with 5% OCV                         stage 8, sum, round and saturate in stage 9       (runs/)
-O4     moderate  a corner symbol clips within 20.7 degrees of 45     input levels ±20 and ±60 (second review, item     model ``test_review`` input
+O3     moderate  a 20 x 12 multiply, round and saturate do not fit   gain held Booth-encoded, partial products in      placed timing of the top: -75.5 ps
+                 one stage at SS with 5% OCV                         stage 8, sum, round and saturate in stage 9       before, +27.5 ps after (runs 03 and 04)
+O4     moderate  a corner symbol clips within 20.7 degrees of 45     input levels ±20 and ±60 (second review, item     model ``test_input_range``
                  degrees of phase                                    R5), E held at 1.6 of unitary                     range; bench
                                                                                                                        ``test=workload`` at 45 degrees
 L1     serious   a reset during backpressure never reaches           each gate's enable is the advance OR the level's  bench ``test=reset``
                  registers behind closed clock gates, and stale      reset
                  words leave after reset
-L2     serious   an empty window gives E = 0, which locks the        E held at the seed and the gain loop frozen       model ``test_review`` L2;
+L2     serious   an empty window gives E = 0, which locks the        E held at the seed and the gain loop frozen       model ``test_acquisition``;
                  estimate to equal columns                           until the window is full plus 3 advances          bench ``test=acquire``
 L3     serious   a restart that holds the advance low until the      restart flushes in one advance; FIFOs and         bench ``test=restart``; model
-                 pipeline is clear hangs the block                   deskew alignment kept; W/4 + 12 words dropped     ``test_review`` drop count
+                 pipeline is clear hangs the block                   deskew alignment kept; W/4 + 12 words dropped     ``test_restart``
 L4     moderate  a registered ready accepts a word on the edge that  every ready masked with the reset behind it,      bench ``test=reset``
                  resets the logic behind it                          ``cfg_in_ready`` included
-B1     serious   the 12 um spine cannot hold the combiner and 360    pair sums of facing partitions at their port      global route of the top
-                 loop nets                                           rows, 224 nets along the spine                    (runs/)
-B2     moderate  flat deskew SRAMs may not reach the grid            SRAMs upright (second review, item R1); M5 and    floorplan via count per band
-                                                                     M6 straps of at most 4 um pitch over the band     SRAM (runs/)
+B1     serious   the 12 um spine cannot hold the combiner and 360    pair sums of facing partitions at their port      global route of the top (runs 04 and
+                 loop nets                                           rows, 224 nets along the spine                    06): overflow 2,719 remains, open
+B2     moderate  flat deskew SRAMs may not reach the grid            SRAMs upright (second review, item R1); M5 and    floorplan check, vias on both supplies
+                                                                     M6 straps of at most 4 um pitch over the band     of every band SRAM (run 03)
 B3     moderate  single-track M7 straps drop too much between chip   chip M8 connection pitch of 15 um derived in the  the top's IR check with those
                  connections 20 um apart                             plan; drop judged from those points               sources (with the full pass)
 B4     moderate  a clock root at the die center is off the           root at the spine and channel crossing, the same  insertion delay to each
@@ -56,12 +56,12 @@ R2     serious   a restart requested while the core is stalled is    restart pen
                  applied behind closed gates and the sums keep 56    advance, delivered with its settings beside that
                  words that are never subtracted                     advance
 R3     serious   the gain is not reloaded when the window changes,   gain and its Booth form loaded with G0 of the     bench ``test=restart`` (GAIN
-                 so E is an eighth of its target after W = 128 to    window at reset and restart                       read); model ``test_review``
+                 so E is an eighth of its target after W = 128 to    window at reset and restart                       read); model ``test_acquisition``
                  W = 16                                                                                                gain reload
 R4     serious   a reset in mid-traffic loses the lanes' alignment,  equalizer links closed from reset until the       bench ``test=reset`` and
                  which no fixed discard count restores               deskew is enabled; all equalizers restart from    ``test=skew``
                                                                      one common symbol, discard counts set first
-R5     moderate  a 45 degree polarization rotation with a -45        input levels ±20 and ±60 (worst case 120), E      model ``test_review`` input
+R5     moderate  a 45 degree polarization rotation with a -45        input levels ±20 and ±60 (worst case 120), E      model ``test_input_range``
                  degree common phase takes X to 144, beyond a byte   seed and target 1.6 of unitary; output levels     range
                                                                      and thresholds unchanged
 =====  ========  ==================================================  ================================================  ==============================
