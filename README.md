@@ -18,7 +18,7 @@ band, the combiner's cells in the spine and the horizontal channel. Drawn by `sc
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| throughput | 8 symbols per cycle | 8.000 (bench workload, every output word checked) | bench, a82d33a |
+| throughput | 8 symbols per cycle | 8.000 (bench workload, every output word checked) | bench, 3dc6ad3 |
 | estimation loop | at most 10 cycles | 9 register stages (`make check-loop`) | own check, a82d33a |
 | partition setup, 1.111 ns at SS, 5% OCV | slack at least 0 | +5.9 ps functional, +6.6 ns shift (sign-off, extracted) | 07b, 3fd18e8 |
 | partition hold at FF and SS | slack at least 0 | +7.9 ps functional; **-62.7 ps shift** (scan_en to 46 SE pins) | 07b, 3fd18e8 |
@@ -36,8 +36,8 @@ band, the combiner's cells in the spine and the horizontal channel. Drawn by `sc
 | pins | sides and order as specified | passed on both placed levels | floorplan check |
 | partition cells | planned 29,000 (sign-off limit 58,000) | 40,441 at synthesis | 07b |
 | top's own cells | planned 12,000 (sign-off limit 24,000) | 21,981 at synthesis | 06 |
-| mutants | 26 of 30, 14 of 20 in control | passed; survivors listed below | CI |
-| coverage | 90% of lines and branches | 99.6% lines, 99.4% branches | CI |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; survivors listed below | CI, 3dc6ad3 |
+| coverage | 90% of lines and branches | 100% of 478 lines and 182 branches | CI, 3dc6ad3 |
 
 Power from the bench's workload on the routed partition is 34.5 mW, 13.1 mW of it in the register files; it rests on the
 register file's typical-only model and is an estimate.
@@ -104,4 +104,5 @@ the partitions where they stand) and `--only lock,design,bench` on the partition
 with its checks (unconstrained endpoints, constraints that match nothing, supplies, floorplan targets, a pin on the wrong
 edge that the floorplan check must catch) and `signoff run --early` on both levels; then the four-state reset check, the
 loop latency, the partition's scan shift simulation, and each own check on its bad input. It ends with a line
-`N passed, N failed`.
+`N passed, N failed`. On a clean clone it took 21 minutes (7 passed, 0 failed, commit 3dc6ad3), most of it the partition's
+synthesis and placement on 8 threads beside the mutant runs on 6.
