@@ -72,7 +72,7 @@ Every open item stands in `signoff/pending` with its figure. The main ones:
 | `tb/` | the self-checking top-level testbench and its SystemVerilog reference |
 | `flow/` | ORFS settings per level, the project's Tcl hooks (floorplan, pins, macros, power grid, scan, clock root, fences, repair) and the constraints by level and mode |
 | `signoff/` | the sign-off configuration per level, the locked limits and the pending list |
-| `scripts/` | the project's own checks and flow helpers |
+| `scripts/` | the project's own checks and small flow scripts |
 | `tests/cases/` | inputs that the project writes (model vectors, bad inputs for the own checks) |
 | `runs/` | the table of runs (`table.rst`), a record of each run that decided something, and the layout picture |
 
