@@ -89,8 +89,41 @@ utilization                    53.4%                       54.4%
 The repair that buffered ``scan_en`` after the clock tree ran with the functional SDC, which holds the enable at 0, so
 nothing repaired the hold of the new tree in shift mode, and the port still fed a few loads directly. The flow now leaves the
 enable free in its own reading of the functional SDC (sign-off still holds it at 0) and times it as an input with a minimum
-delay of 0, so placement buffers it at the port and repair fixes its hold like any other input. This third run was started
-but had not finished when these records were written.
+delay of 0, so placement buffers it at the port and repair fixes its hold like any other input.
+
+Third run
+---------
+
+Run 07c rebuilt the partition from synthesis with that SDC (commit a82d33a) and ran the whole sign-off with ``--record``,
+which wrote ``runs/signoff.csv``. Routing ended with 0 markers, and every check passed; the only failures were the pending
+rows themselves, which sign-off asks to remove once nothing fails under them::
+
+    FAIL  slack        36 of 37 items passed
+            fail pending/hold/shift/*: nothing fails under the pending row cpr_subcarrier:slack:hold/shift/*: remove the row
+
+=============================  ==========================  ==========================
+figure                         run 07b                     run 07c
+=============================  ==========================  ==========================
+setup, func, SS                +5.9 ps                     +5.4 ps
+setup, shift, SS               +6.6 ns                     +7.2 ns
+hold, func, FF                 +7.9 ps                     +6.4 ps
+hold, shift, SS                -62.7 ps                    +15.9 ps
+static IR drop                 0.32%                       0.24%
+clock slew at typical          59.3 ps                     26.2 ps
+clock latency and skew         339 ps, 48 ps               341 ps, 40 ps
+port skew                      35.0 ps                     23.1 ps
+power (workload, estimate)     34.5 mW                     34.4 mW
+cell area                      5,550 um2                   5,463 um2
+utilization                    54.4%                       53.6%
+=============================  ==========================  ==========================
+
+With the rows removed, the same database was judged once more (run 07d)::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS cpr_subcarrier: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Not judged by this pass: the partition inside the top (flat timing, insertion delay against the top's tree), which waits for
+a routed top. The DRC deck ran on 36 of the die's 121 windows.
 
 The mutant check left one survivor, the restart condition on the slicer-level register, which the top's ports cannot show.
 The DRC check ran on 36 of the die's 121 windows and found no rule beyond a stock block's.

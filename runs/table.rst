@@ -25,4 +25,5 @@ run  level               J         stage         WNS (ps)  TNS (ps)  hold (ps)  
 06c  ``sarnen_cpr``      8         clock tree    -43.1     -572      +15.1      2,719          52,072      ``06-top-fences.rst``
 07a  ``cpr_subcarrier``  8         sign-off      -28.5     -373      +11.3      0         0    5,437       ``07-partition-signoff.rst``
 07b  ``cpr_subcarrier``  8         sign-off      +5.9      0         -62.7      0         0    5,550       ``07-partition-signoff.rst``
+07c  ``cpr_subcarrier``  8         sign-off      +5.4      0         +6.4       0         0    5,463       ``07-partition-signoff.rst``
 ===  ==================  ========  ============  ========  ========  =========  ========  ===  ==========  ===============================

@@ -6,8 +6,9 @@ decision-directed products, and removes it before the demapper. It moves eight d
 900 MHz in ASAP7, as a top level (`sarnen_cpr`) with four hardened subcarrier partitions (`cpr_subcarrier`, `u_sc0` to
 `u_sc3`) and twelve 128 x 64 register files.
 
-**Status: not signed off.** The partition is routed to GDS and passes 25 of sign-off's checks; the top is placed and has a
-clock tree but does not route yet. The figures below come from the commits and runs named beside them.
+**Status: not signed off.** The partition `cpr_subcarrier` passes sign-off on its own (`SIGNOFF PASS`, run 07d, flow of
+commit a82d33a). The top is placed and has a clock tree but does not route yet, so the block as a whole is not signed off.
+The figures below come from the commits and runs named beside them.
 
 ![top level after the clock tree, run 06c](runs/layout_top.png)
 
@@ -20,26 +21,26 @@ band, the combiner's cells in the spine and the horizontal channel. Drawn by `sc
 |---|---|---|---|
 | throughput | 8 symbols per cycle | 8.000 (bench workload, every output word checked) | bench, 3dc6ad3 |
 | estimation loop | at most 10 cycles | 9 register stages (`make check-loop`) | own check, a82d33a |
-| partition setup, 1.111 ns at SS, 5% OCV | slack at least 0 | +5.9 ps functional, +6.6 ns shift (sign-off, extracted) | 07b, 3fd18e8 |
-| partition hold at FF and SS | slack at least 0 | +7.9 ps functional; **-62.7 ps shift** (scan_en to 46 SE pins) | 07b, 3fd18e8 |
+| partition setup, 1.111 ns at SS, 5% OCV | slack at least 0 | +5.4 ps functional, +7.2 ns shift (sign-off, extracted) | 07c, a82d33a |
+| partition hold at FF and SS | slack at least 0 | +6.4 ps functional, +15.9 ps shift | 07c, a82d33a |
 | top setup, 1.111 ns at SS | slack at least 0 | +27.5 ps placed, ideal clocks; **-43.1 ps** after the clock tree, placement parasitics | 04b, 06c |
 | top global route | no overflow | **2,719** at the platform's capacity | 06c |
-| partition static IR drop | 0.5% (of the 2% shared) | 0.32% | 07b, 3fd18e8 |
+| partition static IR drop | 0.5% (of the 2% shared) | 0.24% | 07c, a82d33a |
 | top static IR drop | 1.5%, from the chip's M8 joins every 15 um | not measured (top not routed) | |
-| partition DRC, LVS | no error beyond a stock block's | clean (36 of 121 windows), LVS passed | 07b, 3fd18e8 |
-| clock slew at typical | 60 ps | 59.3 ps (partition) | 07b |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (DRC on 36 of 121 windows) | 07d, a82d33a |
+| clock slew at typical | 60 ps | 26.2 ps (partition) | 07c |
 | SLVT share | at most 25% per level | partition 0% at synthesis, 0.1% after the clock tree | 05 |
-| partition utilization | 52% at the start | 51.4% placed, 54.4% final | 03a, 07b |
+| partition utilization | 52% at the start | 51.4% placed, 53.6% final | 03a, 07c |
 | channels | at most 12 um | spine 11.976 um, horizontal channel 10.08 um | floorplan check |
 | M7 tracks for the chip | a third, evenly spread | 1,243 of 3,731 tracks (33.3%) free of the block | 06a |
 | band after the outline change | keeps the register files | 35.64 um of 49.68 um remain (register files 33.6 um) | floorplan check |
 | pins | sides and order as specified | passed on both placed levels | floorplan check |
-| partition cells | planned 29,000 (sign-off limit 58,000) | 40,441 at synthesis | 07b |
+| partition cells | planned 29,000 (sign-off limit 58,000) | 40,441 at synthesis | 07c |
 | top's own cells | planned 12,000 (sign-off limit 24,000) | 21,981 at synthesis | 06 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; survivors listed below | CI, 3dc6ad3 |
 | coverage | 90% of lines and branches | 100% of 478 lines and 182 branches | CI, 3dc6ad3 |
 
-Power from the bench's workload on the routed partition is 34.5 mW, 13.1 mW of it in the register files; it rests on the
+Power from the bench's workload on the routed partition is 34.4 mW (run 07c), about 13 mW of it in the register files; it rests on the
 register file's typical-only model and is an estimate.
 
 ## What is open
@@ -51,11 +52,9 @@ Every open item stands in `signoff/pending` with its figure. The main ones:
   channel halved the spine's cells but left an overflow of 2,719. The next step is in the RTL: add the pair sums in stage 8
   and take the Booth product in stage 9, which makes the loop 10 cycles, the limit, and needs the review that the
   requirements ask for on an architecture change.
-- The partition's hold in shift mode (-62.7 ps, scan_en) and its scan_en port buffer: the flow now times scan_en, and that
-  run had not finished when this was written.
 - Not run yet: flat timing across both levels, insertion delay and skew at the port registers across levels (B4), the
   summed IR drop with the top's chip connections (B3), the top's scan shift on a routed netlist, the outline-change
-  revision, the hand-off views and `runs/signoff.csv`. The RTL is not frozen.
+  revision and the hand-off views. `runs/signoff.csv` holds the partition's figures only. The RTL is not frozen.
 - Mutant survivors: the restart condition on the partition's slicer-level register cannot be shown at the top's ports,
   because the top holds `slicer_level_in` at the active level from a restart's launch and the words around the restart are
   dropped. A saturation term of the combiner's stage 9 (`g_coeff[0].negative`) changes E only for window sums beyond their
