@@ -4,6 +4,7 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_LEVELS ?= cpr_subcarrier sarnen_cpr
 SCAN_STAGE ?= 3_place
+SCAN_FLOW ?= build/flow
 SCAN_SELFTEST = build/checks/scan_selftest
 
 .PHONY: checks check-reset-x check-loop check-loop-netlist check-selftest $(addprefix check-scan-,$(CHECK_LEVELS))
@@ -21,12 +22,12 @@ check-loop:
 LOOP_NETLISTS = build/checks/loop_netlist
 
 check-loop-netlist:
-	$(PYTHON) scripts/check_scan_shift.py sarnen_cpr --stage $(SCAN_STAGE) --work $(LOOP_NETLISTS) --write-netlist
+	$(PYTHON) scripts/check_scan_shift.py sarnen_cpr --stage $(SCAN_STAGE) --flow $(SCAN_FLOW) --work $(LOOP_NETLISTS) --write-netlist
 	$(PYTHON) scripts/check_loop_latency.py --flow-home $(FLOW_HOME) --work $(LOOP_NETLISTS) --top sarnen_cpr \
 	  --netlist $(LOOP_NETLISTS)/sarnen_cpr.v --netlist $(LOOP_NETLISTS)/cpr_subcarrier.v
 
 $(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%:
-	$(PYTHON) scripts/check_scan_shift.py $* --stage $(SCAN_STAGE) --flow-home $(FLOW_HOME)
+	$(PYTHON) scripts/check_scan_shift.py $* --stage $(SCAN_STAGE) --flow $(SCAN_FLOW) --flow-home $(FLOW_HOME)
 
 # Each check must miss on its bad input with exit status 1. Status 2 means
 # that it could not run, which fails here too. The scan check is given a
@@ -48,3 +49,7 @@ check-selftest:
 	@$(call expect_miss,$(PYTHON) scripts/check_scan_shift.py cpr_subcarrier --flow-home $(FLOW_HOME) \
 	  --work $(SCAN_SELFTEST) --netlist $(SCAN_SELFTEST)/broken_se.v)
 	@echo "check-selftest: every check missed its bad input"
+
+# checks of the final layouts
+-include checks_timing.mk
+-include checks_targets.mk

@@ -280,9 +280,11 @@ from its M6 pins, and 1.5% in the top, from the chip's connection points to ever
 The chip keeps a third of the M7 tracks over the block, evenly spread, so every third M7 track (0.064 um pitch) is left free and the
 top's M7 straps are single-track wires of 0.032 um. At 12.5 ohm/um, a strap of one net every 5.4 um that feeds a current density of
 about 2 uA/um2 carries 10.8 uA/um, and between two chip connections L apart it drops 10.8e-6 x 12.5 x L\ :sup:`2` / 8 volts at its
-middle. At L = 20 um that is 6.75 mV (0.96%), too much of the top's 10.5 mV. At L = 15 um it is 3.8 mV, which leaves 6.7 mV for the
-top's M6 to M1 and the partition pins. The chip's M8 must therefore join each M7 strap at least every 15 um, and the top's drop is
-judged with those points as its sources. The current density is the plan's estimate and is replaced by the measured power.
+middle. At L = 20 um that is 6.75 mV (0.96%), too much of the top's 10.5 mV, and at L = 15 um it is 3.8 mV. The first routed top
+(run 08) measured the drop with the connection points as its sources: 11.9 mV (1.69%) at L = 15 um and 8.3 mV (1.19%) at L = 10
+um, both at the band's register files. The drop therefore follows about 5.45 mV + 0.0285 mV/um\ :sup:`2` x L\ :sup:`2`, which
+allows L up to 13.3 um. The chip's M8 must join each M7 strap at least every 12 um, which gives about 9.5 mV (1.36%), and the top's
+drop is judged with those points as its sources (``scripts/power_sources.py`` writes them into the top's sign-off configuration).
 
 Size
 ----

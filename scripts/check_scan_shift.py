@@ -369,14 +369,15 @@ def write_netlist(odb, netlist, work, timeout):
         raise CannotRun(f"openroad could not write {netlist} from {odb}")
 
 
-def database(level, stage):
-    return ROOT / f"build/flow/{level}/results/asap7/{level}/base/{stage}.odb"
+def database(flow, level, stage):
+    return (ROOT / flow / f"{level}/results/asap7/{level}/base/{stage}.odb").resolve()
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", help="cpr_subcarrier or sarnen_cpr")
     parser.add_argument("--stage", default="3_place", help="flow result whose database is read")
+    parser.add_argument("--flow", default="build/flow", help="build folder that holds the levels' flow runs")
     parser.add_argument("--netlist", help="read this netlist instead of writing one from the database")
     parser.add_argument("--write-netlist", action="store_true", help="only write the netlists")
     parser.add_argument("--chains", type=int, default=8, help="chains of each level")
@@ -397,7 +398,7 @@ def main():
             raise CannotRun(f"no netlist {netlist}")
     else:
         netlist = work / f"{arguments.level}.v"
-        write_netlist(database(arguments.level, arguments.stage), netlist, work, arguments.timeout)
+        write_netlist(database(arguments.flow, arguments.level, arguments.stage), netlist, work, arguments.timeout)
     modules = read_netlist(netlist, {})
     top = modules.get(arguments.level)
     if top is None:
@@ -409,7 +410,7 @@ def main():
             continue
         block_netlist = work / f"{block}.v"
         if not arguments.netlist or not block_netlist.exists():
-            write_netlist(database(block, arguments.stage), block_netlist, work, arguments.timeout)
+            write_netlist(database(arguments.flow, block, arguments.stage), block_netlist, work, arguments.timeout)
         read_netlist(block_netlist, modules)
         if block not in modules:
             raise CannotRun(f"{block_netlist} has no module {block}")

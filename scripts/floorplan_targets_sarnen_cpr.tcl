@@ -67,83 +67,10 @@ verdict [expr {$order eq {0 1 2 3} && [lmap entry $by_x {lindex $entry 0}] eq {0
   "four deskew register files upright in the band, lanes 0 to 3 west to east, inside the shrunk outline" \
   "[llength $order] files[expr {[llength $misplaced] ? ", [lrange $misplaced 0 3]" : ""}]"
 
-# link pins: lanes in order on the north and south edges, each ready beside its link
-foreach {edge prefix} {north eq south dm} {
-  set lane_ranges {}
-  for {set lane 0} {$lane < 4} {incr lane} {
-    set places [pins_on_edge [list ${prefix}${lane}_*] $edge]
-    set xs [lmap place $places {lindex $place 2}]
-    dict set lane_ranges $lane [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
-  }
-  set ordered 1
-  for {set lane 1} {$lane < 4} {incr lane} {
-    if {[lindex [dict get $lane_ranges $lane] 0] <= [lindex [dict get $lane_ranges [expr {$lane - 1}]] 1]} {
-      set ordered 0
-    }
-  }
-  verdict $ordered "${prefix}0 to ${prefix}3 in order from west to east on the $edge edge, each lane together" \
-    [join [dict values $lane_ranges] ", "]
-}
+source $project/scripts/pin_targets_sarnen_cpr.tcl
 
-# west and east pins below the band, clock and scan in the channel's rows
-set west_pins [pins_on_edge {cfg_in_* cfg_id* clk rst_n scan_clk scan_mode scan_en scan_in*} west]
-set east_pins [pins_on_edge {cfg_out_* scan_out*} east]
-set high {}
-set outside_channel {}
-foreach place [concat $west_pins $east_pins] {
-  lassign $place name edge x y
-  if {$y > $band_bottom || $y > $die_top - 20.0} {
-    lappend high $name
-  }
-  if {[regexp {^(clk|rst_n|scan_)} $name] && ($y < $channel_bottom || $y > $channel_top)} {
-    lappend outside_channel $name
-  }
-}
-verdict [expr {![llength $high]}] "west and east pins below the band and 20 um under the top" \
-  "[llength $high] above[expr {[llength $high] ? ", [lrange $high 0 3]" : ""}]"
-verdict [expr {![llength $outside_channel]}] "clock, reset and scan pins in the channel's rows" \
-  "[llength $outside_channel] outside[expr {[llength $outside_channel] ? ", [lrange $outside_channel 0 3]" : ""}]"
-
-# a third of the M7 tracks left to the chip
-# Every third track (0.144 um past each 0.192 um step) must carry no wire of
-# the block, supply straps included, and must not be in its track grid.
-set layer [[ord::get_db_tech] findLayer M7]
-set grid [$block findTrackGrid $layer]
-set block_tracks {}
-for {set pattern 0} {$pattern < [$grid getNumGridPatternsX]} {incr pattern} {
-  lassign [$grid getGridPatternX $pattern] origin count step
-  for {set index 0} {$index < $count} {incr index} {
-    lappend block_tracks [expr {$origin + $index * $step}]
-  }
-}
-set pitch [ord::microns_to_dbu 0.192]
-set kept_offset [ord::microns_to_dbu 0.144]
-set on_kept 0
-foreach x $block_tracks {
-  if {($x - $kept_offset) % $pitch == 0} {
-    incr on_kept
-  }
-}
-set kept_count [expr {([[$block getDieArea] xMax] - $kept_offset) / $pitch + 1}]
-set total_tracks [expr {[llength $block_tracks] + $kept_count}]
-set crossing {}
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire getTechLayer] ne $layer} {
-        continue
-      }
-      set first [expr {([$wire xMin] - $kept_offset + $pitch - 1) / $pitch}]
-      set x [expr {$kept_offset + $first * $pitch}]
-      if {$x >= [$wire xMin] - [ord::microns_to_dbu 0.016] && $x <= [$wire xMax] + [ord::microns_to_dbu 0.016]} {
-        lappend crossing "[$net getName] at [um $x]"
-      }
-    }
-  }
-}
-verdict [expr {!$on_kept && ![llength $crossing]}] "every third M7 track kept free for the chip" \
-  [format "%d of %d tracks kept (%.1f%%), %d block tracks on them, %d straps on them" $kept_count $total_tracks \
-    [expr {100.0 * $kept_count / $total_tracks}] $on_kept [llength $crossing]]
+source $project/scripts/m7_track_targets.tcl
+source $project/scripts/power_source_targets.tcl
 
 # supply vias on every band register file
 # Only M4 to M5 vias count: they land on the file's own supply bars.

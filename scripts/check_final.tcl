@@ -1,0 +1,82 @@
+# Targets of one level on its final layout
+
+# CHECK_LEVEL names the level and CHECK_INPUT its 6_final.odb. A miss exits
+# with 1, and a check that cannot run, whatever the cause, with 2.
+set project [file normalize [file dirname [info script]]/..]
+
+if {[catch {
+  source $project/scripts/check_procs.tcl
+  set level $::env(CHECK_LEVEL)
+  read_db $::env(CHECK_INPUT)
+  set block [ord::get_db_block]
+
+  # A placed database would pass the M7 target with no signal wire to judge.
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    }
+  }
+  if {!$routed} {
+    error "$::env(CHECK_INPUT) holds no routed wires"
+  }
+
+  set die [box_um [$block getDieArea]]
+  lassign $die die_left die_bottom die_right die_top
+  set die_width [expr {$die_right - $die_left}]
+  set die_height [expr {$die_top - $die_bottom}]
+  lassign [box_um [$block getCoreArea]] core_left core_bottom core_right core_top
+
+  # utilization
+  # The partition's plan is 52% +/- 2 when it is placed. Cells only grow
+  # after that, so a final figure below 50% means that the core was enlarged.
+  set utilization [core_utilization $block]
+  set core_size [format "%.3f x %.3f um core" [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
+  if {$level eq "cpr_subcarrier"} {
+    verdict [expr {$utilization >= 50.0}] \
+      "utilization at least 50%, the floor of the 52% +/- 2 at placement (cells, taps and macros over the core)" \
+      [format "%.1f%% of a %s" $utilization $core_size]
+  } else {
+    puts [format "info  utilization (cells, taps and macros over the core): %.1f%% of a %s" $utilization $core_size]
+  }
+
+  # SLVT share of the standard cells
+  set count [dict create cells 0 slvt 0 fill 0 decap 0 tap 0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {![string match CORE* $type]} {
+      continue
+    }
+    if {$type eq "CORE_WELLTAP"} {
+      dict incr count tap
+    } elseif {$type eq "CORE_SPACER"} {
+      dict incr count [expr {[string match DECAP* [$master getName]] ? "decap" : "fill"}]
+    } else {
+      dict incr count cells
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        dict incr count slvt
+      }
+    }
+  }
+  set slvt_share [expr {100.0 * [dict get $count slvt] / max(1, [dict get $count cells])}]
+  verdict [expr {[dict get $count cells] > 0 && $slvt_share <= 25.0}] "SLVT at most 25% of the standard cells" \
+    [format "%.1f%% (%d of %d, leaving out %d fill, %d decap and %d tap cells)" $slvt_share \
+      [dict get $count slvt] [dict get $count cells] [dict get $count fill] [dict get $count decap] [dict get $count tap]]
+
+  # M7 tracks and connection points of the chip
+  if {$level eq "sarnen_cpr"} {
+    source $project/scripts/m7_track_targets.tcl
+    source $project/scripts/power_source_targets.tcl
+  }
+
+  # pin edges and order
+  set pins [signal_pins $block]
+  source $project/scripts/pin_targets_$level.tcl
+} message]} {
+  puts "ERROR  final check of [expr {[info exists level] ? $level : "a level"}] could not run: $message"
+  exit 2
+}
+
+puts "final check of $level: $failures failed"
+exit [expr {$failures ? 1 : 0}]
