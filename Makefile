@@ -47,13 +47,17 @@ PLACE_VARS = PLACE_DENSITY PLACE_PINS_ARGS PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLO
   POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL GPL_TIMING_DRIVEN \
   GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
   COMBINER_CHANNEL_COEFFS BAND_FENCE_HEIGHT FENCE_UTILIZATION
-CTS_VARS = CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL LEVEL_SDC HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+CTS_VARS = CTS_ARGS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL LEVEL_SDC HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 ROUTE_VARS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL ROUTING_LAYER_ADJUSTMENT DETAILED_ROUTE_ARGS
 FINAL_VARS = PRE_FINAL_REPORT_TCL USE_FILL GDS_ALLOW_EMPTY
 
 # Values of a stage's variables as the flow sees them, with the checkout's
 # own path taken out so that another clone hashes alike.
-settings = $(call orfs,$(1)) $(4) $(addprefix print-,$(2)) | sed 's|$(CURDIR)/||g' > $(BUILD)/$(1)/stamps/$(3).settings
+settings = $(call orfs,$(1)) $(4) $(addprefix print-,$(2)) | sed 's|$(CURDIR)/||g; /: *$$/d' > $(BUILD)/$(1)/stamps/$(3).settings
+
+# The top's final stage repairs once more on extracted parasitics, as an ECO
+# on the routed database.
+ECO_sarnen_cpr = flow/scripts/eco.tcl
 
 # stages of one level
 # Each stage's hash covers its own inputs and the previous stage's hash, and
@@ -93,7 +97,8 @@ $(BUILD)/$(1)/stamps/place.done: $(BUILD)/$(1)/stamps/place.hash $(BUILD)/$(1)/s
 
 $(BUILD)/$(1)/stamps/cts.hash: FORCE $(BUILD)/$(1)/stamps/place.hash
 	@$$(call settings,$(1),$$(CTS_VARS),cts)
-	@$$(stamp) $(BUILD)/$(1)/stamps/cts.settings $(BUILD)/$(1)/stamps/place.hash flow/scripts/post_cts.tcl
+	@$$(stamp) $(BUILD)/$(1)/stamps/cts.settings $(BUILD)/$(1)/stamps/place.hash flow/scripts/post_cts.tcl \
+	  $(wildcard flow/scripts/$(1)_pre_cts.tcl flow/scripts/$(1)_post_cts.tcl flow/scripts/$(1)_clock_balance.tcl)
 
 $(BUILD)/$(1)/stamps/cts.done: $(BUILD)/$(1)/stamps/cts.hash $(BUILD)/$(1)/stamps/place.done
 	$$(call orfs,$(1)) do-cts
@@ -101,7 +106,8 @@ $(BUILD)/$(1)/stamps/cts.done: $(BUILD)/$(1)/stamps/cts.hash $(BUILD)/$(1)/stamp
 
 $(BUILD)/$(1)/stamps/route.hash: FORCE $(BUILD)/$(1)/stamps/cts.hash
 	@$$(call settings,$(1),$$(ROUTE_VARS),route)
-	@$$(stamp) $(BUILD)/$(1)/stamps/route.settings $(BUILD)/$(1)/stamps/cts.hash
+	@$$(stamp) $(BUILD)/$(1)/stamps/route.settings $(BUILD)/$(1)/stamps/cts.hash \
+	  $(wildcard flow/scripts/$(1)_global_route.tcl)
 
 $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.hash $(BUILD)/$(1)/stamps/cts.done
 	$$(call orfs,$(1)) do-route
@@ -109,10 +115,12 @@ $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.hash $(BUILD)/$(1)/s
 
 $(BUILD)/$(1)/stamps/final.hash: FORCE $(BUILD)/$(1)/stamps/route.hash
 	@$$(call settings,$(1),$$(FINAL_VARS),final)
-	@$$(stamp) $(BUILD)/$(1)/stamps/final.settings $(BUILD)/$(1)/stamps/route.hash
+	@$$(stamp) $(BUILD)/$(1)/stamps/final.settings $(BUILD)/$(1)/stamps/route.hash $(ECO_$(1))
 
 $(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/final.hash $(BUILD)/$(1)/stamps/route.done
-	$$(call orfs,$(1)) do-finish do-gds
+	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(if $(ECO_$(1)),$$(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/$(ECO_$(1)) RUN_LOG_NAME_STEM=6_eco run)
+	$$(call orfs,$(1)) do-6_report elapsed do-gds
 	touch $$@
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
@@ -172,12 +180,12 @@ ci-flow:
 	scripts/ci_flow.sh
 
 # whole sign-off of both levels from final layouts
+# The command's reports go to build/signoff/ and their key lines to runs/.
 signoff:
 	$(MAKE) final-cpr_subcarrier
 	$(MAKE) abstract ABSTRACT_SOURCE=6_final
-	signoff run signoff/cpr_subcarrier.toml
 	$(MAKE) final-sarnen_cpr ABSTRACT_SOURCE=6_final
-	signoff run signoff/sarnen_cpr.toml
+	scripts/signoff_all.sh $(BUILD)
 
 clean-flow:
 	rm -rf $(BUILD)/cpr_subcarrier $(BUILD)/sarnen_cpr

@@ -57,3 +57,13 @@ export BAND_FENCE_HEIGHT ?= 16
 export FENCE_UTILIZATION ?= 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_scan_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_fence_release.tcl
+
+# clock tree
+# The register files join the register tree after it is built, and levels
+# are balanced across the clock gates' branches.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_post_cts.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_global_route.tcl
