@@ -64,11 +64,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
 # wires
 # Rerouting only the touched nets left the detailed router with close to a
 # million markers around the kept wires (run 08b). Every signal wire is
 # therefore taken out, and the nets are routed again along the global
-# route's guides.
+# route's guides, which the incremental global route has brought up to date.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -81,7 +83,6 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 981 "ECO: $destroyed signal wires taken out"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
 if {![design_is_routed]} {

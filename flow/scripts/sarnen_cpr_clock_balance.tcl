@@ -95,7 +95,7 @@ for {set pass 0} {$pass < 12} {incr pass} {
     }
     insert_buffer -buffer_cell $delay_cell -net $net_object -load_pins $pins \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clock_balance -net_name clock_balance
+      -buffer_name clock_balance -net_name clock_balance_net
     incr inserted
   }
   utl::info FLW 971 [format "clock balance pass %d: target %.1f ps, %d buffers" $pass $target $inserted]
