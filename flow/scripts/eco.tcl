@@ -37,15 +37,18 @@ foreach inst [$block getInsts] {
 }
 
 # repair
+# Routing every net again moves the slack by a few tens of ps (run 08c:
+# -12 ps setup and -3 ps hold at sign-off after a clean repair), so the
+# repair keeps 25 ps of margin each way and 20% on slew and capacitance.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 25 -verbose
 
 # Only new and resized cells move: the others are locked while the placer
 # legalizes.
@@ -91,8 +94,11 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-extract_and_read 6_eco_after
-report_state "after the ECO"
-
+# The database is written before extraction, which drops the router's
+# patches: written after it, the top showed 16,864 M2 minimum-area markers
+# (run 08c).
 file rename -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill_before_eco.odb
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+extract_and_read 6_eco_after
+report_state "after the ECO"

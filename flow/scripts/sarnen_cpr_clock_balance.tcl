@@ -86,12 +86,19 @@ for {set pass 0} {$pass < 12} {incr pass} {
       set net_object [get_nets -of_objects [get_pins $net]]
       lassign [[sta::sta_to_db_pin [get_pins $net]] getAvgXY] - x y
     } else {
+      # The buffers stand at the centre of the leaf's sinks. At the leaf
+      # driver they left a long wire to the sinks, with 86 ps of clock slew
+      # at typical (run 08c).
       set net_object [get_nets $net]
-      set driver [lindex [get_pins -of_objects $net_object -filter "direction == output"] 0]
-      if {$driver eq ""} {
-        continue
+      set x 0
+      set y 0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
       }
-      lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+      set x [expr {$x / [llength $pins]}]
+      set y [expr {$y / [llength $pins]}]
     }
     insert_buffer -buffer_cell $delay_cell -net $net_object -load_pins $pins \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
