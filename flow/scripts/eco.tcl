@@ -10,6 +10,11 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# The flow's stages set the cells that repair may not use, and this one must
+# too: without it the repair put HB1xp67 delay cells on long nets and the
+# clock gates' enables missed by 472 ps (run 08d).
+set_dont_use $::env(DONT_USE_CELLS)
+
 proc extract_and_read {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
