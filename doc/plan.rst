@@ -280,11 +280,13 @@ from its M6 pins, and 1.5% in the top, from the chip's connection points to ever
 The chip keeps a third of the M7 tracks over the block, evenly spread, so every third M7 track (0.064 um pitch) is left free and the
 top's M7 straps are single-track wires of 0.032 um. At 12.5 ohm/um, a strap of one net every 5.4 um that feeds a current density of
 about 2 uA/um2 carries 10.8 uA/um, and between two chip connections L apart it drops 10.8e-6 x 12.5 x L\ :sup:`2` / 8 volts at its
-middle. At L = 20 um that is 6.75 mV (0.96%), too much of the top's 10.5 mV, and at L = 15 um it is 3.8 mV. The first routed top
-(run 08) measured the drop with the connection points as its sources: 11.9 mV (1.69%) at L = 15 um and 8.3 mV (1.19%) at L = 10
-um, both at the band's register files. The drop therefore follows about 5.45 mV + 0.0285 mV/um\ :sup:`2` x L\ :sup:`2`, which
-allows L up to 13.3 um. The chip's M8 must join each M7 strap at least every 12 um, which gives about 9.5 mV (1.36%), and the top's
-drop is judged with those points as its sources (``scripts/power_sources.py`` writes them into the top's sign-off configuration).
+middle. At L = 20 um that is 6.75 mV (0.96%), too much of the top's 10.5 mV, and at L = 15 um it is 3.8 mV. The routed top
+measured more, with the connection points as its sources. Without the partitions' power (run 08a) it dropped 11.9 mV (1.69%)
+at L = 15 um and 8.3 mV (1.19%) at 10 um, at the band's register files. With each partition counting its own run's 34.4 mW
+(run 08d) it dropped 10.6 mV (1.52%) at 12 um, 9.4 mV (1.34%) at 10 um and 9.1 mV (1.29%) at 9 um, at the partitions' supply
+pins. The drop then follows about 6.6 mV + 0.028 mV/um\ :sup:`2` x L\ :sup:`2`, which allows L up to 11.8 um. The chip's
+M8 must therefore join each M7 strap at least every 10 um, and the top's drop is judged with those points as its sources
+(``scripts/power_sources.py`` writes them into the top's sign-off configuration).
 
 Size
 ----
@@ -295,6 +297,19 @@ within 8 to 10 from the first synthesis, to come nearest these sizes: the partit
 10 (run 01), so J = 8. Both levels came out larger than planned: 39,828 partition cells and 20,944 of the top's own at J = 8 after
 the combiner's carry-save change (runs 03 and 04). SLVT cells stay at or below 25% of each level's cells: synthesis uses RVT and LVT
 only, and SLVT enters only through timing repair after the clock tree (run 02).
+
+RTL freeze and outline
+----------------------
+
+The first full pass took both levels to GDS and through sign-off (runs 07 and 08). None of its reports, reviews or tests
+called for an RTL change: the spine's overflow was cured in the global route's capacity on M5, and the clock and timing
+misses in the flow. The RTL is therefore frozen as it stands in rtl/ since commit 4a8b607 (the combiner's carry-save stage 8),
+with the testbench of commit 63e0061. A later RTL change needs a reason from a report, a review or a failing test.
+
+The outline follows from the partitions' 52% starting utilization: partitions of 109.08 x 108 um, two columns with the
+11.976 um spine and 4.32 um margins, two rows with the 10.08 um channel, the 5.04 um south margin and the 49.68 um band.
+The die is 238.776 um wide and 280.8 um high, 67,048.3 um\ :sup:`2`. After the outline change it is 238.776 x 266.76 um
+(63,695.9 um\ :sup:`2`).
 
 Verification
 ------------

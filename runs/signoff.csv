@@ -21,3 +21,26 @@ cpr_subcarrier,setup_slack_ns,0.005395
 cpr_subcarrier,synth_cells,40441
 cpr_subcarrier,timed_endpoints,18055
 cpr_subcarrier,wire_length_um,193950
+sarnen_cpr,bench_c6_saturated_high,2846
+sarnen_cpr,bench_c6_saturated_low,3365
+sarnen_cpr,bench_cycles,3141
+sarnen_cpr,bench_reset_decision_errors,0
+sarnen_cpr,bench_restart_decision_errors,0
+sarnen_cpr,bench_steady_end_ns,2588.2
+sarnen_cpr,bench_steady_start_ns,920.2
+sarnen_cpr,bench_symbols_per_cycle,8
+sarnen_cpr,bench_tracking_decision_errors,0
+sarnen_cpr,bench_workload_decision_errors,0
+sarnen_cpr,cell_area_um2,3570.88
+sarnen_cpr,core_area_um2,65919
+sarnen_cpr,die_area_um2,67048.3
+sarnen_cpr,excepted_endpoints,8
+sarnen_cpr,exceptions,7
+sarnen_cpr,hold_slack_ns,-0.008967
+sarnen_cpr,max_delays_ns,1.111
+sarnen_cpr,period_ns,1.111
+sarnen_cpr,power_mw,175.764
+sarnen_cpr,setup_slack_ns,-0.471721
+sarnen_cpr,synth_cells,21981
+sarnen_cpr,timed_endpoints,10670
+sarnen_cpr,wire_length_um,294432

@@ -26,4 +26,8 @@ run  level               J         stage         WNS (ps)  TNS (ps)  hold (ps)  
 07a  ``cpr_subcarrier``  8         sign-off      -28.5     -373      +11.3      0         0    5,437       ``07-partition-signoff.rst``
 07b  ``cpr_subcarrier``  8         sign-off      +5.9      0         -62.7      0         0    5,550       ``07-partition-signoff.rst``
 07c  ``cpr_subcarrier``  8         sign-off      +5.4      0         +6.4       0         0    5,463       ``07-partition-signoff.rst``
+08a  ``sarnen_cpr``      8         sign-off      -144.6              -8.0       0         0    51,814      ``08-top-first-pass.rst``
+08b  ``sarnen_cpr``      8         ECO trial     -128.9              +6.3                                  ``08-top-first-pass.rst``
+08c  ``sarnen_cpr``      8         sign-off      -12.3               -3.1       0                          ``08-top-first-pass.rst``
+08d  ``sarnen_cpr``      8         sign-off      -471.7              -9.0       0         0    51,817      ``08-top-first-pass.rst``
 ===  ==================  ========  ============  ========  ========  =========  ========  ===  ==========  ===============================

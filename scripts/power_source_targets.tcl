@@ -43,7 +43,7 @@ foreach point $sources {
 }
 
 # Each point must lie on a strap of its net. Along a strap the points may be
-# at most 12 um apart, and at most 6 um from either end.
+# at most 10 um apart, and at most 5 um from either end.
 set off {}
 set rows {}
 foreach point $sources {
@@ -71,9 +71,9 @@ dict for {key ys} $rows {
     set widest_gap [tcl::mathfunc::max $widest_gap [expr {$upper - $lower}]]
   }
 }
-verdict [expr {[llength $sources] && ![llength $off] && $widest_gap <= [ord::microns_to_dbu 12.0]
-    && $widest_end <= [ord::microns_to_dbu 6.0]}] \
-  "chip connection points on their nets' M7 straps, at most 12 um apart and 6 um from the ends" \
+verdict [expr {[llength $sources] && ![llength $off] && $widest_gap <= [ord::microns_to_dbu 10.0]
+    && $widest_end <= [ord::microns_to_dbu 5.0]}] \
+  "chip connection points on their nets' M7 straps, at most 10 um apart and 5 um from the ends" \
   [format "%d points on %d straps, %d off%s, gaps up to %.3f um, %.3f um at the ends" [llength $sources] \
     [dict size $rows] [llength $off] [expr {[llength $off] ? " ([lrange $off 0 3])" : ""}] \
     [um $widest_gap] [um $widest_end]]

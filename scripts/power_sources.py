@@ -7,10 +7,10 @@ import re
 import sys
 from pathlib import Path
 
-# The chip's M8 joins every M7 strap at least this often. At 15 um the routed
-# top dropped 11.9 mV and at 10 um 8.3 mV (run 08a), so 12 um leaves about
-# 9.5 mV against the top's 10.5 mV.
-CONNECTION_PITCH = 12.0
+# The chip's M8 joins every M7 strap at least this often. With the
+# partitions' power, the routed top dropped 10.6 mV at 12 um and 9.4 mV at
+# 10 um (run 08d), against the top's 10.5 mV.
+CONNECTION_PITCH = 10.0
 
 BEGIN = "# begin chip connection points"
 END = "# end chip connection points"

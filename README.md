@@ -6,14 +6,24 @@ decision-directed products, and removes it before the demapper. It moves eight d
 900 MHz in ASAP7, as a top level (`sarnen_cpr`) with four hardened subcarrier partitions (`cpr_subcarrier`, `u_sc0` to
 `u_sc3`) and twelve 128 x 64 register files.
 
-**Status: not signed off.** The partition `cpr_subcarrier` passes sign-off on its own (`SIGNOFF PASS`, run 07d, flow of
-commit a82d33a). The top is placed and has a clock tree but does not route yet, so the block as a whole is not signed off.
-The figures below come from the commits and runs named beside them.
+**Status: not signed off.** The partition `cpr_subcarrier` passes sign-off (`SIGNOFF PASS`, run 07d, judged again on
+the same layout in this pass). The top `sarnen_cpr` has been through its first full pass to GDS (run 08d, flow of commit
+be25016): it routes with no overflow, and of its sign-off checks only slack, electrical, clocks and routing (one marker)
+remain open, each in `signoff/pending` with its figure. Its IR drop missed at 12 um between chip connections and passes
+at the 10 um that the plan now derives. The RTL is frozen (see below). The figures come from
+the runs and commits named beside them.
 
-![top level after the clock tree, run 06c](runs/layout_top.png)
+![top level after routing, run 08d](runs/layout_top.png)
 
-The top level after the clock tree (run 06c): four partitions in a 2x2 array, the deskew register files upright in the north
-band, the combiner's cells in the spine and the horizontal channel. Drawn by `scripts/layout_picture.tcl`.
+The routed top (run 08d): four partitions in a 2x2 array, the deskew register files
+upright in the north band, the combiner's cells in the spine and the horizontal channel. Drawn by `scripts/layout_picture.tcl`.
+
+## RTL freeze and outline
+
+The RTL is frozen as it stands in `rtl/` since commit 4a8b607, with the testbench of commit 63e0061. The first full pass
+(runs 07 and 08) asked for no RTL change: the spine's routing was cured in the flow. A later RTL change needs a reason from
+a report, a review or a failing test. The die outline that the partitions' 52% starting utilization gives is 238.776 x
+280.8 um, 67,048.3 um2 (doc/plan.rst, section RTL freeze and outline).
 
 ## Targets and results
 
@@ -23,38 +33,48 @@ band, the combiner's cells in the spine and the horizontal channel. Drawn by `sc
 | estimation loop | at most 10 cycles | 9 register stages (`make check-loop`) | own check, a82d33a |
 | partition setup, 1.111 ns at SS, 5% OCV | slack at least 0 | +5.4 ps functional, +7.2 ns shift (sign-off, extracted) | 07c, a82d33a |
 | partition hold at FF and SS | slack at least 0 | +6.4 ps functional, +15.9 ps shift | 07c, a82d33a |
-| top setup, 1.111 ns at SS | slack at least 0 | +27.5 ps placed, ideal clocks; **-43.1 ps** after the clock tree, placement parasitics | 04b, 06c |
-| top global route | no overflow | **2,719** at the platform's capacity | 06c |
+| top setup, 1.111 ns at SS | slack at least 0 | **-471.7 ps** (clock gate enables, 39 endpoints); -12.3 ps in 08c | 08d, be25016 |
+| top hold at SS, TT, FF | slack at least 0 | **-8.5 ps** at FF (`cfg_in_data`, 4 endpoints) | 08d |
+| flat timing, both levels, SS and FF | slack at least 0 | setup -471.7 ps; hold -10.2 ps at FF (top to top); inside the partitions +5.4 ps setup, +10.4 ps hold | 08d, own check |
+| top global route | no overflow | 0 (2,719 in run 06c) | 08a to 08d |
+| top detailed route | no marker | 1 M6 spacing marker at `u_sc1`'s edge after the ECO | 08d |
+| port registers' clock | within 55.6 ps of the mean | 59.0 ps at SS, 63.0 ps at FF (12 registers of lane 3); 137.7 ps before balancing | 08d, 08a |
+| insertion delay, partitions | their registers at the top's mean (B4) | 493 to 516 ps at the clk pins, registers -15.2 to +8.5 ps from the flat mean at SS | 08d, own check |
+| clock slew at typical | 60 ps | partition 26.2 ps; top **81.1 ps** at one pin (`rst_spine`) | 07c, 08d |
+| data slew and capacitance | Liberty and SDC limits | **31 pins** over 320 ps at SS, one over 23 fF | 08d |
 | partition static IR drop | 0.5% (of the 2% shared) | 0.24% | 07c, a82d33a |
-| top static IR drop | 1.5%, from the chip's M8 joins every 15 um | not measured (top not routed) | |
+| top static IR drop | 1.5%, from the chip's M8 joins | 1.52% with chip connections every 12 um (full run); 1.34% VDD and 1.31% VSS every 10 um, the committed pitch (`--only ir`) | 08d |
+| summed IR drop | 2% | 1.58% VDD, 1.55% VSS (partition 0.24% plus top 1.34%) | own check |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (DRC on 36 of 121 windows) | 07d, a82d33a |
-| clock slew at typical | 60 ps | 26.2 ps (partition) | 07c |
-| SLVT share | at most 25% per level | partition 0% at synthesis, 0.1% after the clock tree | 05 |
-| partition utilization | 52% at the start | 51.4% placed, 53.6% final | 03a, 07c |
+| top sign-off | `SIGNOFF PASS` | FAIL: open items above | 08d |
+| SLVT share | at most 25% per level | partition 0.2% final; top 0.9% (252 of 27,392) | 07d, 08d |
+| utilization | partition 52% at the start | 51.4% placed, 53.6% final | 03a, 07c |
 | channels | at most 12 um | spine 11.976 um, horizontal channel 10.08 um | floorplan check |
-| M7 tracks for the chip | a third, evenly spread | 1,243 of 3,731 tracks (33.3%) free of the block | 06a |
+| M7 tracks for the chip | a third, evenly spread | 1,243 of 3,731 tracks kept (33.3%), no routed shape on them | 08d, own check |
 | band after the outline change | keeps the register files | 35.64 um of 49.68 um remain (register files 33.6 um) | floorplan check |
-| pins | sides and order as specified | passed on both placed levels | floorplan check |
+| pins | sides and order as specified | passed on both final layouts | own check |
 | partition cells | planned 29,000 (sign-off limit 58,000) | 40,441 at synthesis | 07c |
-| top's own cells | planned 12,000 (sign-off limit 24,000) | 21,981 at synthesis | 06 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; survivors listed below | CI, 3dc6ad3 |
-| coverage | 90% of lines and branches | 100% of 478 lines and 182 branches | CI, 3dc6ad3 |
+| top's own cells | planned 12,000 (sign-off limit 24,000) | 21,981 at synthesis | 08 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; survivors listed below | CI, 3dc6ad3; 08d |
+| coverage | 90% of lines and branches | 100% of 478 lines and 182 branches | CI, 3dc6ad3; 08d |
 
-Power from the bench's workload on the routed partition is 34.4 mW (run 07c), about 13 mW of it in the register files; it rests on the
-register file's typical-only model and is an estimate.
+Power from the bench's workload on the routed partition is 34.4 mW (run 07c), about 13 mW of it in the register files; the
+routed top with its four partitions draws 175.8 mW (run 08d). Both rest on the register file's typical-only model and are
+estimates.
 
 ## What is open
 
 Every open item stands in `signoff/pending` with its figure. The main ones:
 
-- The top does not route. Its combiner's stage 8 (about 14,500 cells and 1,940 um2 after the carry-save change that met
-  placement timing) does not fit the 12 um spine with the loop's buses (runs 04 and 06, review item B1). Fencing it into the
-  channel halved the spine's cells but left an overflow of 2,719. The next step is in the RTL: add the pair sums in stage 8
-  and take the Booth product in stage 9, which makes the loop 10 cycles, the limit, and needs the review that the
-  requirements ask for on an architecture change.
-- Not run yet: flat timing across both levels, insertion delay and skew at the port registers across levels (B4), the
-  summed IR drop with the top's chip connections (B3), the top's scan shift on a routed netlist, the outline-change
-  revision and the hand-off views. `runs/signoff.csv` holds the partition's figures only. The RTL is not frozen.
+- Top setup. In 08d the clock gates' enables miss by up to 472 ps: the ECO stage ran without the flow's list of cells that
+  repair may not use, and put slow HB1xp67 delay cells on long nets. The gates' clock also arrives about 450 ps before the
+  balanced leaves, which leaves the enable paths only about half a period. Run 08c, the same flow before that ECO change,
+  missed by only 12.3 ps. The fix in `flow/scripts/eco.tcl` (the ECO now sets the dont-use list) is committed and its run
+  is not yet judged.
+- Hold at the configuration inputs (-8.5 ps at FF), 31 slew misses on long nets, one clock pin at 81 ps of slew, lane 3's
+  input registers 59 to 63 ps from the mean, one M6 spacing marker at `u_sc1`'s edge.
+- Top IR drop: see the table. The chip connection pitch is derived in doc/plan.rst.
+- Not run yet: the outline-change revision and the hand-off views.
 - Mutant survivors: the restart condition on the partition's slicer-level register cannot be shown at the top's ports,
   because the top holds `slicer_level_in` at the active level from a restart's launch and the words around the restart are
   dropped. A saturation term of the combiner's stage 9 (`g_coeff[0].negative`) changes E only for window sums beyond their
@@ -89,8 +109,11 @@ KLayout, GNU make and Python 3 with NumPy. `.ci/run` installs the Debian and Pyt
 | `make place-cpr_subcarrier`, `make place-sarnen_cpr` | a level through placement |
 | `make final-cpr_subcarrier`, `make final-sarnen_cpr` | a level to GDS |
 | `make abstract ABSTRACT_SOURCE=6_final` | the partition's LEF and one Liberty view per corner, each in its own session |
-| `make signoff` | both levels to GDS and `signoff run` on each |
+| `make signoff` | both levels to GDS, `signoff run` on each, the own checks on the final layouts, key lines into `runs/` |
 | `make checks` | the own checks: four-state reset, loop latency, scan shift on both levels |
+| `make -f checks.mk check-flat-timing check-clock-levels FLAT_FLOW=PATH` | flat timing of both final netlists with each copy's SPEF, both modes at SS and FF; clock arrivals across the levels |
+| `make -f checks.mk check-final-sarnen_cpr FINAL_FLOW=PATH` | utilization, SLVT share, pins and free M7 tracks on a final layout (also `check-final-cpr_subcarrier`) |
+| `make -f checks.mk check-ir-sum` | both levels' drops from their sign-off reports, added per rail |
 | `python3 -m unittest discover -s model -p 'test_*.py'` | the model's tests |
 | `python3 model/gen_cases.py` | regenerates the model vectors in `tests/cases/` |
 
