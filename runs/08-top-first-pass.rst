@@ -166,6 +166,8 @@ clock levels, SS                       pass: partitions' clk pins 493 to 516 ps,
 clock levels, FF                       miss: lane 3's input registers 64.1 ps from the flat mean (12 registers)
 final targets, top                     pass: SLVT 0.9%, 1,243 of 3,731 M7 tracks kept (33.3%) with no shape on
                                        them, chip connection points on their straps, pins on their edges in order
+scan shift, routed top                 pass: 40 chains (8 of the top, 8 in each partition), 0 wrong bits
+loop latency, routed netlists          pass: 9 register stages (limit 10)
 IR with connection points every 10 um  1.34% VDD, 1.31% VSS (``--only ir``); with the partition's 0.24% the sum is
                                        1.58% and 1.55% (``check-ir-sum``)
 =====================================  ======================================================================

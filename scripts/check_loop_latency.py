@@ -49,7 +49,17 @@ def synthesize(arguments, work):
 
     if arguments.netlist:
         lines.append(f"read_verilog -sv -lib {macro}")
-        lines.append(f"read_verilog -lib {Path(arguments.flow_home) / 'platforms/asap7/verilog/stdcell/empty.v'}")
+        # Physical cells have no function. The platform's stubs cover only the
+        # RVT ones, and a final netlist holds fillers and decaps of every flavor.
+        empty = Path(arguments.flow_home) / "platforms/asap7/verilog/stdcell/empty.v"
+        stubbed = set(re.findall(r"^module (\w+)", empty.read_text(), re.M))
+        physical = set()
+        for name in arguments.netlist:
+            physical |= set(re.findall(r"^\s*((?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(?:R|L|SL))\s", Path(name).read_text(), re.M))
+        stubs = work / "physical_cells.v"
+        stubs.write_text("".join(f"module {cell};\nendmodule\n" for cell in sorted(physical - stubbed)))
+        lines.append(f"read_verilog -lib {empty}")
+        lines.append(f"read_verilog -lib {stubs}")
         lines += [f"read_verilog {Path(name).resolve()}" for name in arguments.netlist]
         lines += [f"hierarchy -check -top {arguments.top}", "flatten"]
     else:

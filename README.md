@@ -30,7 +30,8 @@ a report, a review or a failing test. The die outline that the partitions' 52% s
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | throughput | 8 symbols per cycle | 8.000 (bench workload, every output word checked) | bench, 3dc6ad3 |
-| estimation loop | at most 10 cycles | 9 register stages (`make check-loop`) | own check, a82d33a |
+| estimation loop | at most 10 cycles | 9 register stages on the RTL and on both routed netlists | own check, a82d33a; 08d |
+| scan shift | every chain shifts | 40 chains of the routed top, 202 to 433 flops, 0 wrong bits; 8 of the partition | own check, 08d |
 | partition setup, 1.111 ns at SS, 5% OCV | slack at least 0 | +5.4 ps functional, +7.2 ns shift (sign-off, extracted) | 07c, a82d33a |
 | partition hold at FF and SS | slack at least 0 | +6.4 ps functional, +15.9 ps shift | 07c, a82d33a |
 | top setup, 1.111 ns at SS | slack at least 0 | **-471.7 ps** (clock gate enables, 39 endpoints); -12.3 ps in 08c | 08d, be25016 |
