@@ -3,9 +3,9 @@ Run 08: the top's first full pass
 
 The top went to GDS on the partition's views from its signed-off layout (run 07d), written one corner per session from
 an SDC without ``set_driving_cell`` (``make abstract ABSTRACT_SOURCE=6_final``). The RTL is the one of run 06, so the
-combiner's stage 8 still holds about 1,940 um2. Four builds followed each other, each restarting from the first stage
+combiner's stage 8 still holds about 1,940 um2. Five builds followed each other, each restarting from the first stage
 that changed: 08a routed the top for the first time, 08b tried the ECO stage on a copy of 08a, 08c balanced the clock
-tree and ran the ECO, and 08d fixed what 08c's sign-off found.
+tree and ran the ECO, 08d fixed what 08c's sign-off found, and 08e ran the corrected ECO on 08d's routed database.
 
 Routing the spine
 -----------------
@@ -150,7 +150,7 @@ layout into ``build/signoff/cpr_subcarrier`` (``SIGNOFF PASS``). The worst path:
 The ECO session never read the flow's list of cells that repair may not use, so its repair took HB1xp67 and HB4xp67 delay
 cells as buffers. The clock gates sit upstream of the balance buffers, about 450 ps before the leaves, so their enables
 have only about half a period, and these cells used it up. ``flow/scripts/eco.tcl`` now sets the list, and the ECO was run
-again on 08d's routed database (build ``build/top/g``, judged separately).
+again on 08d's routed database as run 08e.
 
 The own checks on 08d:
 
@@ -174,6 +174,47 @@ IR with connection points every 10 um  1.34% VDD, 1.31% VSS (``--only ir``); wit
 
 The one balance buffer chain per partition cut the clock slew at the partitions' clk pins from 229 ps (08a) to 72 ps, and
 hold inside ``u_sc0`` and ``u_sc3`` went from -4.2 to +10.4 ps in the flat timing.
+
+Run 08e
+-------
+
+08e is 08d's routed database through the final stage again, with the ECO that sets the dont-use list (build
+``build/top/g``, flow of commit 7cd5b24). ``signoff run signoff/sarnen_cpr.toml -D flow=build/top/g --record`` gave
+``SIGNOFF FAIL`` with 25 checks passed: ir (1.34% with connection points every 10 um), lvs, drc (0 beyond the stock
+classes), routing (0 markers, so its pending row is gone), equiv, gatesim, levels and the rest. Open::
+
+    fail setup/func/SS: -0.06347 ns (at least 0), u_advance.adv_local$_DFF_P_/QN to u_combiner.u_gate.u_icg/ENA; 19 of 4179
+         endpoints miss
+    fail hold/func/TT: -0.008737 ns (at least 0), cfg_in_data[20] to u_config.u_input.skid_data[20]$_DFFE_PP_/D
+    fail slew/func/SS: 15 pins over; worst place3537/A 0.5889 ns (at most 0.32)
+    fail port_skew/func/FF/clk: 0.066092 ns (at most 0.05555), u_deskew3.input_data[59]$_DFF_P_/CLK at 0.492, mean 0.4259
+    fail slew/func/TT: 81.275 ps (at most 60), rst_spine$_DFF_P_/CLK; 1 of 1624 pins over
+
+==========================  ==========  ==========  ==========  ==========
+figure                      08a         08c         08d         08e
+==========================  ==========  ==========  ==========  ==========
+setup, func, SS             -144.6 ps   -12.3 ps    -471.7 ps   -63.5 ps
+hold, worst corner          -8.0 ps     -3.1 ps     -9.0 ps     -8.7 ps
+pins over the slew limit    228         102         31          15
+port registers off mean     137.7 ps    61.8 ps     63.0 ps     66.1 ps
+clock slew at typical       343.8 ps    85.8 ps     81.1 ps     81.3 ps
+router markers              0           16,864      1           0
+IR drop (sources)           1.69% (15)  not run     1.52% (12)  1.34% (10)
+==========================  ==========  ==========  ==========  ==========
+
+The flat timing of 08e: setup -93.1 ps at SS (76 endpoints) and hold -8.8 ps at FF in the functional mode, setup met and
+hold -8.9 ps at FF in shift; inside the partitions as in 08d. Clock levels passed at SS (port registers at most 46.0 ps
+from the flat mean, partitions' registers within 18.1 ps) and missed at FF (lane 3 at 65.7 ps). The summed IR drop is
+1.58% (VDD) and 1.55% (VSS).
+
+What the remaining misses point at, for the next run:
+
+- The clock gates stand upstream of the balance buffers, so their enables lose the 150 to 450 ps that the leaves gained.
+  The balance should delay the gates' own clock with their branches, not the leaves below them.
+- Lane 3's input registers are the latest leaf, which set the balance target 10 ps below them; the other port registers
+  were raised to it, but the mean of all registers stays about 60 ps earlier. A target at the port registers' mean, or a
+  faster branch to lane 3, would close it.
+- ``cfg_in_data`` hold and the last slew misses sit on nets that the ECO's full reroute changed after the repair had met.
 
 Not run or not judged here
 --------------------------

@@ -30,4 +30,5 @@ run  level               J         stage         WNS (ps)  TNS (ps)  hold (ps)  
 08b  ``sarnen_cpr``      8         ECO trial     -128.9              +6.3                                  ``08-top-first-pass.rst``
 08c  ``sarnen_cpr``      8         sign-off      -12.3               -3.1       0                          ``08-top-first-pass.rst``
 08d  ``sarnen_cpr``      8         sign-off      -471.7              -9.0       0         0    51,817      ``08-top-first-pass.rst``
+08e  ``sarnen_cpr``      8         sign-off      -63.5               -8.7       0         0    51,817      ``08-top-first-pass.rst``
 ===  ==================  ========  ============  ========  ========  =========  ========  ===  ==========  ===============================

@@ -7,15 +7,14 @@ decision-directed products, and removes it before the demapper. It moves eight d
 `u_sc3`) and twelve 128 x 64 register files.
 
 **Status: not signed off.** The partition `cpr_subcarrier` passes sign-off (`SIGNOFF PASS`, run 07d, judged again on
-the same layout in this pass). The top `sarnen_cpr` has been through its first full pass to GDS (run 08d, flow of commit
-be25016): it routes with no overflow, and of its sign-off checks only slack, electrical, clocks and routing (one marker)
-remain open, each in `signoff/pending` with its figure. Its IR drop missed at 12 um between chip connections and passes
-at the 10 um that the plan now derives. The RTL is frozen (see below). The figures come from
+the same layout in this pass). The top `sarnen_cpr` has been through its first full pass to GDS (run 08e, flow of commit
+7cd5b24): `signoff run` passes 25 of its checks, IR drop, DRC, LVS, routing and equivalence among them, and leaves slack,
+clocks and electrical open, each in `signoff/pending` with its figure. The RTL is frozen (see below). The figures come from
 the runs and commits named beside them.
 
-![top level after routing, run 08d](runs/layout_top.png)
+![top level after routing, run 08e](runs/layout_top.png)
 
-The routed top (run 08d): four partitions in a 2x2 array, the deskew register files
+The routed top (run 08e): four partitions in a 2x2 array, the deskew register files
 upright in the north band, the combiner's cells in the spine and the horizontal channel. Drawn by `scripts/layout_picture.tcl`.
 
 ## RTL freeze and outline
@@ -34,20 +33,20 @@ a report, a review or a failing test. The die outline that the partitions' 52% s
 | scan shift | every chain shifts | 40 chains of the routed top, 202 to 433 flops, 0 wrong bits; 8 of the partition | own check, 08d |
 | partition setup, 1.111 ns at SS, 5% OCV | slack at least 0 | +5.4 ps functional, +7.2 ns shift (sign-off, extracted) | 07c, a82d33a |
 | partition hold at FF and SS | slack at least 0 | +6.4 ps functional, +15.9 ps shift | 07c, a82d33a |
-| top setup, 1.111 ns at SS | slack at least 0 | **-471.7 ps** (clock gate enables, 39 endpoints); -12.3 ps in 08c | 08d, be25016 |
-| top hold at SS, TT, FF | slack at least 0 | **-8.5 ps** at FF (`cfg_in_data`, 4 endpoints) | 08d |
-| flat timing, both levels, SS and FF | slack at least 0 | setup -471.7 ps; hold -10.2 ps at FF (top to top); inside the partitions +5.4 ps setup, +10.4 ps hold | 08d, own check |
+| top setup, 1.111 ns at SS | slack at least 0 | **-63.5 ps** (clock gate enables, 19 endpoints); -144.6 ps in 08a | 08e, 7cd5b24 |
+| top hold at SS, TT, FF | slack at least 0 | **-8.7 ps** at TT (`cfg_in_data`, up to 9 endpoints) | 08e |
+| flat timing, both levels, SS and FF | slack at least 0 | setup **-93.1 ps**; hold **-8.8 ps** at FF (top to top); inside the partitions +5.4 ps setup, +10.4 ps hold | 08e, 08d, own check |
 | top global route | no overflow | 0 (2,719 in run 06c) | 08a to 08d |
-| top detailed route | no marker | 1 M6 spacing marker at `u_sc1`'s edge after the ECO | 08d |
-| port registers' clock | within 55.6 ps of the mean | 59.0 ps at SS, 63.0 ps at FF (12 registers of lane 3); 137.7 ps before balancing | 08d, 08a |
-| insertion delay, partitions | their registers at the top's mean (B4) | 493 to 516 ps at the clk pins, registers -15.2 to +8.5 ps from the flat mean at SS | 08d, own check |
-| clock slew at typical | 60 ps | partition 26.2 ps; top **81.1 ps** at one pin (`rst_spine`) | 07c, 08d |
-| data slew and capacitance | Liberty and SDC limits | **31 pins** over 320 ps at SS, one over 23 fF | 08d |
+| top detailed route | no marker | 0 markers | 08e |
+| port registers' clock | within 55.6 ps of the mean | **62.5 ps** at SS, 66.1 ps at FF (12 registers of lane 3); 137.7 ps before balancing | 08e, 08a |
+| insertion delay, partitions | their registers at the top's mean (B4) | 498 to 526 ps at the clk pins, registers -18.1 to +9.5 ps from the flat mean at SS | 08e, own check |
+| clock slew at typical | 60 ps | partition 26.2 ps; top **81.3 ps** at one pin (`rst_spine`) | 07c, 08e |
+| data slew and capacitance | Liberty and SDC limits | **15 pins** over 320 ps at SS (worst 589 ps) | 08e |
 | partition static IR drop | 0.5% (of the 2% shared) | 0.24% | 07c, a82d33a |
-| top static IR drop | 1.5%, from the chip's M8 joins | 1.52% with chip connections every 12 um (full run); 1.34% VDD and 1.31% VSS every 10 um, the committed pitch (`--only ir`) | 08d |
-| summed IR drop | 2% | 1.58% VDD, 1.55% VSS (partition 0.24% plus top 1.34%) | own check |
+| top static IR drop | 1.5%, from the chip's M8 joins | 1.34% VDD, 1.31% VSS with chip connections every 10 um (1.52% at 12 um in 08d) | 08e |
+| summed IR drop | 2% | 1.58% VDD, 1.55% VSS (partition 0.24% plus top 1.34%) | own check, 08e |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (DRC on 36 of 121 windows) | 07d, a82d33a |
-| top sign-off | `SIGNOFF PASS` | FAIL: open items above | 08d |
+| top sign-off | `SIGNOFF PASS` | FAIL: 25 checks pass, slack, clocks and electrical open | 08e |
 | SLVT share | at most 25% per level | partition 0.2% final; top 0.9% (252 of 27,392) | 07d, 08d |
 | utilization | partition 52% at the start | 51.4% placed, 53.6% final | 03a, 07c |
 | channels | at most 12 um | spine 11.976 um, horizontal channel 10.08 um | floorplan check |
@@ -60,22 +59,21 @@ a report, a review or a failing test. The die outline that the partitions' 52% s
 | coverage | 90% of lines and branches | 100% of 478 lines and 182 branches | CI, 3dc6ad3; 08d |
 
 Power from the bench's workload on the routed partition is 34.4 mW (run 07c), about 13 mW of it in the register files; the
-routed top with its four partitions draws 175.8 mW (run 08d). Both rest on the register file's typical-only model and are
+routed top with its four partitions draws 175.8 mW (run 08e). Both rest on the register file's typical-only model and are
 estimates.
 
 ## What is open
 
 Every open item stands in `signoff/pending` with its figure. The main ones:
 
-- Top setup. In 08d the clock gates' enables miss by up to 472 ps: the ECO stage ran without the flow's list of cells that
-  repair may not use, and put slow HB1xp67 delay cells on long nets. The gates' clock also arrives about 450 ps before the
-  balanced leaves, which leaves the enable paths only about half a period. Run 08c, the same flow before that ECO change,
-  missed by only 12.3 ps. The fix in `flow/scripts/eco.tcl` (the ECO now sets the dont-use list) is committed and its run
-  is not yet judged.
-- Hold at the configuration inputs (-8.5 ps at FF), 31 slew misses on long nets, one clock pin at 81 ps of slew, lane 3's
-  input registers 59 to 63 ps from the mean, one M6 spacing marker at `u_sc1`'s edge.
-- Top IR drop: see the table. The chip connection pitch is derived in doc/plan.rst.
-- Not run yet: the outline-change revision and the hand-off views.
+- Top setup and hold. The clock gates' enables miss by 63.5 ps: the gates stand upstream of the leaf balancing buffers,
+  so their clock arrives about 450 ps before the leaves and the enables have about half a period. The balance should delay
+  the gates with their branches. Hold misses by 8.7 ps on `cfg_in_data` after the ECO's full reroute.
+- Clocks and slew: lane 3's input registers 62.5 to 66.1 ps from the mean (the balance target sat at that latest leaf),
+  one clock pin at 81.3 ps of slew, 15 data pins over the slew limit.
+- The chip connection pitch (10 um) is derived in doc/plan.rst from the routed top's drop.
+- Not run yet: the outline-change revision and the hand-off views, and `make signoff` end to end from a clean checkout (its
+  parts ran one by one in this pass).
 - Mutant survivors: the restart condition on the partition's slicer-level register cannot be shown at the top's ports,
   because the top holds `slicer_level_in` at the active level from a restart's launch and the words around the restart are
   dropped. A saturation term of the combiner's stage 9 (`g_coeff[0].negative`) changes E only for window sums beyond their
