@@ -29,3 +29,8 @@ macro_mw.fakeregfile_128x64 = 1.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: 109.08 x 108.0 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11781.0

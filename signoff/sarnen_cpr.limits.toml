@@ -78,3 +78,8 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 8.0
+
+# outline at RTL freeze: 238.776 x 280.8 um from 52% starting utilization of the partitions
+[[goal]]
+figure = "die_area_um2"
+max = 67049.0
