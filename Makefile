@@ -46,9 +46,10 @@ FLOORPLAN_VARS = DIE_AREA CORE_AREA WEST_MARGIN SOUTH_MARGIN SPINE CHANNEL CORNE
 PLACE_VARS = PLACE_DENSITY PLACE_PINS_ARGS PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL \
   POST_GLOBAL_PLACE_TCL POST_DETAIL_PLACE_TCL GPL_TIMING_DRIVEN \
   GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
-  COMBINER_CHANNEL_COEFFS BAND_FENCE_HEIGHT FENCE_UTILIZATION
-CTS_VARS = CTS_ARGS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL LEVEL_SDC HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
-ROUTE_VARS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL ROUTING_LAYER_ADJUSTMENT DETAILED_ROUTE_ARGS
+  COMBINER_CHANNEL_COEFFS BAND_FENCE_HEIGHT FENCE_UTILIZATION SLEW_MARGIN CAP_MARGIN
+CTS_VARS = CTS_ARGS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL LEVEL_SDC HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+  SLEW_MARGIN CAP_MARGIN
+ROUTE_VARS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL ROUTING_LAYER_ADJUSTMENT DETAILED_ROUTE_ARGS SLEW_MARGIN CAP_MARGIN
 FINAL_VARS = PRE_FINAL_REPORT_TCL USE_FILL GDS_ALLOW_EMPTY
 
 # Values of a stage's variables as the flow sees them, with the checkout's
@@ -58,6 +59,11 @@ settings = $(call orfs,$(1)) $(4) $(addprefix print-,$(2)) | sed 's|$(CURDIR)/||
 # The top's final stage repairs once more on extracted parasitics, as an ECO
 # on the routed database.
 ECO_sarnen_cpr = flow/scripts/eco.tcl
+
+# Sign-off judges hold at the typical corner too, where the top missed an
+# input's hold by 8.7 ps that neither flow corner showed (run 08e), so the ECO
+# repairs at all three.
+ECO_CORNERS = slow typical fast
 
 # stages of one level
 # Each stage's hash covers its own inputs and the previous stage's hash, and
@@ -107,7 +113,7 @@ $(BUILD)/$(1)/stamps/cts.done: $(BUILD)/$(1)/stamps/cts.hash $(BUILD)/$(1)/stamp
 $(BUILD)/$(1)/stamps/route.hash: FORCE $(BUILD)/$(1)/stamps/cts.hash
 	@$$(call settings,$(1),$$(ROUTE_VARS),route)
 	@$$(stamp) $(BUILD)/$(1)/stamps/route.settings $(BUILD)/$(1)/stamps/cts.hash \
-	  $(wildcard flow/scripts/$(1)_global_route.tcl)
+	  $(wildcard flow/scripts/$(1)_global_route.tcl flow/scripts/$(1)_post_global_route.tcl)
 
 $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.hash $(BUILD)/$(1)/stamps/cts.done
 	$$(call orfs,$(1)) do-route
@@ -115,11 +121,12 @@ $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.hash $(BUILD)/$(1)/s
 
 $(BUILD)/$(1)/stamps/final.hash: FORCE $(BUILD)/$(1)/stamps/route.hash
 	@$$(call settings,$(1),$$(FINAL_VARS),final)
-	@$$(stamp) $(BUILD)/$(1)/stamps/final.settings $(BUILD)/$(1)/stamps/route.hash $(ECO_$(1))
+	@$$(stamp) $(BUILD)/$(1)/stamps/final.settings $(BUILD)/$(1)/stamps/route.hash $(ECO_$(1)) \
+	  $(if $(ECO_$(1)),'setting:ECO_CORNERS=$(ECO_CORNERS)')
 
 $(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/final.hash $(BUILD)/$(1)/stamps/route.done
 	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	$(if $(ECO_$(1)),$$(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/$(ECO_$(1)) RUN_LOG_NAME_STEM=6_eco run)
+	$(if $(ECO_$(1)),$$(call orfs,$(1)) 'CORNERS=$(ECO_CORNERS)' RUN_SCRIPT=$(CURDIR)/$(ECO_$(1)) RUN_LOG_NAME_STEM=6_eco run)
 	$$(call orfs,$(1)) do-6_report elapsed do-gds
 	touch $$@
 
@@ -191,3 +198,5 @@ clean-flow:
 	rm -rf $(BUILD)/cpr_subcarrier $(BUILD)/sarnen_cpr
 
 FORCE:
+
+

@@ -58,12 +58,22 @@ export FENCE_UTILIZATION ?= 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_scan_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_fence_release.tcl
 
+# repair
+# Long broadcast nets (the gain's Booth digits, the estimate's fan-out) came
+# out of extraction up to 80% slower than estimated at placement (run 08e), so
+# every repair before routing keeps a fifth of the slew and capacitance limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # clock tree
-# The register files join the register tree after it is built, and levels
-# are balanced across the clock gates' branches.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# The register files join the register tree after it is built, and the
+# branches are balanced from their heads. Leaf clusters stay within 30 um: one
+# leaf joined the reset synchronizer at the west edge and the spine's reset
+# register (run 08e).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_post_cts.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/sarnen_cpr_post_global_route.tcl

@@ -9,8 +9,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # clock mux and scan held in capture
 # The mux passes clk and every scan cell captures, so the shift paths and the
 # clock gates' test enables are timed in shift mode only. The flow leaves the
-# scan enable free and times it as an input below, so that placement buffers its
-# load and repair fixes its hold, which shift mode needs.
+# scan enable free and gives it a hold budget below, so that repair fixes the
+# scan inputs' and the enable's hold, which shift mode needs. Its setup belongs
+# to shift mode, where it has a fifth of 10 ns.
 set_case_analysis 0 [get_ports scan_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
@@ -67,4 +68,5 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }

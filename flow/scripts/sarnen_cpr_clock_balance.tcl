@@ -1,15 +1,29 @@
-# Leaf latencies raised to the latest ones
+# Clock branches balanced from their heads
 
-# The tree builder left the top's leaves spread over about 230 ps at the slow
-# corner, the band's outer lanes latest, and the partitions' registers about
-# 80 ps ahead of the top's mean (run 08a). Both levels' port budgets count
-# from the mean arrival, and signoff holds the port registers within 55 ps of
-# it, so each early leaf net gets buffers in front of its sinks until it
-# reaches the latest leaves. A partition counts with its clk pin's arrival
-# plus the mid insertion delay of its slow view.
+# The tree builder leaves the top's sinks spread over about 200 ps at the slow
+# corner. Both levels' port budgets count from the mean arrival, and signoff
+# holds the port registers within 55 ps of it, so early sinks get delay
+# buffers until they reach the latest ones. A partition counts with its clk
+# pin's arrival plus the mid insertion delay of its slow view.
+#
+# The tree falls into branches, each with one head: a clock gate's clock pin,
+# a partition's clk pin, or the first buffer of the register tree. Sinks
+# inside a branch are raised to the branch's latest sink, and the branch as a
+# whole by buffers at its head, so that the delay stands above its gate.
+# Raised below the gate, the leaves had left the combiner's gate 450 ps early
+# and its enable with half a period (run 08e).
 set block [ord::get_db_block]
 set delay_cell BUFx4_ASAP7_75t_R
+set register_file_delay_cell BUFx12f_ASAP7_75t_R
 set tolerance 10.0
+set step_delay 20.0
+set register_file_step 40.0
+set delay_buffer_step 40.0
+
+# Sinks of one leaf net more than this far apart get buffers of their own.
+# One buffer at the centre of the reset synchronizer and the spine's reset
+# register, 100 um apart, gave 81 ps of clock slew at typical (run 08e).
+set ::cluster_size [ord::microns_to_dbu 30.0]
 
 # mid insertion delay of the partition's slow view, rising edge, in ps
 set view [open $::env(PARTITION_VIEWS)/cpr_subcarrier_slow.lib]
@@ -22,22 +36,70 @@ if {![regexp {pin\("clk"\)(.*?)min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*v
 set ::partition_insertion [expr {0.5 * ($early + $late)}]
 utl::info FLW 972 [format "partition insertion delay %.1f to %.1f ps" $early $late]
 
-# sinks by leaf net, and each partition's clk pin on its own
-# The register files stay on their leaf nets. Their clock pins load a delay
-# buffer so heavily that one buffer overshot the latest leaf by 50 ps.
-proc leaf_groups {} {
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_clock_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]}]
+}
+
+# head of the branch above a net: a gate's clock pin, or the input of the
+# topmost buffer below the clock mux
+proc branch_head {net} {
+  set head ""
+  for {set step 0} {$step < 60} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return "[$inst getName]/CLK"
+    }
+    if {![is_clock_buffer $inst]} {
+      break
+    }
+    set head "[$inst getName]/A"
+    set net [[$inst findITerm A] getNet]
+  }
+  return $head
+}
+
+# sink groups: a leaf net's registers by 30 um cluster, each register file,
+# and each partition's clk pin, with the head of their branch
+proc sink_groups {} {
   set groups [dict create]
+  set head_of_net [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match u_sc* [$inst getName]]} {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
-    dict lappend groups [get_name [$pin net]] [list [get_full_name $pin] $arrival]
+    set net_name [get_name [$pin net]]
+    if {![dict exists $head_of_net $net_name]} {
+      dict set head_of_net $net_name [branch_head [sta::sta_to_db_net [$pin net]]]
+    }
+    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] isBlock]} {
+      set key [list register_file [$inst getName]]
+    } else {
+      set key [list leaf $net_name [expr {$x / $::cluster_size}] [expr {$y / $::cluster_size}]]
+    }
+    dict lappend groups $key [list [get_full_name $pin] [get_property $pin arrival_max_rise] \
+      [dict get $head_of_net $net_name] $x $y]
   }
   foreach pin [get_pins {u_sc*/clk}] {
+    set name [get_full_name $pin]
     set arrival [expr {[get_property $pin arrival_max_rise] + $::partition_insertion}]
-    dict lappend groups [get_full_name $pin] [list [get_full_name $pin] $arrival]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    dict lappend groups [list partition $name] [list $name $arrival $name $x $y]
   }
   return $groups
 }
@@ -50,71 +112,165 @@ proc group_mean {members} {
   return [expr {$sum / [llength $members]}]
 }
 
-# loads of a leaf net that belong to the group, as the buffer's load pins
-proc group_loads {net_name members} {
-  set loads {}
+proc group_centre {members} {
+  set x 0
+  set y 0
   foreach member $members {
-    lappend loads [get_pins [lindex $member 0]]
+    incr x [lindex $member 3]
+    incr y [lindex $member 4]
   }
-  return $loads
+  set count [llength $members]
+  return [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
 }
 
-set step_delay 20.0
-set groups [leaf_groups]
-set means {}
-set latest 0.0
-dict for {net members} $groups {
-  set mean [group_mean $members]
-  lappend means [format %.0f $mean]
-  set latest [expr {max($latest, $mean)}]
+# latest group of each branch
+proc branch_latest {groups} {
+  set latest [dict create]
+  dict for {key members} $groups {
+    set head [lindex $members 0 2]
+    set mean [group_mean $members]
+    if {![dict exists $latest $head] || $mean > [dict get $latest $head]} {
+      dict set latest $head $mean
+    }
+  }
+  return $latest
 }
-utl::info FLW 973 "leaf means before balancing (ps): [lsort -integer $means]"
 
-# A leaf takes one buffer a pass while a whole buffer's delay still fits
-# under the target, so that none passes the latest leaf.
-set target [expr {$latest - $tolerance}]
-for {set pass 0} {$pass < 12} {incr pass} {
-  set inserted 0
-  dict for {net members} $groups {
-    if {$target - [group_mean $members] < $step_delay} {
+proc report_branches {label groups} {
+  set means {}
+  dict for {key members} $groups {
+    lappend means [format %.0f [group_mean $members]]
+  }
+  set means [lsort -integer $means]
+  utl::info FLW 973 "$label: [llength $means] sink groups from [lindex $means 0] to [lindex $means end] ps"
+  dict for {head latest} [branch_latest $groups] {
+    if {$head eq ""} {
+      utl::info FLW 975 [format "  sinks without a branch head, latest %6.1f ps" $latest]
       continue
     }
-    set pins [group_loads $net $members]
-    if {[string match u_sc*/clk $net]} {
-      # A partition's buffers stand at its clk pin, so that one buffer
-      # drives each partition over a short wire.
-      set net_object [get_nets -of_objects [get_pins $net]]
-      lassign [[sta::sta_to_db_pin [get_pins $net]] getAvgXY] - x y
-    } else {
-      # The buffers stand at the centre of the leaf's sinks. At the leaf
-      # driver they left a long wire to the sinks, with 86 ps of clock slew
-      # at typical (run 08c).
-      set net_object [get_nets $net]
-      set x 0
-      set y 0
-      foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
-        incr x $pin_x
-        incr y $pin_y
-      }
-      set x [expr {$x / [llength $pins]}]
-      set y [expr {$y / [llength $pins]}]
+    set arrival [get_property [get_pins $head] arrival_max_rise]
+    utl::info FLW 975 [format "  branch %-40s head %6.1f ps, latest sink %6.1f ps" $head $arrival $latest]
+  }
+}
+
+# delay buffer of the tree builder at a head or straight above it, if any
+proc delay_buffer_above {head} {
+  set head_inst [[sta::sta_to_db_pin [get_pins $head]] getInst]
+  if {[string match delaybuf_* [$head_inst getName]] &&
+      [llength [[[$head_inst findITerm Y] getNet] getITerms]] == 2} {
+    return [$head_inst getName]
+  }
+  set net [[sta::sta_to_db_pin [get_pins $head]] getNet]
+  for {set step 0} {$step < 60} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength [$net getITerms]] != 2} {
+      return ""
     }
-    insert_buffer -buffer_cell $delay_cell -net $net_object -load_pins $pins \
+    set inst [$driver getInst]
+    if {![is_clock_buffer $inst]} {
+      return ""
+    }
+    if {[string match delaybuf_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set groups [sink_groups]
+report_branches "before balancing" $groups
+
+# The tree builder pads branches with delay buffers against the partitions'
+# insertion delay, and padded the register tree 100 ps past the partitions'
+# registers (run 09). A branch that stands alone latest gives up such buffers
+# while it stays later than the next branch.
+for {set removed 0} {$removed < 12} {incr removed} {
+  set order {}
+  dict for {head latest} [branch_latest $groups] {
+    lappend order [list $head $latest]
+  }
+  set order [lsort -real -decreasing -index 1 $order]
+  lassign [lindex $order 0] head latest
+  set next [lindex $order 1 1]
+  if {$head eq ""} {
+    break
+  }
+  set buffer [delay_buffer_above $head]
+  if {$latest - $next < $delay_buffer_step || $buffer eq ""} {
+    break
+  }
+  remove_buffers $buffer
+  if {[$block findInst $buffer] ne "NULL"} {
+    utl::warn FLW 977 "$buffer was not removed"
+    break
+  }
+  estimate_parasitics -placement
+  utl::info FLW 976 [format "removed %s above %s, latest %.1f ps, next %.1f ps" $buffer $head $latest $next]
+  set groups [sink_groups]
+}
+
+# One buffer a pass goes in front of each group, or each branch head, that is
+# a whole buffer's delay below its target, so that none passes the latest.
+# Targets are fixed by the first pass, each branch's as a depth below its
+# head: a buffer at a leaf lengthens the leaf's wire, and with targets
+# following the latest sink the whole tree crept up by 60 ps (run 09).
+set target -1.0
+set depth [dict create]
+dict for {head latest} [branch_latest $groups] {
+  set target [expr {max($target, $latest)}]
+  if {$head ne ""} {
+    dict set depth $head [expr {$latest - [get_property [get_pins $head] arrival_max_rise]}]
+  }
+}
+set target [expr {$target - $tolerance}]
+
+for {set pass 0} {$pass < 16} {incr pass} {
+  set latest [branch_latest $groups]
+  set inserted 0
+
+  # sinks inside their branch
+  dict for {key members} $groups {
+    set kind [lindex $key 0]
+    set head [lindex $members 0 2]
+    set step [expr {$kind eq "register_file" ? $register_file_step : $step_delay}]
+    if {$kind eq "partition" || $head eq ""} {
+      continue
+    }
+    set goal [expr {[get_property [get_pins $head] arrival_max_rise] + [dict get $depth $head] - $tolerance}]
+    if {$goal - [group_mean $members] < $step} {
+      continue
+    }
+    set pins {}
+    foreach member $members {
+      lappend pins [get_pins [lindex $member 0]]
+    }
+    set cell [expr {$kind eq "register_file" ? $register_file_delay_cell : $delay_cell}]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [group_centre $members] -buffer_name clock_balance -net_name clock_balance_net
+    incr inserted
+  }
+
+  # whole branches at their heads
+  dict for {head mean} $latest {
+    if {$head eq "" || $target - [dict get $depth $head] -
+        [get_property [get_pins $head] arrival_max_rise] < $step_delay} {
+      continue
+    }
+    set head_pin [get_pins $head]
+    lassign [[sta::sta_to_db_pin $head_pin] getAvgXY] - x y
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $head_pin] -load_pins $head_pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clock_balance -net_name clock_balance_net
     incr inserted
   }
+
   utl::info FLW 971 [format "clock balance pass %d: target %.1f ps, %d buffers" $pass $target $inserted]
   if {!$inserted} {
     break
   }
   estimate_parasitics -placement
-  set groups [leaf_groups]
+  set groups [sink_groups]
 }
 
-set means {}
-dict for {net members} $groups {
-  lappend means [format %.0f [group_mean $members]]
-}
-utl::info FLW 974 "leaf means after balancing (ps): [lsort -integer $means]"
+report_branches "after balancing" $groups
