@@ -3,107 +3,285 @@
 # Timing repair after global route works on estimated wires. On the routed
 # top, broadcast nets of the gain's Booth digits and the combiner's last stage
 # came out slower than estimated (run 08a), so this stage repairs slew, setup
-# and hold once more on extracted parasitics, moves only new and resized
-# cells, and routes the signal nets again.
+# and hold on extracted parasitics, moves only new and resized cells, routes
+# again only the nets that the repair touched, and repeats while that gains.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
 
 # The flow's stages set the cells that repair may not use, and this one must
 # too: without it the repair put HB1xp67 delay cells on long nets and the
 # clock gates' enables missed by 472 ps (run 08d).
 set_dont_use $::env(DONT_USE_CELLS)
 
-proc extract_and_read {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
+set max_passes 3
+
+# Extraction runs in a session of its own on the written database. In this
+# session it would first order every wire again, which drops the router's
+# patches (16,864 M2 minimum-area markers in run 08c) on the nets that the
+# next pass keeps.
+proc extract {odb spef} {
+  set commands [join [list \
+    "read_db $odb" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
+    "write_spef $spef"] "\n"]
+  flush stdout
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) << $commands >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    read_spef -corner $corner $spef
   }
 }
 
-proc report_state {label} {
-  puts "=== $label"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  report_check_types -max_slew -max_capacitance -violators
+# Setup is judged with the scan enable held at 0, as sign-off's functional
+# mode holds it. The flow leaves it free for the shift paths' hold, and its
+# clock-gate and partition enables then set a setup slack that no mode has
+# (-116.3 ps in the first trial, against -51.8 ps held).
+proc timing_state {} {
+  set state [dict create hold [sta::worst_slack -min] \
+    slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]]
+  set_case_analysis 0 [get_ports scan_en]
+  dict set state setup [sta::worst_slack -max]
+  dict set state tns [sta::total_negative_slack -max]
+  unset_case_analysis [get_ports scan_en]
+  return $state
 }
 
-extract_and_read 6_eco_before
-report_state "before the ECO"
-
-# cells as routed
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc clean {state} {
+  expr {[dict get $state setup] >= 0 && [dict get $state hold] >= 0 &&
+        [dict get $state slew] == 0 && [dict get $state cap] == 0}
 }
 
-# repair
-# Routing every net again moves the slack by a few tens of ps (run 08c:
-# -12 ps setup and -3 ps hold at sign-off after a clean repair), so the
-# repair keeps 25 ps of margin each way and 20% on slew and capacitance.
-remove_fillers
-source $::env(FASTROUTE_TCL)
-if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
-  source $::env(PRE_GLOBAL_ROUTE_TCL)
-}
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 25 -verbose
-
-# Only new and resized cells move: the others are locked while the placer
-# legalizes.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# A pass gains when one figure improves and none is worse, with 1 ps of
+# tolerance on the slacks and 1% on the total.
+proc gains {new old} {
+  set better 0
+  foreach key {setup hold} {
+    set delta [expr {min([dict get $new $key], 0) - min([dict get $old $key], 0)}]
+    if {$delta < -1.0} { return 0 }
+    if {$delta > 1.0} { set better 1 }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# wires
-# Rerouting only the touched nets left the detailed router with close to a
-# million markers around the kept wires (run 08b). Every signal wire is
-# therefore taken out, and the nets are routed again along the global
-# route's guides, which the incremental global route has brought up to date.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+  set old_tns [dict get $old tns]
+  set new_tns [dict get $new tns]
+  if {$new_tns < 1.01 * $old_tns - 1.0} { return 0 }
+  if {$new_tns > 0.99 * $old_tns + 1.0} { set better 1 }
+  foreach key {slew cap} {
+    if {[dict get $new $key] > [dict get $old $key]} { return 0 }
+    if {[dict get $new $key] < [dict get $old $key]} { set better 1 }
   }
+  return $better
+}
+
+proc state_line {label state} {
+  format "%s: setup WNS %.1f ps and TNS %.1f ps with scan_en at 0, hold WNS %.1f ps, %d slew and %d capacitance violators" \
+    $label [dict get $state setup] [dict get $state tns] [dict get $state hold] \
+    [dict get $state slew] [dict get $state cap]
+}
+
+# cells with their master, place and nets
+proc cells {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set cells [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $cells
+}
+
+proc destroy_wire {net} {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  if {$wire eq "NULL"} {
+    return 0
   }
+  odb::dbWire_destroy $wire
+  return 1
 }
-utl::info FLW 981 "ECO: $destroyed signal wires taken out"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 982 "ECO left unrouted nets"
+proc unrouted_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[$net getTermCount] > 1} {
+      incr count
+    }
+  }
+  return $count
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
 
-# The database is written before extraction, which drops the router's
-# patches: written after it, the top showed 16,864 M2 minimum-area markers
-# (run 08c).
-file rename -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill_before_eco.odb
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The router can stop with DRT-1231 (a pin without access point) on a net
+# that kept its wires beside a new cell. The wires of every net it names are
+# taken out and the route runs again.
+proc route {block pass} {
+  set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$pass.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return [drt::detailed_route_num_drvs]
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$pins eq ""} {
+      error $message
+    }
+    set nets 0
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        incr nets [destroy_wire [$iterm getNet]]
+      }
+    }
+    utl::info FLW 983 "ECO pass $pass: $nets nets without pin access taken out, routing again"
+  }
+  error "ECO pass $pass: the router kept losing pin access"
+}
 
-extract_and_read 6_eco_after
-report_state "after the ECO"
+# start
+set stage_start [clock seconds]
+file copy -force $results/6_1_fill.odb $results/6_1_fill_before_eco.odb
+extract $results/6_1_fill.odb $results/6_eco_before.spef
+est::set_parasitics_src placement
+set state [timing_state]
+puts [state_line "ECO start" $state]
+report_check_types -max_slew -max_capacitance -violators
+set best 0
+set best_state $state
+
+for {set pass 1} {$pass <= $max_passes && ![clean $state]} {incr pass} {
+  set pass_start [clock seconds]
+
+  # repair
+  # Unchanged nets keep their extracted parasitics, and the nets that the
+  # repair changes are estimated from their placement.
+  remove_fillers
+  set before [cells $block]
+  source $::env(FASTROUTE_TCL)
+  if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 25 -repair_tns 100
+  repair_timing -hold -hold_margin 25
+
+  # Only new and resized cells move: the others are locked while the placer
+  # legalizes.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # touched nets
+  set after [cells $block]
+  set added 0
+  set resized 0
+  set removed 0
+  set touched [dict create]
+  dict for {name cell} $after {
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[dict get $before $name] ne $cell} {
+      if {[lindex [dict get $before $name] 0] ne [lindex $cell 0]} {
+        incr resized
+      }
+      foreach {pin net} [lindex [dict get $before $name] 3] {
+        dict set touched $net 1
+      }
+    } else {
+      continue
+    }
+    foreach {pin net} [lindex $cell 3] {
+      dict set touched $net 1
+    }
+  }
+  dict for {name cell} $before {
+    if {![dict exists $after $name]} {
+      incr removed
+      foreach {pin net} [lindex $cell 3] {
+        dict set touched $net 1
+      }
+    }
+  }
+
+  # wires
+  # The incremental global route takes out the wires of the nets whose pins
+  # changed and routes the new ones. Every other net keeps its wires, which
+  # the detailed router treats as fixed in its first passes.
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco_$pass.rpt
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      destroy_wire $net
+    }
+  }
+  set rerouted [unrouted_nets $block]
+  set markers [route $block $pass]
+
+  # If the incremental route leaves markers, every signal wire is taken out and
+  # the nets are routed again along the updated guides.
+  if {$markers > 0 || ![design_is_routed]} {
+    utl::warn FLW 984 "ECO pass $pass: $markers markers after the incremental route, routing every net again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        destroy_wire $net
+      }
+    }
+    set rerouted [unrouted_nets $block]
+    set markers [route $block $pass]
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 982 "ECO left unrouted nets"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  # The database is written before extraction, which would drop the router's
+  # patches from it (run 08c).
+  orfs_write_db $results/6_eco_pass$pass.odb
+  extract $results/6_eco_pass$pass.odb $results/6_eco_pass$pass.spef
+  set previous $state
+  set state [timing_state]
+  puts [format "%s, %d cells added, %d resized, %d removed, %d nets routed again, %d markers, %.1f min" \
+    [state_line "ECO pass $pass" $state] $added $resized $removed $rerouted $markers \
+    [expr {([clock seconds] - $pass_start) / 60.0}]]
+  report_check_types -max_slew -max_capacitance -violators
+
+  if {![gains $state $previous]} {
+    break
+  }
+  set best $pass
+  set best_state $state
+}
+
+# result
+# The best pass's database becomes the stage's result. Its slack is the one
+# printed for that pass.
+if {$best > 0} {
+  file copy -force $results/6_eco_pass$best.odb $results/6_1_fill.odb
+  file copy -force $results/6_eco_pass$best.spef $results/6_eco_after.spef
+}
+puts [format "%s, pass %d kept, %.1f min" [state_line "ECO result" $best_state] $best \
+  [expr {([clock seconds] - $stage_start) / 60.0}]]
