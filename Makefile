@@ -141,7 +141,8 @@ endef
 
 # The top reads the partition's views from synthesis on.
 TOP_VIEW_FILES = $(PARTITION_VIEWS)/cpr_subcarrier.lef $(PARTITION_VIEWS)/cpr_subcarrier_slow.lib \
-  $(PARTITION_VIEWS)/cpr_subcarrier_typical.lib $(PARTITION_VIEWS)/cpr_subcarrier_fast.lib
+  $(PARTITION_VIEWS)/cpr_subcarrier_typical.lib $(PARTITION_VIEWS)/cpr_subcarrier_fast.lib \
+  $(PARTITION_VIEWS)/cpr_subcarrier_clock_slow.txt
 
 $(eval $(call level_stages,cpr_subcarrier,,,,))
 $(eval $(call level_stages,sarnen_cpr,$(BUILD)/cpr_subcarrier/stamps/abstract.done,\
@@ -199,4 +200,7 @@ clean-flow:
 
 FORCE:
 
+include eco/shrink.mk
 
+# hand-off views of both revisions
+include views.mk

@@ -35,6 +35,21 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name cpr_subcarrier_$corner $views/cpr_subcarrier_$corner.lib
 
+# mean clock arrival at the registers
+# The view gives only the earliest and latest clock tree paths. The top
+# balances its own registers against this mean, with the late derate that it
+# measures its own sinks with.
+set sum 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set stream [open $views/cpr_subcarrier_clock_$corner.txt w]
+puts $stream [format "register_clock_mean_ps %.1f" [expr {$sum / $count}]]
+puts $stream "registers $count"
+close $stream
+
 # abstract and layout, written once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/cpr_subcarrier.lef

@@ -62,7 +62,7 @@ proc gains {new old} {
   foreach key {setup hold} {
     set delta [expr {min([dict get $new $key], 0) - min([dict get $old $key], 0)}]
     if {$delta < -1.0} { return 0 }
-    if {$delta > 1.0} { set better 1 }
+    if {$delta > 1.0 || ([dict get $old $key] < 0 && [dict get $new $key] >= 0)} { set better 1 }
   }
   set old_tns [dict get $old tns]
   set new_tns [dict get $new tns]
@@ -149,6 +149,71 @@ proc route {block pass} {
   error "ECO pass $pass: the router kept losing pin access"
 }
 
+# loads that extraction finds too slow
+# repair_design judges a net by its own wire estimate, which passed a
+# combiner net from the spine to the band's foot that extraction put at
+# 382 ps of slew (run 09). Each signal net with a slew violator gets a buffer
+# at the centre of its loads that lie more than 20 um from the driver.
+proc split_slow_nets {block} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set nets [dict create]
+  foreach {line name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set reach [ord::microns_to_dbu 20.0]
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set far {}
+    foreach load $loads {
+      lassign [$load getAvgXY] - x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far $load
+      }
+    }
+    if {![llength $far]} {
+      set far $loads
+    }
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      lassign [$load getAvgXY] - x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins {*}[get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    set count [llength $far]
+    if {[llength $pins] != $count} {
+      utl::warn FLW 986 "ECO: $name left alone, not every load pin was found"
+      continue
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+    utl::info FLW 985 "ECO: $name split, a buffer in front of $count of its [llength $loads] loads"
+  }
+}
+
 # start
 set stage_start [clock seconds]
 file copy -force $results/6_1_fill.odb $results/6_1_fill_before_eco.odb
@@ -173,6 +238,7 @@ for {set pass 1} {$pass <= $max_passes && ![clean $state]} {incr pass} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
   }
   global_route -start_incremental
+  split_slow_nets $block
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 25 -repair_tns 100
   repair_timing -hold -hold_margin 25

@@ -4,7 +4,7 @@
 # corner. Both levels' port budgets count from the mean arrival, and signoff
 # holds the port registers within 55 ps of it, so early sinks get delay
 # buffers until they reach the latest ones. A partition counts with its clk
-# pin's arrival plus the mid insertion delay of its slow view.
+# pin's arrival plus the mean arrival at its registers that its views give.
 #
 # The tree falls into branches, each with one head: a clock gate's clock pin,
 # a partition's clk pin, or the first buffer of the register tree. Sinks
@@ -13,28 +13,39 @@
 # Raised below the gate, the leaves had left the combiner's gate 450 ps early
 # and its enable with half a period (run 08e).
 set block [ord::get_db_block]
-set delay_cell BUFx4_ASAP7_75t_R
-set register_file_delay_cell BUFx12f_ASAP7_75t_R
-set tolerance 10.0
-set step_delay 20.0
-set register_file_step 40.0
 set delay_buffer_step 40.0
+
+# A buffer goes in while it brings a group nearer its target, so that groups
+# end within half a buffer's delay of it and their mean on it. It drives the
+# group's sinks, so it is sized by their number: BUFx4 in front of 30 flops
+# left 99 ps of clock slew at typical (run 09).
+set step_delay 30.0
+set register_file_step 60.0
+proc delay_cell {count} {
+  if {$count > 16} {
+    return BUFx12f_ASAP7_75t_R
+  }
+  if {$count > 6} {
+    return BUFx6f_ASAP7_75t_R
+  }
+  return BUFx4_ASAP7_75t_R
+}
 
 # Sinks of one leaf net more than this far apart get buffers of their own.
 # One buffer at the centre of the reset synchronizer and the spine's reset
 # register, 100 um apart, gave 81 ps of clock slew at typical (run 08e).
 set ::cluster_size [ord::microns_to_dbu 30.0]
 
-# mid insertion delay of the partition's slow view, rising edge, in ps
-set view [open $::env(PARTITION_VIEWS)/cpr_subcarrier_slow.lib]
-set text [read $view]
-close $view
-if {![regexp {pin\("clk"\)(.*?)min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> - early] ||
-    ![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> late]} {
-  utl::error FLW 970 "no clock tree path of clk in the partition's slow view"
+# mean clock arrival at the partition's registers from its clk pin, at the
+# slow corner with the late derate, as the partition's views give it. The
+# view's mid insertion delay lay 19 ps below that mean, and the partitions'
+# registers then came 30 ps after the top's in the flat timing (run 09).
+set stream [open $::env(PARTITION_VIEWS)/cpr_subcarrier_clock_slow.txt]
+if {![regexp {register_clock_mean_ps ([0-9.]+)} [read $stream] -> ::partition_insertion]} {
+  utl::error FLW 970 "no register clock mean in the partition's clock view"
 }
-set ::partition_insertion [expr {0.5 * ($early + $late)}]
-utl::info FLW 972 [format "partition insertion delay %.1f to %.1f ps" $early $late]
+close $stream
+utl::info FLW 972 [format "partition registers %.1f ps after its clk pin" $::partition_insertion]
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -223,7 +234,6 @@ dict for {head latest} [branch_latest $groups] {
     dict set depth $head [expr {$latest - [get_property [get_pins $head] arrival_max_rise]}]
   }
 }
-set target [expr {$target - $tolerance}]
 
 for {set pass 0} {$pass < 16} {incr pass} {
   set latest [branch_latest $groups]
@@ -237,15 +247,15 @@ for {set pass 0} {$pass < 16} {incr pass} {
     if {$kind eq "partition" || $head eq ""} {
       continue
     }
-    set goal [expr {[get_property [get_pins $head] arrival_max_rise] + [dict get $depth $head] - $tolerance}]
-    if {$goal - [group_mean $members] < $step} {
+    set goal [expr {[get_property [get_pins $head] arrival_max_rise] + [dict get $depth $head]}]
+    if {$goal - [group_mean $members] < $step / 2} {
       continue
     }
     set pins {}
     foreach member $members {
       lappend pins [get_pins [lindex $member 0]]
     }
-    set cell [expr {$kind eq "register_file" ? $register_file_delay_cell : $delay_cell}]
+    set cell [expr {$kind eq "register_file" ? "BUFx12f_ASAP7_75t_R" : [delay_cell [llength $pins]]}]
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -location [group_centre $members] -buffer_name clock_balance -net_name clock_balance_net
     incr inserted
@@ -254,12 +264,12 @@ for {set pass 0} {$pass < 16} {incr pass} {
   # whole branches at their heads
   dict for {head mean} $latest {
     if {$head eq "" || $target - [dict get $depth $head] -
-        [get_property [get_pins $head] arrival_max_rise] < $step_delay} {
+        [get_property [get_pins $head] arrival_max_rise] < $step_delay / 2} {
       continue
     }
     set head_pin [get_pins $head]
     lassign [[sta::sta_to_db_pin $head_pin] getAvgXY] - x y
-    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $head_pin] -load_pins $head_pin \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $head_pin] -load_pins $head_pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clock_balance -net_name clock_balance_net
     incr inserted

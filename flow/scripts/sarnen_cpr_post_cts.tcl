@@ -67,6 +67,35 @@ foreach entry $::register_file_clocks {
 }
 detailed_placement
 
+# repeaters in the channel
+# A net from the south margin to a north partition crosses a south partition
+# on M7 and must then reach the partition's pin in the channel. Driven from
+# the south edge alone, dm2_ready reached u_sc2 with 398 ps of slew and missed
+# setup by 9.6 ps at sign-off and by 132.9 ps flat (run 09), so each such net
+# gets a buffer in the channel below the pin.
+set height [ord::dbu_to_microns [[[$block findInst u_sc0] getMaster] getHeight]]
+set channel_y [expr {$::env(SOUTH_MARGIN) + $height + $::env(CHANNEL) / 2}]
+foreach partition {u_sc1 u_sc2} {
+  foreach iterm [[$block findInst $partition] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [lindex [$driver getAvgXY] 2] >= [ord::microns_to_dbu $::env(SOUTH_MARGIN)]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - pin_x
+    set pin [get_pins $partition/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $pin_x] $channel_y] -buffer_name channel_repeater -net_name channel_net
+    # Repair judges the crossing on estimated wires and would take it out.
+    [[driver_of [$iterm getNet]] getInst] setDoNotTouch 1
+    utl::info FLW 957 "[$net getName] to $partition/[[$iterm getMTerm] getName]: repeater in the channel"
+  }
+}
+detailed_placement
+
 # leaves and partitions balanced before repair
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
