@@ -190,9 +190,11 @@ ci-flow:
 # whole sign-off of both levels from final layouts
 # The command's reports go to build/signoff/ and their key lines to runs/.
 signoff:
-	$(MAKE) final-cpr_subcarrier
-	$(MAKE) abstract ABSTRACT_SOURCE=6_final
-	$(MAKE) final-sarnen_cpr ABSTRACT_SOURCE=6_final
+	$(MAKE) final-cpr_subcarrier BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
+	$(MAKE) abstract ABSTRACT_SOURCE=6_final BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
+	$(MAKE) final-sarnen_cpr ABSTRACT_SOURCE=6_final BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
+	$(MAKE) shrunk BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
+	$(MAKE) views BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 	scripts/signoff_all.sh $(BUILD)
 
 clean-flow:

@@ -7,6 +7,16 @@ SCAN_STAGE ?= 3_place
 SCAN_FLOW ?= build/flow
 SCAN_SELFTEST = build/checks/scan_selftest
 
+# top revision
+# The top's final checks read the level folder TOP_LEVEL: sarnen_cpr for the
+# base, sarnen_cpr_shrunk for the shrunk revision. Both hold the design
+# sarnen_cpr. Check folders of the shrunk revision end in _shrunk.
+TOP_LEVEL ?= sarnen_cpr
+TOP_SUFFIX = $(patsubst sarnen_cpr%,%,$(TOP_LEVEL))
+top_results = $(1)/$(TOP_LEVEL)/results/asap7/sarnen_cpr/base
+level_folder_cpr_subcarrier = cpr_subcarrier
+level_folder_sarnen_cpr = $(TOP_LEVEL)
+
 .PHONY: checks check-reset-x check-loop check-loop-netlist check-selftest $(addprefix check-scan-,$(CHECK_LEVELS))
 
 checks: check-reset-x check-loop $(addprefix check-scan-,$(CHECK_LEVELS))
@@ -19,15 +29,17 @@ check-loop:
 
 # The same count on the placed netlists of both levels, or on the final ones
 # with SCAN_STAGE=6_final.
-LOOP_NETLISTS = build/checks/loop_netlist
+LOOP_NETLISTS = build/checks/loop_netlist$(TOP_SUFFIX)
 
 check-loop-netlist:
-	$(PYTHON) scripts/check_scan_shift.py sarnen_cpr --stage $(SCAN_STAGE) --flow $(SCAN_FLOW) --work $(LOOP_NETLISTS) --write-netlist
+	$(PYTHON) scripts/check_scan_shift.py sarnen_cpr --folder $(TOP_LEVEL) --stage $(SCAN_STAGE) --flow $(SCAN_FLOW) \
+	  --work $(LOOP_NETLISTS) --write-netlist
 	$(PYTHON) scripts/check_loop_latency.py --flow-home $(FLOW_HOME) --work $(LOOP_NETLISTS) --top sarnen_cpr \
 	  --netlist $(LOOP_NETLISTS)/sarnen_cpr.v --netlist $(LOOP_NETLISTS)/cpr_subcarrier.v
 
 $(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%:
-	$(PYTHON) scripts/check_scan_shift.py $* --stage $(SCAN_STAGE) --flow $(SCAN_FLOW) --flow-home $(FLOW_HOME)
+	$(PYTHON) scripts/check_scan_shift.py $* --folder $(level_folder_$*) --stage $(SCAN_STAGE) --flow $(SCAN_FLOW) \
+	  --flow-home $(FLOW_HOME)
 
 # Each check must miss on its bad input with exit status 1. Status 2 means
 # that it could not run, which fails here too. The scan check is given a

@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLAT_FLOW ?= build/flow
-FLAT_CHECKS = build/checks/flat_timing
+FLAT_CHECKS = build/checks/flat_timing$(TOP_SUFFIX)
 FLAT_SELFTEST = $(FLAT_CHECKS)/selftest
 FLAT_MODES = func shift
 FLAT_CORNERS = slow fast
@@ -16,7 +16,7 @@ FLAT_LIBERTY_slow = $(call flat_liberty,WC_NLDM_LIB_FILES)
 FLAT_LIBERTY_fast = $(call flat_liberty,BC_NLDM_LIB_FILES)
 
 # one sta session: script, mode, corner, report folder, then any other settings
-flat_session = FLAT_FLOW=$(FLAT_FLOW) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(4) \
+flat_session = FLAT_FLOW=$(FLAT_FLOW) FLAT_TOP_LEVEL=$(TOP_LEVEL) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(4) \
   FLAT_SDC=flow/constraints/sarnen_cpr.$(2).sdc FLAT_LIBERTY='$(FLAT_LIBERTY_$(3))' $(5) \
   sta -no_splash -threads 4 -exit scripts/$(1).tcl
 

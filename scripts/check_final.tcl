@@ -1,14 +1,33 @@
 # Targets of one level on its final layout
 
-# CHECK_LEVEL names the level and CHECK_INPUT its 6_final.odb. A miss exits
-# with 1, and a check that cannot run, whatever the cause, with 2.
+# CHECK_LEVEL names the level's folder and CHECK_INPUT its 6_final.odb. A
+# miss exits with 1, and a check that cannot run, whatever the cause, with 2.
 set project [file normalize [file dirname [info script]]/..]
+
+# design and outline of each level folder
+# The shrunk revision of the top keeps the design sarnen_cpr, and its north
+# edge lies 14.04 um (5% of the base's height) further south.
+set levels {
+  cpr_subcarrier {design cpr_subcarrier}
+  sarnen_cpr {design sarnen_cpr die {238.776 280.8}}
+  sarnen_cpr_shrunk {design sarnen_cpr die {238.776 266.76}}
+}
 
 if {[catch {
   source $project/scripts/check_procs.tcl
   set level $::env(CHECK_LEVEL)
+  if {![dict exists $levels $level]} {
+    error "no targets for a level $level"
+  }
+  set design [dict get $levels $level design]
+  if {![file readable $::env(CHECK_INPUT)]} {
+    error "no database $::env(CHECK_INPUT)"
+  }
   read_db $::env(CHECK_INPUT)
   set block [ord::get_db_block]
+  if {[$block getName] ne $design} {
+    error "$::env(CHECK_INPUT) holds [$block getName], not $design"
+  }
 
   # A placed database would pass the M7 target with no signal wire to judge.
   set routed 0
@@ -26,6 +45,17 @@ if {[catch {
   set die_width [expr {$die_right - $die_left}]
   set die_height [expr {$die_top - $die_bottom}]
   lassign [box_um [$block getCoreArea]] core_left core_bottom core_right core_top
+
+  # outline
+  # The south-west corner stays at the origin, so that the pins on the other
+  # three edges keep their places between the revisions.
+  if {[dict exists $levels $level die]} {
+    lassign [dict get $levels $level die] width height
+    verdict [expr {abs($die_left) < 0.001 && abs($die_bottom) < 0.001 && abs($die_width - $width) < 0.001 &&
+        abs($die_height - $height) < 0.001}] \
+      "die of $width x $height um from the origin" \
+      [format "%.3f x %.3f um from (%.3f, %.3f)" $die_width $die_height $die_left $die_bottom]
+  }
 
   # utilization
   # The partition's plan is 52% +/- 2 when it is placed. Cells only grow
@@ -65,14 +95,16 @@ if {[catch {
       [dict get $count slvt] [dict get $count cells] [dict get $count fill] [dict get $count decap] [dict get $count tap]]
 
   # M7 tracks and connection points of the chip
-  if {$level eq "sarnen_cpr"} {
+  # Each revision has its own connection points in its sign-off configuration.
+  if {$design eq "sarnen_cpr"} {
     source $project/scripts/m7_track_targets.tcl
+    set power_config $project/signoff/$level.toml
     source $project/scripts/power_source_targets.tcl
   }
 
   # pin edges and order
   set pins [signal_pins $block]
-  source $project/scripts/pin_targets_$level.tcl
+  source $project/scripts/pin_targets_$design.tcl
 } message]} {
   puts "ERROR  final check of [expr {[info exists level] ? $level : "a level"}] could not run: $message"
   exit 2

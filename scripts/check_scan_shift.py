@@ -369,8 +369,8 @@ def write_netlist(odb, netlist, work, timeout):
         raise CannotRun(f"openroad could not write {netlist} from {odb}")
 
 
-def database(flow, level, stage):
-    return (ROOT / flow / f"{level}/results/asap7/{level}/base/{stage}.odb").resolve()
+def database(flow, folder, level, stage):
+    return (ROOT / flow / f"{folder}/results/asap7/{level}/base/{stage}.odb").resolve()
 
 
 def main():
@@ -378,6 +378,8 @@ def main():
     parser.add_argument("level", help="cpr_subcarrier or sarnen_cpr")
     parser.add_argument("--stage", default="3_place", help="flow result whose database is read")
     parser.add_argument("--flow", default="build/flow", help="build folder that holds the levels' flow runs")
+    parser.add_argument("--folder", help="the level's folder in the build folder (sarnen_cpr_shrunk for the shrunk "
+                        "top); default: the level")
     parser.add_argument("--netlist", help="read this netlist instead of writing one from the database")
     parser.add_argument("--write-netlist", action="store_true", help="only write the netlists")
     parser.add_argument("--chains", type=int, default=8, help="chains of each level")
@@ -388,7 +390,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
 
-    work = Path(arguments.work or ROOT / f"build/checks/scan_{arguments.level}").resolve()
+    folder = arguments.folder or arguments.level
+    work = Path(arguments.work or ROOT / f"build/checks/scan_{folder}").resolve()
     work.mkdir(parents=True, exist_ok=True)
 
     # netlists of the level and of the blocks inside it
@@ -398,7 +401,8 @@ def main():
             raise CannotRun(f"no netlist {netlist}")
     else:
         netlist = work / f"{arguments.level}.v"
-        write_netlist(database(arguments.flow, arguments.level, arguments.stage), netlist, work, arguments.timeout)
+        write_netlist(database(arguments.flow, folder, arguments.level, arguments.stage), netlist, work,
+                      arguments.timeout)
     modules = read_netlist(netlist, {})
     top = modules.get(arguments.level)
     if top is None:
@@ -410,7 +414,8 @@ def main():
             continue
         block_netlist = work / f"{block}.v"
         if not arguments.netlist or not block_netlist.exists():
-            write_netlist(database(arguments.flow, block, arguments.stage), block_netlist, work, arguments.timeout)
+            write_netlist(database(arguments.flow, block, block, arguments.stage), block_netlist, work,
+                          arguments.timeout)
         read_netlist(block_netlist, modules)
         if block not in modules:
             raise CannotRun(f"{block_netlist} has no module {block}")
@@ -461,7 +466,7 @@ def main():
     plain = plain_flops(top, modules)
 
     if faults:
-        print(f"check_scan_shift: FAIL, {arguments.level}: {faults[0]}")
+        print(f"check_scan_shift: FAIL, {folder}: {faults[0]}")
         for fault in faults[1:6]:
             print(f"  {fault}")
         return 1
@@ -515,7 +520,7 @@ def main():
             faults.append(f"{start} shifted {len(misses)} of {cycles - length} bits wrong")
 
     lengths = sorted(len(chain[3]) for chain in chains)
-    summary = (f"{arguments.level}, {len(chains)} chains of {lengths[0]} to {lengths[-1]} flops (limit "
+    summary = (f"{folder}, {len(chains)} chains of {lengths[0]} to {lengths[-1]} flops (limit "
                f"{arguments.limit}), {len(chained)} scan flops, {plain} plain flops, {cycles} shift cycles")
     if faults:
         print(f"check_scan_shift: FAIL, {summary}: {faults[0]}")

@@ -49,6 +49,7 @@ step reset-x make -f checks.mk check-reset-x
 step loop make -f checks.mk check-loop
 step scan-partition make -f checks.mk check-scan-cpr_subcarrier
 step checks-selftest make -f checks.mk check-selftest
+step views-selftest make views-selftest
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

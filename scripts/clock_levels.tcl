@@ -56,7 +56,8 @@ if {[catch {
   source [file join [file dirname [info script]] flat_design.tcl]
   set period [get_property [get_clocks clk] period]
   set port_skew_limit [expr {max($port_skew_percent / 100.0 * $period, $port_skew_floor)}]
-  puts [format "clock levels: corner %s, clk period %.1f ps, port skew limit %.1f ps" $corner $period $port_skew_limit]
+  puts [format "clock levels: top %s, corner %s, clk period %.1f ps, port skew limit %.1f ps" $top_level $corner $period \
+    $port_skew_limit]
 
   # arrival at every register and register file clock pin
   set clock_pin_of {}
@@ -156,7 +157,7 @@ if {[catch {
 }
 
 if {$misses} {
-  puts "clock levels: FAIL ($corner, $misses misses)"
+  puts "clock levels: FAIL ($top_level, $corner, $misses misses)"
   exit 1
 }
-puts "clock levels: PASS ($corner)"
+puts "clock levels: PASS ($top_level, $corner)"

@@ -24,7 +24,12 @@ foreach library $::env(FLAT_LIBERTY) {
 }
 
 # netlists
-set top_results $flow/sarnen_cpr/results/asap7/sarnen_cpr/base
+# The shrunk revision of the top keeps the design sarnen_cpr in its own folder.
+set top_level sarnen_cpr
+if {[info exists ::env(FLAT_TOP_LEVEL)]} {
+  set top_level $::env(FLAT_TOP_LEVEL)
+}
+set top_results $flow/$top_level/results/asap7/sarnen_cpr/base
 set partition_results $flow/cpr_subcarrier/results/asap7/cpr_subcarrier/base
 read_verilog [require $partition_results/6_final.v]
 read_verilog [require $top_results/6_final.v]

@@ -11,7 +11,7 @@ proc level_of {pin} {
 
 if {[catch {
   source [file join [file dirname [info script]] flat_design.tcl]
-  puts "flat timing: mode $mode, corner $corner, partitions $partitions"
+  puts "flat timing: top $top_level, mode $mode, corner $corner, partitions $partitions"
 
   # slack
   set setup_wns [sta::worst_slack -max]
@@ -67,7 +67,7 @@ if {[catch {
 }
 
 if {$setup_wns < 0 || $hold_wns < 0} {
-  puts "flat timing: FAIL ($mode, $corner)"
+  puts "flat timing: FAIL ($top_level, $mode, $corner)"
   exit 1
 }
-puts "flat timing: PASS ($mode, $corner)"
+puts "flat timing: PASS ($top_level, $mode, $corner)"

@@ -13,6 +13,8 @@ TOTAL_PCT = 2.0
 parser = argparse.ArgumentParser()
 parser.add_argument("--partition", required=True, help="report.json of the partition's sign-off run")
 parser.add_argument("--top", required=True, help="report.json of the top's sign-off run")
+parser.add_argument("--top-config", default="sarnen_cpr",
+                    help="the top's sign-off configuration, sarnen_cpr_shrunk for the shrunk revision")
 arguments = parser.parse_args()
 
 
@@ -31,14 +33,14 @@ def share(level):
         unusable(f"{path}: no ir_drop_pct limit ({error})")
 
 
-def drops(level, path):
+def drops(level, config, path):
     """Drop in percent of each supply net, from the items of the report's ir check."""
     try:
         report = json.loads(Path(path).read_text())
     except (OSError, ValueError) as error:
         unusable(f"{path}: unreadable ({error})")
-    if report.get("top") != level:
-        unusable(f"{path}: a report of {report.get('top')}, not of {level}")
+    if report.get("top") != level or report.get("name") != config:
+        unusable(f"{path}: a run of {report.get('name')} on {report.get('top')}, not of {config} on {level}")
     check = report.get("checks", {}).get("ir")
     if not check or check.get("status") not in ("pass", "fail"):
         unusable(f"{path}: no IR result (ir {check.get('status') if check else 'not run'})")
@@ -61,14 +63,16 @@ def drops(level, path):
     return found
 
 
-levels = {"cpr_subcarrier": arguments.partition, "sarnen_cpr": arguments.top}
-shares = {level: share(level) for level in levels}
-figures = {level: drops(level, path) for level, path in levels.items()}
+# Each revision of the top shares the limits of the design sarnen_cpr.
+levels = {"cpr_subcarrier": ("cpr_subcarrier", arguments.partition),
+          arguments.top_config: ("sarnen_cpr", arguments.top)}
+shares = {config: share(level) for config, (level, path) in levels.items()}
+figures = {config: drops(level, config, path) for config, (level, path) in levels.items()}
 rails = sorted(set().union(*(found.keys() for found in figures.values())))
-for level, found in figures.items():
+for config, found in figures.items():
     for rail in rails:
         if rail not in found:
-            unusable(f"{levels[level]}: no drop for {rail}")
+            unusable(f"{levels[config][1]}: no drop for {rail}")
 
 misses = 0
 
@@ -81,10 +85,10 @@ def verdict(ok, target, figure):
 
 for rail in rails:
     total = 0.0
-    for level in levels:
-        drop = figures[level][rail]
+    for config in levels:
+        drop = figures[config][rail]
         total += drop
-        verdict(drop <= shares[level], f"{rail} drop in {level} at most {shares[level]:g}%", f"{drop:.3f}%")
+        verdict(drop <= shares[config], f"{rail} drop in {config} at most {shares[config]:g}%", f"{drop:.3f}%")
     verdict(total <= TOTAL_PCT, f"{rail} drop of both levels at most {TOTAL_PCT:g}%", f"{total:.3f}%")
 
 print(f"IR sum: {misses} failed")

@@ -1,7 +1,11 @@
 # Top IR sources on the M7 straps, shared by the floorplan and final checks
 
-# chip connection points from the sign-off configuration
-set config [open $project/signoff/sarnen_cpr.toml]
+# chip connection points from the sign-off configuration, the base's unless
+# power_config names another
+if {![info exists power_config]} {
+  set power_config $project/signoff/sarnen_cpr.toml
+}
+set config [open $power_config]
 set inside 0
 set source_net ""
 set sources {}

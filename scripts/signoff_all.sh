@@ -1,53 +1,81 @@
 #!/usr/bin/env bash
-# Sign-off of both levels and the own checks on the final layouts of one build folder
+# Sign-off of the partition and both revisions of the top, and the own checks on the final layouts of one build folder
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 flow=${1:-build/flow}
 jobs=${SIGNOFF_JOBS:-8}
 mkdir -p runs build/signoff
-failed=0
+failures=()
 
-# each level in full
-for level in cpr_subcarrier sarnen_cpr; do
-  log=build/signoff/$level.log
+# each configuration in full
+# The partition runs first and into the command's default folder, because the
+# top's levels check looks for its run in build/signoff/cpr_subcarrier. Only
+# SIGNOFF PASS counts: OPEN means that items on the pending list still fail.
+for config in cpr_subcarrier sarnen_cpr sarnen_cpr_shrunk; do
+  out=build/signoff/$config
+  log=build/signoff/$config.log
   status=0
-  signoff run signoff/$level.toml -D flow=$flow -j "$jobs" --record > "$log" 2>&1 || status=$?
+  signoff run signoff/$config.toml -D flow="$flow" -j "$jobs" --out "$out" --record > "$log" 2>&1 || status=$?
+  verdict=$(grep -E '^SIGNOFF [A-Z]+' "$log" | tail -n 1)
   {
-    echo "signoff run signoff/$level.toml -D flow=$flow, exit $status"
+    echo "signoff run signoff/$config.toml -D flow=$flow --out $out, exit $status"
     grep -E '^(FAIL|ERROR|OPEN|SIGNOFF)|^ *(fail|error) ' "$log"
-  } > runs/signoff_$level.txt
-  cat runs/signoff_$level.txt
-  [ $status -eq 0 ] || failed=1
+  } > runs/signoff_$config.txt
+  cat runs/signoff_$config.txt
+  if [ $status -ne 0 ] || [[ $verdict != "SIGNOFF PASS"* ]]; then
+    failures+=("signoff $config: ${verdict:-no verdict}, exit $status")
+  fi
 done
 
 # own checks
+# Each entry is a revision, then a target of checks.mk with its settings.
+# The partition's checks and those on the RTL hold for both revisions.
 checks=(
-  "check-reset-x"
-  "check-loop"
-  "check-loop-netlist SCAN_STAGE=6_final SCAN_FLOW=$flow"
-  "check-scan-cpr_subcarrier SCAN_STAGE=6_final SCAN_FLOW=$flow"
-  "check-scan-sarnen_cpr SCAN_STAGE=6_final SCAN_FLOW=$flow"
-  "check-flat-timing FLAT_FLOW=$flow"
-  "check-clock-levels FLAT_FLOW=$flow"
-  "check-final-cpr_subcarrier FINAL_FLOW=$flow"
-  "check-final-sarnen_cpr FINAL_FLOW=$flow"
-  "check-ir-sum"
-  "check-power-sources"
+  "both check-reset-x"
+  "both check-loop"
+  "both check-scan-cpr_subcarrier SCAN_STAGE=6_final SCAN_FLOW=$flow"
+  "both check-final-cpr_subcarrier FINAL_FLOW=$flow"
 )
+for level in sarnen_cpr sarnen_cpr_shrunk; do
+  checks+=(
+    "$level check-loop-netlist SCAN_STAGE=6_final SCAN_FLOW=$flow TOP_LEVEL=$level"
+    "$level check-scan-sarnen_cpr SCAN_STAGE=6_final SCAN_FLOW=$flow TOP_LEVEL=$level"
+    "$level check-flat-timing FLAT_FLOW=$flow TOP_LEVEL=$level"
+    "$level check-clock-levels FLAT_FLOW=$flow TOP_LEVEL=$level"
+    "$level check-final-sarnen_cpr FINAL_FLOW=$flow TOP_LEVEL=$level"
+    "$level check-ir-sum IR_TOP_REPORT=build/signoff/$level/report.json TOP_LEVEL=$level"
+    "$level check-power-sources TOP_LEVEL=$level"
+  )
+done
+checks+=(
+  "sarnen_cpr_shrunk check-pins-shrunk FINAL_FLOW=$flow"
+  "sarnen_cpr_shrunk check-pins-shrunk-selftest FINAL_FLOW=$flow"
+)
+
 : > runs/own_checks.txt
 for entry in "${checks[@]}"; do
-  read -r -a words <<< "$entry"
-  log=build/signoff/${words[0]}.log
+  read -r revision target settings <<< "$entry"
+  mkdir -p build/signoff/own_checks/$revision
+  log=build/signoff/own_checks/$revision/$target.log
   status=0
+  read -r -a words <<< "$target ${settings:-}"
   make --no-print-directory -f checks.mk "${words[@]}" > "$log" 2>&1 || status=$?
+  line="$revision: $target${settings:+ $settings}"
   if [ $status -eq 0 ]; then
-    echo "pass  $entry" >> runs/own_checks.txt
+    echo "pass  $line" >> runs/own_checks.txt
   else
-    echo "FAIL  $entry, exit $status" >> runs/own_checks.txt
-    failed=1
+    echo "FAIL  $line, exit $status" >> runs/own_checks.txt
+    failures+=("$revision: $target, exit $status")
   fi
-  grep -E '^(pass|PASS|miss|FAIL|ERROR)[ :]|check_[a-z_]*: (PASS|FAIL|ERROR)' "$log" | sed 's/^/      /' >> runs/own_checks.txt
+  grep -E '^(pass|PASS|miss|FAIL|ERROR)[ :]|^[a-z_ ]+: (PASS|FAIL|ERROR)|could not run|\*\*\* .*Error [0-9]+$' "$log" \
+    | sed 's/^/      /' >> runs/own_checks.txt
 done
 cat runs/own_checks.txt
-exit $failed
+
+if [ ${#failures[@]} -ne 0 ]; then
+  echo "signoff_all: FAIL, ${#failures[@]} not passed:"
+  printf '  %s\n' "${failures[@]}"
+  exit 1
+fi
+echo "signoff_all: PASS, every sign-off run and own check of both revisions passed"
