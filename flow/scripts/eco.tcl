@@ -55,24 +55,17 @@ proc clean {state} {
         [dict get $state slew] == 0 && [dict get $state cap] == 0}
 }
 
-# A pass gains when one figure improves and none is worse, with 1 ps of
-# tolerance on the slacks and 1% on the total.
+# A pass gains when it lowers the misses as a whole: the worst setup and hold
+# misses in ps, a tenth of the setup TNS, and 10 ps for each slew or
+# capacitance violator. Judged figure by figure, a pass that met hold and
+# every slew limit and lost 1.4 ps of setup WNS was thrown away (run 09b).
+proc misses {state} {
+  expr {max(0.0, -[dict get $state setup]) + max(0.0, -[dict get $state hold]) +
+        0.1 * max(0.0, -[dict get $state tns]) + 10.0 * ([dict get $state slew] + [dict get $state cap])}
+}
+
 proc gains {new old} {
-  set better 0
-  foreach key {setup hold} {
-    set delta [expr {min([dict get $new $key], 0) - min([dict get $old $key], 0)}]
-    if {$delta < -1.0} { return 0 }
-    if {$delta > 1.0 || ([dict get $old $key] < 0 && [dict get $new $key] >= 0)} { set better 1 }
-  }
-  set old_tns [dict get $old tns]
-  set new_tns [dict get $new tns]
-  if {$new_tns < 1.01 * $old_tns - 1.0} { return 0 }
-  if {$new_tns > 0.99 * $old_tns + 1.0} { set better 1 }
-  foreach key {slew cap} {
-    if {[dict get $new $key] > [dict get $old $key]} { return 0 }
-    if {[dict get $new $key] < [dict get $old $key]} { set better 1 }
-  }
-  return $better
+  expr {[misses $new] < [misses $old] - 1.0}
 }
 
 proc state_line {label state} {
@@ -180,7 +173,7 @@ proc split_slow_nets {block} {
         lappend loads $iterm
       }
     }
-    if {$driver eq ""} {
+    if {$driver eq "" || ![llength $loads]} {
       continue
     }
     lassign [$driver getAvgXY] - driver_x driver_y
@@ -209,7 +202,8 @@ proc split_slow_nets {block} {
       continue
     }
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $pins \
-      -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+      -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+      -buffer_name eco_split -net_name eco_split_net
     utl::info FLW 985 "ECO: $name split, a buffer in front of $count of its [llength $loads] loads"
   }
 }
