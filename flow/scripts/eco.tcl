@@ -17,7 +17,10 @@ set reports $::env(REPORTS_DIR)
 # clock gates' enables missed by 472 ps (run 08d).
 set_dont_use $::env(DONT_USE_CELLS)
 
-set max_passes 3
+# A third pass on run 09b's database crashed inside repair_timing (RSZ-0075,
+# then a segmentation fault), after two passes had gained, so the stage stops
+# after two.
+set max_passes 2
 
 # Extraction runs in a session of its own on the written database. In this
 # session it would first order every wire again, which drops the router's
