@@ -67,31 +67,38 @@ foreach entry $::register_file_clocks {
 }
 detailed_placement
 
-# repeaters in the channel
-# A net from the south margin to a north partition crosses a south partition
-# on M7 and must then reach the partition's pin in the channel. Driven from
-# the south edge alone, dm2_ready reached u_sc2 with 398 ps of slew and missed
-# setup by 9.6 ps at sign-off and by 132.9 ps flat (run 09), so each such net
-# gets a buffer in the channel below the pin.
+# south inputs to the north partitions
+# dm1_ready and dm2_ready enter on the south edge, and the placer puts their
+# input buffers in the channel beside the north partitions' pins. The chip's
+# driver then drives the 118 um across the south partition, and the repair
+# buffer that replaced it left 398 ps of slew at u_sc2/out_ready, which missed
+# setup by 9.6 ps at sign-off and by 132.9 ps flat (run 09). Each such port
+# gets a buffer at the pin that drives the crossing to the channel's buffer,
+# and repair keeps both.
 set height [ord::dbu_to_microns [[[$block findInst u_sc0] getMaster] getHeight]]
-set channel_y [expr {$::env(SOUTH_MARGIN) + $height + $::env(CHANNEL) / 2}]
-foreach partition {u_sc1 u_sc2} {
-  foreach iterm [[$block findInst $partition] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+set channel_bottom [ord::microns_to_dbu [expr {$::env(SOUTH_MARGIN) + $height}]]
+set margin_y [expr {$::env(SOUTH_MARGIN) / 2}]
+estimate_parasitics -placement
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] - port_x port_y
+  set net [$bterm getNet]
+  if {$port_y > [ord::microns_to_dbu 1.0] || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[lindex [$iterm getAvgXY] 2] < $channel_bottom} {
       continue
     }
-    set driver [driver_of $net]
-    if {$driver eq "" || [lindex [$driver getAvgXY] 2] >= [ord::microns_to_dbu $::env(SOUTH_MARGIN)]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] - pin_x
-    set pin [get_pins $partition/[[$iterm getMTerm] getName]]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets [$net getName]] -load_pins $pin \
-      -location [list [ord::dbu_to_microns $pin_x] $channel_y] -buffer_name channel_repeater -net_name channel_net
-    # Repair judges the crossing on estimated wires and would take it out.
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -location [list [ord::dbu_to_microns $port_x] $margin_y] -buffer_name crossing_driver -net_name crossing_net
+    $load setDoNotTouch 1
     [[driver_of [$iterm getNet]] getInst] setDoNotTouch 1
-    utl::info FLW 957 "[$net getName] to $partition/[[$iterm getMTerm] getName]: repeater in the channel"
+    utl::info FLW 957 "[$bterm getName]: a buffer at the pin drives the crossing to [$load getName] in the channel"
+    break
   }
 }
 detailed_placement

@@ -12,6 +12,6 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_$round.rpt
   estimate_parasitics -global_routing
-  utl::info FLW 961 "global route repair round $round: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+  utl::info FLW 962 "global route repair round $round: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
  hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 }
