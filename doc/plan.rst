@@ -154,6 +154,41 @@ revisions. The top's own registers are balanced to the partitions' insertion del
 pins hang on the register tree, so that their arrivals sit with the registers they talk to. Clock gates (``ICGx2``) sit behind
 ``cpr_clock_gate``, their test enable tied to ``scan_en``.
 
+Clock insertion budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions are frozen, so their registers set the insertion delay that the top's own registers must match: the way
+from the ``clk`` port to a partition's ``clk`` pin plus the partition's own tree. Every other branch of the top is built to
+reach its registers no later than that, and the balance then raises the early ones to it. The figures are at the slow corner
+and count from the ``clk`` port without the chip's driver.
+
+=====================================================  ==========  ===============================================
+segment                                                budget      how
+=====================================================  ==========  ===============================================
+``clk`` pin to the mux output at the crossing          130 ps      a BUFx12f at the pin drives the 118 um to the
+                                                                   mux, which is an SLVT AO22x2
+mux to the four partitions' ``clk`` pins               160 ps      two BUFx24 levels over about 60 um
+partition's own tree                                   264 ps      its view's clock tree path, 232 to 296 ps
+partitions' registers                                  about 555   the sum, and the target of every other branch
+mux to the band's and the spine's registers            up to 555   trunk up the spine, tree builder below
+clock gate to its registers                            up to 300   the gate at the centre of its registers, so that
+                                                                   any balance delay stands above it
+balanced insertion                                     600 ps      the reference plus 45 ps for the combiner's
+                                                                   gated branch, whose 820 registers span the
+                                                                   channel and the band's foot
+=====================================================  ==========  ===============================================
+
+Each gate, each partition's ``clk`` pin and the register tree's first buffer head a branch
+(``flow/scripts/sarnen_cpr_clock_balance.tcl``). Registers inside a branch are raised to the branch's latest, and the
+branch as a whole by buffers at its head. A partition counts with the mean arrival at its registers, which its views give
+(293 ps at SS with the late derate, against the 264 ps middle of its clock tree paths). The tree builder pads branches
+with delay buffers toward the partitions' insertion, and a branch that stands alone latest gives some of them up.
+
+Run 09 met the partitions' part of the budget (mux output at 118 ps, ``clk`` pins at 260 to 292 ps before the balance)
+and came out at 620 to 679 ps after the balance, 45 ps over the budget's 600. The excess sits above the deskew read
+gates, where the tree builder's own delay buffers put the gates' clock at 514 to 550 ps with only about 100 ps of branch
+below them (runs/09-top-closure.rst).
+
 ``rst_n`` is synchronized at the top by ``cpr_reset_sync`` and then distributed as a synchronous reset, one register stage per
 level (``rst_spine`` in the top, then each level's local register), so every partition leaves reset in the same cycle. Inside the
 core the reset is synchronous, because ASAP7 scan flops have no asynchronous reset. Only control state is reset: valid flags,

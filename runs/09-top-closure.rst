@@ -1,5 +1,5 @@
 Run 09: the top's clock tree, repair at global route and the converging ECO
-==========================================================================
+===========================================================================
 
 Run 09 rebuilt the top from synthesis (the functional SDC changed) on the partition's views of run 07d, in
 ``build/top/h`` at 8 threads. It keeps the floorplan and placement scripts of run 08 and changes the clock tree, the
@@ -136,3 +136,76 @@ The causes of what is left, for run 09b:
   middle of the view's clock tree paths (264 ps), while their registers' mean is 293 ps. The partition's views now carry
   that mean (``cpr_subcarrier_clock_*.txt``, from ``flow/scripts/abstract.tcl``; the Liberty and LEF files came out byte
   for byte as before), and sinks are balanced to their target within half a buffer's delay instead of up to one below it.
+
+Run 09b
+-------
+
+Run 09b (``build/top/i``) is run 09 with those fixes, rebuilt from synthesis because the partition's view files changed
+(the partition's layout and Liberty did not). At the tree the sink groups came out at 631 to 692 ps at SS, the target at
+656 ps, and the partitions' registers at 653 to 670 ps. Global route ended with no overflow and setup -39.1 ps on
+``dm2_ready`` (-7.0 ps on ``dm1_ready``), every other path above +0.9 ps. The repeater block for the crossing nets found no
+net, because the placer had put their input buffers in the channel and the long wire was the port's own; it is replaced
+for the next run by a buffer at the port (``sarnen_cpr_post_cts.tcl``, not yet run).
+
+The ECO's lines::
+
+    ECO start: setup WNS -56.5 ps and TNS -192.6 ps with scan_en at 0, hold WNS -12.6 ps, 126 slew and 0 capacitance violators
+    ECO pass 1: setup WNS -57.9 ps and TNS -79.1 ps with scan_en at 0, hold WNS 3.9 ps, 0 slew and 0 capacitance
+      violators, 884 cells added, 83 resized, 0 removed, 4788 nets routed again, 0 markers, 19.9 min
+    ECO pass 2: setup WNS -57.8 ps and TNS -66.0 ps with scan_en at 0, hold WNS 21.5 ps, 0 slew and 0 capacitance
+      violators, 38 cells added, 40 resized, 0 removed, 542 nets routed again, 0 markers, 13.2 min
+
+The first two tries of this stage stopped on the new slew split (a buffer inserted without a name crashed in
+``makeNewInstName``; a net whose only load is a port divided by zero); both are fixed. The first complete try kept the
+start database, because pass 1 lost 1.4 ps of setup WNS while it met hold and every slew limit; passes are now judged by
+their misses as a whole. In the last try a third pass crashed inside repair_timing (``RSZ-0075 makeBufferedNet failed for
+driver _28823_/Y``, then a segmentation fault). The stage now stops after two passes. Its database was completed by hand
+from pass 2's database, which is what the two-pass stage writes as ``6_1_fill.odb``, followed by the flow's report and
+GDS steps; ``make final-sarnen_cpr`` has not been run again on it.
+
+Sign-off of run 09b
+-------------------
+
+``signoff run signoff/sarnen_cpr.toml -D flow=build/top/i -j 8 --record``, judged with the pending list of run 08e, whose
+electrical row then failed because nothing was left under it (the row is now gone)::
+
+    fail setup/func/SS: -0.046813 ns (at least 0), dm2_ready to u_sc2/out_ready; 2 of 4179 endpoints miss
+    fail port_skew/func/FF/clk: 0.056094 ns (at most 0.05555), u_deskew0.input_data[27]$_DFF_P_/CLK at 0.422,
+         mean 0.3659; 22 of 379 port registers over
+
+Every other check passed: hold at every corner and mode, slew and capacitance (126 violators before the ECO, 0 after),
+clock slew at typical (127 pins over in run 09), IR drop (1.34% VDD, 1.31% VSS; summed with the partition 1.58% and
+1.55%), DRC, LVS, equivalence, gate simulation, levels and the die area goal. Verdict: ``SIGNOFF FAIL`` with 26 checks
+passed, slack and clocks open. ``make views-base`` wrote the base's hand-off views from this layout, and their M7 check
+passed (1,243 kept tracks free).
+
+=====================================  ======================================================================
+check                                  result (run 09b)
+=====================================  ======================================================================
+flat timing, func, SS                  setup -174.2 ps (100 endpoints: ``dm2_ready`` into ``u_sc2``, -29.4 ps
+                                       ``dm1_ready`` into ``u_sc1``, -15.9 ps ``cfg_in_data``), hold +36.2 ps
+flat timing, func, FF                  setup +93.7 ps, hold +10.2 ps
+flat timing, shift, SS                 setup +1,098.3 ps, hold +36.2 ps
+clock levels, SS and FF                pass: port registers at most 53.2 ps (SS) and 51.9 ps (FF) from the flat
+                                       mean
+final targets                          pass
+clock insertion (``clock_insertion``)  top's registers 574 to 703 ps at SS, mean 605 ps; 451 ps at TT, 362 ps at FF
+=====================================  ======================================================================
+
+==========================  ==============  ==============  ==============
+figure                      run 08e         run 09          run 09b
+==========================  ==============  ==============  ==============
+setup, func, SS             -63.5 ps        -9.6 ps         -46.8 ps
+hold, worst corner          -8.7 ps         +3.2 ps         +11.1 ps
+pins over the slew limit    15              12              0
+port registers off mean     66.1 ps         39.1 ps         56.1 ps (FF)
+clock slew at typical       81.3 ps         98.7 ps         met
+flat setup, SS              -93.1 ps        -132.9 ps       -174.2 ps
+flat hold, FF               -8.8 ps         +7.9 ps         +10.2 ps
+router markers              0               0               0
+==========================  ==============  ==============  ==============
+
+The setup miss in 09b is worse than in 09 because the crossing's driver differs between the two ECOs, which shows how
+much the port's own wire decides it: the committed buffer at the port is the fix at its cause. Lane 0's registers at FF sit
+on the deskew read branch that the tree builder's delay buffers put 35 ps past the target at the tree (691 ps against
+656 ps), the same excess that keeps the insertion over its budget.

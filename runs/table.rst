@@ -31,4 +31,6 @@ run  level               J         stage         WNS (ps)  TNS (ps)  hold (ps)  
 08c  ``sarnen_cpr``      8         sign-off      -12.3               -3.1       0                          ``08-top-first-pass.rst``
 08d  ``sarnen_cpr``      8         sign-off      -471.7              -9.0       0         0    51,817      ``08-top-first-pass.rst``
 08e  ``sarnen_cpr``      8         sign-off      -63.5               -8.7       0         0    51,817      ``08-top-first-pass.rst``
+09   ``sarnen_cpr``      8         sign-off      -9.6                +3.2       0         0    51,788      ``09-top-closure.rst``
+09b  ``sarnen_cpr``      8         sign-off      -46.8               +11.1      0         0    51,789      ``09-top-closure.rst``
 ===  ==================  ========  ============  ========  ========  =========  ========  ===  ==========  ===============================

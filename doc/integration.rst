@@ -1,0 +1,348 @@
+Sarnen-CPR integration notes
+============================
+
+Sarnen-CPR is delivered as one hard block, ``sarnen_cpr``, that contains four hardened copies of ``cpr_subcarrier``. The top is
+238.776 um wide and, in the base revision, 280.8 um high. It routes on M2 to M7. Its supply pins are M7 straps, and the chip's
+M8 grid joins them from above. The partitions (109.08 x 108 um each) form a 2x2 array around a vertical spine of 11.976 um and
+a horizontal channel of 10.08 um. The top's own logic and the four deskew register files sit in a band along the north edge.
+
+=============  ============  ===================  ===========
+instance       quadrant      origin (um)          orientation
+=============  ============  ===================  ===========
+``u_sc0``      south-west    4.32, 5.04           R0
+``u_sc1``      north-west    4.32, 123.12         R0
+``u_sc2``      north-east    125.376, 123.12      MY
+``u_sc3``      south-east    125.376, 5.04        MY
+=============  ============  ===================  ===========
+
+The block is not signed off yet. Unless another run is named, every figure here comes from the routed base layout of run 09b
+(see the run record "Run 09: the top's clock tree, repair at global route and the converging ECO"). The partitions inside it are the layout that passed sign-off in run
+07d.
+
+Revisions
+---------
+
+We deliver two revisions. The base revision serves the chip's current trial floorplan, and the outline-change revision is the
+one for tapeout. In the second one the north edge moves south by 14.04 um (52 rows of 0.27 um), which is 5% of the die height,
+and all of it comes out of the north band. The band keeps 35.64 um, enough for the upright register files (33.6 um high).
+
+=========================  ==============================  ==============================================
+item                       base                            outline change
+=========================  ==============================  ==============================================
+die                        238.776 x 280.8 um              238.776 x 266.76 um
+area                       67,048.3 um\ :sup:`2`           63,695.9 um\ :sup:`2`
+north edge                 y = 280.8 um                    y = 266.76 um
+north band                 49.68 um                        35.64 um
+north pins                 on the north edge               same order and x positions, on the new edge
+west, east and south pins  see Pins                        exactly the same shapes
+partitions                 four, as placed above           same GDS in the same places
+netlist                    run 09b                         same up to buffering and sizing, proved
+                                                           equivalent
+clock root                 spine and channel crossing      same place
+status                     routed, not signed off          global route open (run 10)
+=========================  ==============================  ==============================================
+
+The west and east pins all lie below y = 231.12 um, the foot of the band, which is why the outline change leaves them alone.
+The outline-change revision is built by ``make shrunk`` from the base's placed database, but it has not passed global route
+yet (run record "Run 10: first try of the outline change"). It is described here from its plan (the plan, section Outline
+change), and nothing below gives a measured figure for it except its pins, which were compared on its placed database.
+
+Pins
+----
+
+Every signal pin is a rectangle of 0.024 x 0.240 um that touches the die edge. North and south pins are on M5, west and east
+pins on M4. The positions below are pin centres along the edge, in um from the die's lower left corner, taken from the routed
+base layout. A bus runs from bit 0 at the west (or south) end to its top bit at the east (or north) end, with an even spacing
+inside each row.
+
+North edge, inputs in the equalizers' order (264 pins, ordered west to east):
+
+=====  ====================  =====  ====  =================
+order  group                 layer  pins  x (um)
+=====  ====================  =====  ====  =================
+1      ``eq0_valid``         M5     1     6.300
+2      ``eq0_data[0:63]``    M5     64    7.116 to 56.076
+3      ``eq0_ready``         M5     1     56.844
+4      ``eq1_valid``         M5     1     60.876
+5      ``eq1_data[0:63]``    M5     64    61.644 to 110.604
+6      ``eq1_ready``         M5     1     111.420
+7      ``eq2_valid``         M5     1     127.356
+8      ``eq2_data[0:63]``    M5     64    128.172 to 177.132
+9      ``eq2_ready``         M5     1     177.900
+10     ``eq3_valid``         M5     1     181.932
+11     ``eq3_data[0:63]``    M5     64    182.700 to 231.660
+12     ``eq3_ready``         M5     1     232.476
+=====  ====================  =====  ====  =================
+
+South edge, outputs in the demapper's order (264 pins, ordered west to east). Each lane sits exactly under its equalizer lane:
+
+=====  ====================  =====  ====  =================
+order  group                 layer  pins  x (um)
+=====  ====================  =====  ====  =================
+1      ``dm0_valid``         M5     1     6.300
+2      ``dm0_data[0:63]``    M5     64    7.116 to 56.076
+3      ``dm0_ready``         M5     1     56.844
+4      ``dm1_valid``         M5     1     60.876
+5      ``dm1_data[0:63]``    M5     64    61.644 to 110.604
+6      ``dm1_ready``         M5     1     111.420
+7      ``dm2_valid``         M5     1     127.356
+8      ``dm2_data[0:63]``    M5     64    128.172 to 177.132
+9      ``dm2_ready``         M5     1     177.900
+10     ``dm3_valid``         M5     1     181.932
+11     ``dm3_data[0:63]``    M5     64    182.700 to 231.660
+12     ``dm3_ready``         M5     1     232.476
+=====  ====================  =====  ====  =================
+
+West edge, configuration in, clocks, reset and scan inputs (83 pins, ordered south to north). The clocks, reset and scan
+controls are in the horizontal channel's rows, the configuration link in the rows of the north-west partition:
+
+=====  ========================  =====  ====  =====================
+order  group                     layer  pins  y (um)
+=====  ========================  =====  ====  =====================
+1      ``scan_in[0:19]``         M4     20    113.532 to 116.268
+2      ``scan_clk``              M4     1     116.892
+3      ``scan_mode``             M4     1     117.468
+4      ``clk``                   M4     1     118.092
+5      ``rst_n``                 M4     1     118.668
+6      ``scan_en``               M4     1     119.292
+7      ``scan_in[20:39]``        M4     20    119.868 to 122.604
+8      ``cfg_in_valid``          M4     1     206.124
+9      ``cfg_in_data[0:31]``     M4     32    206.748 to 225.996
+10     ``cfg_in_ready``          M4     1     226.620
+11     ``cfg_id[0:3]``           M4     4     227.244 to 229.116
+=====  ========================  =====  ====  =====================
+
+East edge, configuration out and scan outputs (74 pins, ordered south to north):
+
+=====  ========================  =====  ====  =====================
+order  group                     layer  pins  y (um)
+=====  ========================  =====  ====  =====================
+1      ``scan_out[0:39]``        M4     40    113.532 to 122.604
+2      ``cfg_out_valid``         M4     1     206.124
+3      ``cfg_out_data[0:31]``    M4     32    206.796 to 228.444
+4      ``cfg_out_ready``         M4     1     229.116
+=====  ========================  =====  ====  =====================
+
+The pin order is set by ``flow/scripts/sarnen_cpr_pins.tcl`` and ``flow/scripts/sarnen_cpr_scan_pins.tcl``, and the
+project's final-layout check found every pin on its edge and in order (run 08d). The port list with directions and meaning is
+in the interface specification (section Top-level ports).
+
+Clocks
+------
+
+``clk`` (1.111 ns, 900 MHz) and ``scan_clk`` (10 ns, 100 MHz, asynchronous to ``clk``) enter on the west edge in the middle
+of the horizontal channel. ``clk`` is buffered at its pin (BUFx12f), and both run east along the channel to the clock mux
+``u_clock_mux`` (``cpr_clock_mux``, an SLVT AO22x2 with an inverter on the select), which is fixed at x = 118.368 um,
+y = 117.99 um, where the spine crosses the channel.
+``scan_mode`` selects the clock. It is 0 in the functional mode and 1 in the shift mode, and it must stay static within a
+mode. The mux output is the root of the block's only clock tree, the same distance from the four partitions' ``clk`` pins on
+their inner edges at mid-height. Each clock gate heads its own branch, the register files take a copy of their write
+register's leaf buffer, and each branch, each partition's ``clk`` pin included, is balanced at its head. The root stays at
+the crossing in both revisions.
+
+The ``clk`` port net is 26.8 fF of wire plus the mux pin, about 27 fF in all. The figures below assume the SDC's
+``BUFx2_ASAP7_75t_R`` driving the port, whose own delay (97.1 to 107.5 ps at SS) is left out, so they count from the port.
+Each register's arrival is the rising edge midway between its early and late arrival, which takes out the 5% OCV derates.
+
+=======  ======================  ==============  ===============================  ========================
+corner   top's registers (1624)  register files  partition ``clk`` pins           partitions' registers
+         min, mean, max (ps)     (ps)            u_sc0, u_sc1, u_sc2, u_sc3 (ps)  (ps, estimate)
+=======  ======================  ==============  ===============================  ========================
+SS       574.4, 605.3, 703.1     581.1 to 631.8  352.4, 331.7, 344.9, 352.0       564.0 to 648.2
+TT       427.1, 451.0, 555.9     443.5 to 482.9  261.7, 243.8, 254.1, 261.4       424.1 to 484.9
+FF       337.1, 361.8, 468.4     364.1 to 399.7  209.5, 193.7, 202.3, 209.2       337.2 to 391.6
+=======  ======================  ==============  ===============================  ========================
+
+SS is 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C. The partitions' registers are the ``clk`` pin's arrival plus the
+partition view's clock tree path (232.2 to 295.8 ps at SS, 180.3 to 223.2 ps at TT, 143.6 to 182.1 ps at FF), the view's early
+and late figures, so they rest on the abstract and are estimates. The port budgets count from the mean arrival at the top's
+registers. The SDC's own measure in the same session, which also counts the eight macro clock pins, lies within 1 ps of the
+mean in the table. The chip should balance the flops that talk to the block's ports against that mean, about 605 ps at SS (681
+ps in run 08e). At FF lane 0's input registers sit up to 56.1 ps from the mean, 0.5 ps beyond the specification's 55.6 ps (see
+What is open).
+
+The table was measured on the routed base top (run 09b) in one single-threaded sta session per corner, reading
+``6_final.v``, ``6_final.spef``, the corner's Liberty, the register file's view, the partition's views and the functional
+SDC::
+
+    CORNER=slow sta -no_splash -threads 1 -exit scripts/clock_insertion.tcl
+
+with ``CORNER=typical`` and ``CORNER=fast`` for the other corners, and ``FLOW=`` for another build folder than
+``build/flow``. The flat analysis of both netlists (``make -f checks.mk check-clock-levels``) put the partitions' clk pins at
+364 to 370 ps at SS with the port driver included, and their registers within 7.3 ps of the flat mean (run 09).
+
+Reset
+-----
+
+``rst_n`` is the block's only reset and is active low. It is asserted asynchronously and released synchronously. The
+synchronizer ``u_reset_sync`` (``cpr_reset_sync``, two flops with asynchronous clear at the west end of the channel) clears
+at once when ``rst_n`` falls, and releases on the second ``clk`` edge after ``rst_n`` rises. From there the reset is
+synchronous and travels one register per level:
+
+================  ========================  ==============================================================================
+register          where                     what it resets
+================  ========================  ==============================================================================
+``u_reset_sync``  top, west end of channel  nothing directly, it drives ``rst_spine``
+``rst_spine``     top, channel crossing     the partitions' ``rst`` inputs and the top's ``rst_local``
+``rst_local``     top                       the deskew lanes, configuration, advance control, combiner and gain loop
+``rst_local``     each partition            its settings, valid flags, pointers, window sums, fill counter and output FIFO
+================  ========================  ==============================================================================
+
+The top and all four partitions therefore leave reset on the same clock edge. Only control state is reset (valid flags,
+pointers, counters, window sums, the estimate E, the gain and the configuration registers), and the datapath registers are
+not. Every clock gate is held open while the reset lasts.
+
+The minimum reset length is 16 ``clk`` cycles with ``clk`` running. It covers the two synchronizer stages, the two
+distribution stages and 12 cycles for the deepest control chain. During reset, and on the edge where it is released inside,
+``eqK_ready`` and ``cfg_in_ready`` are 0, and ``dmK_valid`` and ``cfg_out_valid`` are 0. In the first cycle after the release
+the configuration link takes a header, and the equalizer links stay closed until software sets ``CTRL.ENABLE``. A reset loses
+the lanes' alignment and any packet in flight (the interface specification, sections Reset and Configuration link).
+
+``rst_n`` has no budget. It is bounded by a maximum delay of 1.111 ns from the port, counted without clock latency, and has
+no hold check.
+
+Scan
+----
+
+There are 40 chains: 8 of the top's own and 8 in each partition. Scan flops are ``SDFHx*``, and the two synchronizer flops
+stay out of the chains. We counted the chains on the routed base netlists with the project's shift simulation
+(``python3 scripts/check_scan_shift.py sarnen_cpr --stage 6_final --flow build/top/g``), which traced them, shifted a random
+pattern through all 40 at once for 898 cycles and found 0 wrong bits.
+
+===============================  ==========  ======  ===========================
+``scan_in`` / ``scan_out`` bits  level       chains  flops per chain
+===============================  ==========  ======  ===========================
+0 to 7                           top         8       202 or 203 (1,622 in all)
+8 to 15                          ``u_sc0``   8       432, the last one 433
+16 to 23                         ``u_sc1``   8       432, the last one 433
+24 to 31                         ``u_sc2``   8       432, the last one 433
+32 to 39                         ``u_sc3``   8       432, the last one 433
+===============================  ==========  ======  ===========================
+
+That is 15,450 scan flops, 3,457 in each partition. The partition's own run of the same script on its routed netlist gives
+the same 432 to 433 per chain. The longest chain takes 433 shift cycles, 4.33 us at 100 MHz.
+
+=========  =============  ===========  =============  ==============  ==================================
+mode       ``scan_mode``  ``scan_en``  ``rst_n``      clock           port timing
+=========  =============  ===========  =============  ==============  ==================================
+``func``   0              0            in use         ``clk``         the budgets below
+``shift``  1              1            1              ``scan_clk``    every port 2 ns (20% of 10 ns)
+=========  =============  ===========  =============  ==============  ==================================
+
+``scan_en`` also drives the clock gates' test enable, so every gate is open during shift. The shift simulation holds
+``rst_n`` high, and sign-off holds ``scan_en`` at 0 in the functional mode.
+
+Power
+-----
+
+The block's supply pins are its M7 straps, which run the full height of the die. They are single-track wires of 0.032 um,
+because the chip keeps every third M7 track. There are 44 VDD and 45 VSS straps, one per net every 5.376 um, with VDD and VSS
+2.688 um apart. The first VSS strap is centred at x = 1.168 um and the first VDD strap at x = 3.856 um. The easternmost VSS
+strap (x = 235.776 um) comes in two pieces, from y = 1.449 to 116.937 um and from 120.249 to 232.137 um.
+
+The chip's M8 must join every M7 strap at least every 10 um along it. The top's static IR drop is judged with exactly those
+points as its sources, at y = 5.4, 15.4, 25.4 um and so on (``scripts/power_sources.py`` writes them into the top's
+sign-off configuration). A single-track strap is the reason for the short pitch. At 12.5 ohm/um, a strap of one net every
+5.4 um that feeds about 2 uA/um\ :sup:`2` carries 10.8 uA/um and drops 10.8e-6 x 12.5 x L\ :sup:`2` / 8 volts midway
+between two joins L apart. That is 6.75 mV (0.96%) at 20 um and 3.8 mV at 15 um. The routed top measured more:
+
+==========  ==========================  ==============  ===================
+joins       partitions' power counted   top's drop      run
+==========  ==========================  ==============  ===================
+15 um       no                          11.9 mV, 1.69%  08a
+10 um       no                          8.3 mV, 1.19%   08a
+12 um       34.4 mW each                10.6 mV, 1.52%  08d
+10 um       34.4 mW each                9.4 mV, 1.34%   08d, 08e, 09b
+9 um        34.4 mW each                9.1 mV, 1.29%   08d
+==========  ==========================  ==============  ===================
+
+The drop follows about 6.6 mV + 0.028 mV/um\ :sup:`2` x L\ :sup:`2`, which meets the top's 10.5 mV up to L = 11.8 um, so
+we ask for 10 um (the plan, section Static IR drop).
+
+The specification allows 2% per rail, counted from the chip's connection points, and shares it between the levels because
+their drops add:
+
+==============  ===============  ==============================================  ======================  ========
+level           share            measured from                                   drop                    run
+==============  ===============  ==============================================  ======================  ========
+partition       0.5% (3.5 mV)    its M6 supply pins                              0.24%                   07c
+top             1.5% (10.5 mV)   the chip's joins, to every cell and partition   1.34% VDD, 1.31% VSS    09b
+                                 pin
+sum             2%                                                               1.58% VDD, 1.55% VSS    09b
+==============  ===============  ==============================================  ======================  ========
+
+The millivolts are at the typical corner's 0.7 V. The shares are the locked limits of each level's sign-off. The drop of the
+chip's own grid down to its M8 joins is not part of these 2%.
+
+M7 tracks for the chip
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chip keeps a third of the M7 tracks over the block for nets that pass over it. Of the block's 3,731 M7 tracks (0.064 um
+pitch), every third one is left free, 1,243 tracks in all (33.3%), centred at x = 0.144 + 0.192 k um. No routed shape of the
+block lies on them (the final-layout check, run 08d), and the top's database carries an obstruction along each of them.
+The power straps sit on the block's own tracks.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers, the mean of the top's registers in the clock table
+(680.9 ps after the ``clk`` port at SS). An input delay of 500 ps means that the data must reach the pin at most 500 ps after
+that edge. An output delay of 560 ps is the time that the chip keeps for itself from the pin to its capturing flop. Every
+minimum delay is 0, so the chip must not change an input before that edge. The SDC drives every input with
+``BUFx2_ASAP7_75t_R`` and loads every output with 2 fF. For example, ``dm0_data`` must be valid at its pin 551 ps after the
+block's mean clock arrival, and the chip has the other 560 ps of the period, less its own setup time and uncertainty.
+
+================================================================  ====  ============  =====
+ports                                                             dir   budget        mode
+================================================================  ====  ============  =====
+``eqK_valid``, ``eqK_data``                                       in    500 ps        func
+``eqK_ready``                                                     out   560 ps        func
+``dmK_valid``, ``dmK_data``                                       out   560 ps        func
+``dmK_ready``                                                     in    500 ps        func
+``cfg_in_valid``, ``cfg_in_data``, ``cfg_out_ready``, ``cfg_id``  in    610 ps        func
+``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``             out   610 ps        func
+``scan_in``                                                       in    222 ps (20%)  func
+``scan_out``                                                      out   222 ps (20%)  func
+``rst_n``                                                         in    1.111 ns max  both
+every data, configuration and scan port                           both  2 ns (20%)    shift
+================================================================  ====  ============  =====
+
+The requirements give no budget for ``eqK_ready``, so it takes the demapper's 560 ps. ``cfg_id`` is a strap but is timed as
+an ordinary input. The SDCs are ``flow/constraints/sarnen_cpr.func.sdc`` and ``flow/constraints/sarnen_cpr.shift.sdc``.
+
+Estimates
+---------
+
+Two parts of the block's timing and power rest on simplified views, and the figures that rest on them are estimates:
+
+- The register file ``fakeregfile_128x64`` has a typical view only. It is used at every corner with a 10% derate on its cell
+  delays, both early and late. The paths through the four deskew register files (the equalizer inputs into them, and their
+  read data into the partitions' ``sym_data_in``) and every power figure depend on it. Each register file counts 1.5 mW for
+  the IR drop, as the specification sets. The partition's 34.4 mW (run 07c) and the block's 175.5 mW (run 09b) come from the
+  bench's workload on this model.
+- The top's own sign-off times the partitions through their abstract views, written from run 07d's layout. The timing of
+  the paths that cross a partition's boundary and the insertion delay to the partitions' registers in the clock table rest
+  on them. The project's flat timing of both netlists (run 09b) removes the abstracts but keeps the register file's model.
+
+What is open
+------------
+
+The block is not signed off. Sign-off of run 09b passes every check but two, and the project's own checks leave one more.
+Each item is listed in ``signoff/pending`` with its figure:
+
+==================  ==================================================================================================
+item                figure and cause (run 09b)
+==================  ==================================================================================================
+top setup           -46.8 ps at SS on ``dm2_ready`` to ``u_sc2/out_ready``, whose wire crosses ``u_sc3`` from the port
+                    and is driven by the chip; a buffer at the port is committed for the next run
+port registers      lane 0's input registers up to 56.1 ps from the mean at FF, limit 55.6 ps
+flat timing         setup -174.2 ps at SS on the same crossing into ``u_sc2`` (-29.4 ps into ``u_sc1``), and
+                    -15.9 ps on ``cfg_in_data``; hold met
+outline change      the shrunk top does not pass global route (run 10)
+==================  ==================================================================================================
+
+Hold, slew, capacitance, clock slew, IR drop, DRC, LVS and equivalence pass at the top in run 09b. Not built yet: the
+outline-change revision and its views. The base's views (``make views-base``) were written from run 09b. ``make signoff``
+has not run from a clean checkout in one piece. The port budgets, the pin positions and the 10 um joins above are not
+expected to change with the remaining fixes; the insertion delays will move with any change to the clock tree, so they
+should be measured again on the final layout of each revision with ``scripts/clock_insertion.tcl``.

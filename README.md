@@ -6,74 +6,82 @@ decision-directed products, and removes it before the demapper. It moves eight d
 900 MHz in ASAP7, as a top level (`sarnen_cpr`) with four hardened subcarrier partitions (`cpr_subcarrier`, `u_sc0` to
 `u_sc3`) and twelve 128 x 64 register files.
 
-**Status: not signed off.** The partition `cpr_subcarrier` passes sign-off (`SIGNOFF PASS`, run 07d, judged again on
-the same layout in this pass). The top `sarnen_cpr` has been through its first full pass to GDS (run 08e, flow of commit
-7cd5b24): `signoff run` passes 25 of its checks, IR drop, DRC, LVS, routing and equivalence among them, and leaves slack,
-clocks and electrical open, each in `signoff/pending` with its figure. The RTL is frozen (see below). The figures come from
-the runs and commits named beside them.
+**Status: not signed off.** The partition `cpr_subcarrier` passes sign-off (`SIGNOFF PASS`, run 07d). The base top
+`sarnen_cpr` (run 09b, flow of commit 7b35e62) passes every check of `signoff run` but two: setup misses by 46.8 ps on
+`dm2_ready`, whose wire crosses the south-east partition, and at FF lane 0's input registers sit 56.1 ps from the mean
+clock arrival, 0.5 ps over the limit. A buffer at the port for that crossing is committed (bda0de8) but not yet run. The
+outline-change revision (`make shrunk`) is scripted but does not pass global route yet (run 10), so its sign-off, the
+hand-off views of both revisions and release 1.0 are open. The figures come from the runs and commits named beside them.
 
-![top level after routing, run 08e](runs/layout_top.png)
+![top level after routing, run 09b](runs/layout_top.png)
 
-The routed top (run 08e): four partitions in a 2x2 array, the deskew register files
-upright in the north band, the combiner's cells in the spine and the horizontal channel. Drawn by `scripts/layout_picture.tcl`.
+The routed top (run 09b): four partitions in a 2x2 array, the deskew register files upright in the north band, the
+combiner's cells in the spine and the horizontal channel. Drawn by `scripts/layout_picture.tcl`.
 
 ## RTL freeze and outline
 
 The RTL is frozen as it stands in `rtl/` since commit 4a8b607, with the testbench of commit 63e0061. The first full pass
-(runs 07 and 08) asked for no RTL change: the spine's routing was cured in the flow. A later RTL change needs a reason from
-a report, a review or a failing test. The die outline that the partitions' 52% starting utilization gives is 238.776 x
-280.8 um, 67,048.3 um2 (doc/plan.rst, section RTL freeze and outline).
+(runs 07 and 08) and the closure runs (09, 09b) asked for no RTL change. A later RTL change needs a reason from a report, a
+review or a failing test. The die outline that the partitions' 52% starting utilization gives is 238.776 x 280.8 um,
+67,048.3 um2, a locked goal of both levels' sign-off (doc/plan.rst, section RTL freeze and outline).
 
 ## Targets and results
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | throughput | 8 symbols per cycle | 8.000 (bench workload, every output word checked) | bench, 3dc6ad3 |
-| estimation loop | at most 10 cycles | 9 register stages on the RTL and on both routed netlists | own check, a82d33a; 08d |
-| scan shift | every chain shifts | 40 chains of the routed top, 202 to 433 flops, 0 wrong bits; 8 of the partition | own check, 08d |
+| estimation loop | at most 10 cycles | 9 register stages on the RTL and on both routed netlists | own check, a82d33a; 09 |
+| scan shift | every chain shifts | 40 chains of the routed top, 202 to 433 flops, 0 wrong bits | own check, 09 |
 | partition setup, 1.111 ns at SS, 5% OCV | slack at least 0 | +5.4 ps functional, +7.2 ns shift (sign-off, extracted) | 07c, a82d33a |
 | partition hold at FF and SS | slack at least 0 | +6.4 ps functional, +15.9 ps shift | 07c, a82d33a |
-| top setup, 1.111 ns at SS | slack at least 0 | **-63.5 ps** (clock gate enables, 19 endpoints); -144.6 ps in 08a | 08e, 7cd5b24 |
-| top hold at SS, TT, FF | slack at least 0 | **-8.7 ps** at TT (`cfg_in_data`, up to 9 endpoints) | 08e |
-| flat timing, both levels, SS and FF | slack at least 0 | setup **-93.1 ps**; hold **-8.8 ps** at FF (top to top); inside the partitions +5.4 ps setup, +10.4 ps hold | 08e, 08d, own check |
-| top global route | no overflow | 0 (2,719 in run 06c) | 08a to 08d |
-| top detailed route | no marker | 0 markers | 08e |
-| port registers' clock | within 55.6 ps of the mean | **62.5 ps** at SS, 66.1 ps at FF (12 registers of lane 3); 137.7 ps before balancing | 08e, 08a |
-| insertion delay, partitions | their registers at the top's mean (B4) | 498 to 526 ps at the clk pins, registers -18.1 to +9.5 ps from the flat mean at SS | 08e, own check |
-| clock slew at typical | 60 ps | partition 26.2 ps; top **81.3 ps** at one pin (`rst_spine`) | 07c, 08e |
-| data slew and capacitance | Liberty and SDC limits | **15 pins** over 320 ps at SS (worst 589 ps) | 08e |
+| top setup, 1.111 ns at SS | slack at least 0 | **-46.8 ps** on `dm2_ready` to `u_sc2/out_ready` (2 endpoints); every other path met; -9.6 ps in 09, -63.5 ps in 08e | 09b, 7b35e62 |
+| top hold at SS, TT, FF | slack at least 0 | +11.1 ps (+3.2 ps in 09; -8.7 ps in 08e) | 09b |
+| flat timing, both levels, SS and FF | slack at least 0 | setup **-174.2 ps** (`dm2_ready` into `u_sc2`, -29.4 ps `dm1_ready`, -15.9 ps `cfg_in_data`); hold met, +10.2 ps at FF (-8.8 ps in 08e); inside the partitions +5.4 ps | 09b, own check |
+| top global route | no overflow | 0 | 08a to 09b |
+| top detailed route | no marker | 0 markers, after routing and after each ECO pass | 09b |
+| port registers' clock | within 55.6 ps of the mean | SS met; **56.1 ps** at FF (lane 0's input registers, 22 of 379); 62.5 to 66.1 ps in 08e | 09b |
+| insertion delay | partitions' registers at the top's mean (B4) | top's registers 574 to 703 ps from the `clk` port at SS, mean 605 ps (681 ps in 08e); partitions' registers within 7.3 ps of the flat mean | 09b, 09, own check |
+| clock slew at typical | 60 ps | met (127 pins at up to 98.7 ps in 09, balance buffers now sized by load) | 09b |
+| data slew and capacitance | Liberty and SDC limits | met (15 pins over in 08e, 12 in 09) | 09b |
 | partition static IR drop | 0.5% (of the 2% shared) | 0.24% | 07c, a82d33a |
-| top static IR drop | 1.5%, from the chip's M8 joins | 1.34% VDD, 1.31% VSS with chip connections every 10 um (1.52% at 12 um in 08d) | 08e |
-| summed IR drop | 2% | 1.58% VDD, 1.55% VSS (partition 0.24% plus top 1.34%) | own check, 08e |
+| top static IR drop | 1.5%, from the chip's M8 joins | 1.34% VDD, 1.31% VSS with chip connections every 10 um | 09b |
+| summed IR drop | 2% | 1.58% VDD, 1.55% VSS (partition 0.24% plus top 1.34%) | own check, 09b |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (DRC on 36 of 121 windows) | 07d, a82d33a |
-| top sign-off | `SIGNOFF PASS` | FAIL: 25 checks pass, slack, clocks and electrical open | 08e |
+| top sign-off | `SIGNOFF PASS` | FAIL: 26 checks pass (IR, DRC, LVS, equivalence, hold, slew, goals among them); slack and clocks open, and the electrical row of the old pending list failed for want of a miss | 09b |
+| outline-change revision | routed, `SIGNOFF PASS` | **not routed**: global route overflow 5,944 in the cut band | 10 |
+| hand-off views | both revisions | `make views` writes them; base views built from run 09b (M7 check passed), shrunk none | 09b |
 | SLVT share | at most 25% per level | partition 0.2% final; top 0.9% (252 of 27,392) | 07d, 08d |
 | utilization | partition 52% at the start | 51.4% placed, 53.6% final | 03a, 07c |
 | channels | at most 12 um | spine 11.976 um, horizontal channel 10.08 um | floorplan check |
-| M7 tracks for the chip | a third, evenly spread | 1,243 of 3,731 tracks kept (33.3%), no routed shape on them | 08d, own check |
-| band after the outline change | keeps the register files | 35.64 um of 49.68 um remain (register files 33.6 um) | floorplan check |
-| pins | sides and order as specified | passed on both final layouts | own check |
+| M7 tracks for the chip | a third, evenly spread | 1,243 of 3,731 tracks kept (33.3%), no routed shape on them; open in the LEF views | 08d, views |
+| band after the outline change | keeps the register files | 35.64 um of 49.68 um remain (register files 33.6 um); does not route yet | floorplan check, 10 |
+| pins | sides and order as specified | passed on both final layouts; shrunk pins equal the base's (placed database) | own check, 10 |
 | partition cells | planned 29,000 (sign-off limit 58,000) | 40,441 at synthesis | 07c |
 | top's own cells | planned 12,000 (sign-off limit 24,000) | 21,981 at synthesis | 08 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; survivors listed below | CI, 3dc6ad3; 08d |
 | coverage | 90% of lines and branches | 100% of 478 lines and 182 branches | CI, 3dc6ad3; 08d |
 
 Power from the bench's workload on the routed partition is 34.4 mW (run 07c), about 13 mW of it in the register files; the
-routed top with its four partitions draws 175.8 mW (run 08e). Both rest on the register file's typical-only model and are
+routed top with its four partitions draws 175.5 mW (run 09b). Both rest on the register file's typical-only model and are
 estimates.
 
 ## What is open
 
 Every open item stands in `signoff/pending` with its figure. The main ones:
 
-- Top setup and hold. The clock gates' enables miss by 63.5 ps: the gates stand upstream of the leaf balancing buffers,
-  so their clock arrives about 450 ps before the leaves and the enables have about half a period. The balance should delay
-  the gates with their branches. Hold misses by 8.7 ps on `cfg_in_data` after the ECO's full reroute.
-- Clocks and slew: lane 3's input registers 62.5 to 66.1 ps from the mean (the balance target sat at that latest leaf),
-  one clock pin at 81.3 ps of slew, 15 data pins over the slew limit.
-- The chip connection pitch (10 um) is derived in doc/plan.rst from the routed top's drop.
-- Not run yet: the outline-change revision and the hand-off views, and `make signoff` end to end from a clean checkout (its
-  parts ran one by one in this pass).
+- Top setup: `dm2_ready` (and `dm1_ready` in the flat timing) enter on the south edge and cross a south partition to a
+  north partition's pin. The placer put their input buffers in the channel, so the chip's driver drives the crossing.
+  A buffer at the port is committed (bda0de8) for the next run.
+- Port registers at FF: lane 0's input registers 0.5 ps over the 55.6 ps limit (run 09b).
+- Flat timing: the crossing above, and `cfg_in_data` at -15.9 ps, where the flat mean lies about 15 ps after the top's
+  own (the partitions' registers are later than the top's by that much).
+- Clock insertion: 620 to 692 ps at SS after the balance against the plan's budget of 600 ps (doc/plan.rst, section Clock
+  insertion budget); the excess stands above the deskew read gates.
+- The ECO stage stops after two passes, because a third crashed inside repair_timing (run 09b record).
+- The outline-change revision does not pass global route: with the band cut to 35.64 um the two register files beside the
+  spine become walls across its whole height (run 10). Standing them at the outer ends of their lanes' quarters is the
+  proposed fix. Its sign-off, the shrunk views, the pin comparison on the final layout and release 1.0 wait on it.
+- `make signoff` has not run end to end from a clean checkout; its parts ran one by one in their build folders.
 - Mutant survivors: the restart condition on the partition's slicer-level register cannot be shown at the top's ports,
   because the top holds `slicer_level_in` at the active level from a restart's launch and the words around the restart are
   dropped. A saturation term of the combiner's stage 9 (`g_coeff[0].negative`) changes E only for window sums beyond their
@@ -84,12 +92,13 @@ Every open item stands in `signoff/pending` with its figure. The main ones:
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table (`design_review.rst`) |
+| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the review table (`design_review.rst`), the integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file; `cpr_pkg.sv` holds `JONES_WIDTH` (8); wrappers for the register file, clock gate, clock mux and reset synchronizer; `macros/` has the register file's behavioural model |
 | `model/` | the Python reference model, its stimulus and vector generators, and the model's unit tests |
 | `tb/` | the self-checking top-level testbench and its SystemVerilog reference |
 | `flow/` | ORFS settings per level, the project's Tcl hooks (floorplan, pins, macros, power grid, scan, clock root, fences, repair) and the constraints by level and mode |
-| `signoff/` | the sign-off configuration per level, the locked limits and the pending list |
+| `eco/` | the outline-change revision: the shrink script on the base's placed database, its flow settings and make stages |
+| `signoff/` | the sign-off configuration per level and for the shrunk top, the locked limits and the pending list |
 | `scripts/` | the project's own checks and small flow scripts |
 | `tests/cases/` | inputs that the project writes (model vectors, bad inputs for the own checks) |
 | `runs/` | the table of runs (`table.rst`), a record of each run that decided something, and the layout picture |
@@ -108,9 +117,12 @@ KLayout, GNU make and Python 3 with NumPy. `.ci/run` installs the Debian and Pyt
 | `make place-cpr_subcarrier`, `make place-sarnen_cpr` | a level through placement |
 | `make final-cpr_subcarrier`, `make final-sarnen_cpr` | a level to GDS |
 | `make abstract ABSTRACT_SOURCE=6_final` | the partition's LEF and one Liberty view per corner, each in its own session |
-| `make signoff` | both levels to GDS, `signoff run` on each, the own checks on the final layouts, key lines into `runs/` |
+| `make shrunk` | the outline-change revision: an ECO from the base's placed database to its own GDS in `build/flow/sarnen_cpr_shrunk` |
+| `make views` | the hand-off views of both revisions (GDS, LEF with the chip's M7 tracks open, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) in `build/flow/views/base` and `build/flow/views/shrunk`; `make views-base` or `make views-shrunk` builds one |
+| `make signoff` | partition, base top and shrunk top to GDS, the views, `signoff run --record` on all three configurations, the own checks of both revisions and the pin comparison, key lines into `runs/`; it fails unless every level says `SIGNOFF PASS` |
 | `make checks` | the own checks: four-state reset, loop latency, scan shift on both levels |
-| `make -f checks.mk check-flat-timing check-clock-levels FLAT_FLOW=PATH` | flat timing of both final netlists with each copy's SPEF, both modes at SS and FF; clock arrivals across the levels |
+| `make -f checks.mk check-flat-timing check-clock-levels FLAT_FLOW=PATH` | flat timing of both final netlists with each copy's SPEF, both modes at SS and FF; clock arrivals across the levels; `TOP_LEVEL=sarnen_cpr_shrunk` judges the shrunk revision, here and in the other final-layout checks |
+| `make -f checks.mk check-pins-shrunk FINAL_FLOW=PATH` | the shrunk top's pins against the base's (west, east and south exactly, north in order and x) |
 | `make -f checks.mk check-final-sarnen_cpr FINAL_FLOW=PATH` | utilization, SLVT share, pins and free M7 tracks on a final layout (also `check-final-cpr_subcarrier`) |
 | `make -f checks.mk check-ir-sum` | both levels' drops from their sign-off reports, added per rail |
 | `python3 -m unittest discover -s model -p 'test_*.py'` | the model's tests |
@@ -125,5 +137,6 @@ the partitions where they stand) and `--only lock,design,bench` on the partition
 with its checks (unconstrained endpoints, constraints that match nothing, supplies, floorplan targets, a pin on the wrong
 edge that the floorplan check must catch) and `signoff run --early` on both levels; then the four-state reset check, the
 loop latency, the partition's scan shift simulation, and each own check on its bad input. It ends with a line
-`N passed, N failed`. On a clean clone it took 21 minutes (7 passed, 0 failed, commit 3dc6ad3), most of it the partition's
-synthesis and placement on 8 threads beside the mutant runs on 6.
+`N passed, N failed`. On a clean clone with an empty `HOME` it took about 14 minutes (8 passed, 0 failed, commit 352f6ec), most of it the
+partition's synthesis and placement on 8 threads beside the mutant runs on 6. The views' M7 check runs on its two bad
+abstracts there too (`make views-selftest`).
