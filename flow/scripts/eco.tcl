@@ -211,6 +211,62 @@ proc split_slow_nets {block} {
   }
 }
 
+# clock groups that the routed wires made late
+# The clock balance works on placement estimates. On run 09b's routed top a
+# repair buffer on a long clock wire made lane 0's input registers 51 ps late
+# at SS and 56 ps at FF against the mean, where the port registers may be
+# 55.6 ps off. Each group of registers behind a balance buffer whose mean
+# lies more than this limit after the mean of all registers, on extracted
+# parasitics, loses the balance buffer straight above that buffer (about
+# 19 ps at SS each).
+set late_clock_limit 35.0
+proc late_clock_buffers {block limit} {
+  set groups [dict create]
+  set times {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set time [get_property $pin arrival_max_rise]
+    lappend times $time
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && [string match clock_balance* [[$driver getInst] getName]]} {
+      dict lappend groups [[$driver getInst] getName] $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set buffers {}
+  dict for {name group} $groups {
+    set late [expr {[tcl::mathop::+ {*}$group] / [llength $group] - $mean}]
+    if {$late <= $limit} {
+      continue
+    }
+    set net [[[$block findInst $name] findITerm A] getNet]
+    set driver [net_driver $net]
+    if {[llength [$net getITerms]] == 2 && $driver ne "" &&
+        [string match clock_balance* [[$driver getInst] getName]]} {
+      lappend buffers [[$driver getInst] getName]
+      utl::info FLW 987 [format "ECO: %d registers behind %s %.1f ps after the mean %.1f ps, %s comes out" \
+        [llength $group] $name $late $mean [[$driver getInst] getName]]
+    } else {
+      utl::warn FLW 988 [format "ECO: %d registers behind %s %.1f ps after the mean, no balance buffer above it" \
+        [llength $group] $name $late]
+    }
+  }
+  return $buffers
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # start
 set stage_start [clock seconds]
 file copy -force $results/6_1_fill.odb $results/6_1_fill_before_eco.odb
@@ -222,7 +278,9 @@ report_check_types -max_slew -max_capacitance -violators
 set best 0
 set best_state $state
 
-for {set pass 1} {$pass <= $max_passes && ![clean $state]} {incr pass} {
+set late_buffers [late_clock_buffers $block $late_clock_limit]
+set trimmed 0
+for {set pass 1} {$pass <= $max_passes && (![clean $state] || ($pass == 1 && [llength $late_buffers]))} {incr pass} {
   set pass_start [clock seconds]
 
   # repair
@@ -235,6 +293,19 @@ for {set pass 1} {$pass <= $max_passes && ![clean $state]} {incr pass} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
   }
   global_route -start_incremental
+  # at most two buffers out of a late group, in two rounds
+  if {$pass == 1} {
+    for {set round 0} {$round < 2 && [llength $late_buffers]} {incr round} {
+      remove_buffers {*}$late_buffers
+      foreach name $late_buffers {
+        if {[$block findInst $name] ne "NULL"} {
+          utl::error FLW 989 "ECO: $name was not removed"
+        }
+        incr trimmed
+      }
+      set late_buffers [late_clock_buffers $block $late_clock_limit]
+    }
+  }
   split_slow_nets $block
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 25 -repair_tns 100
@@ -332,7 +403,9 @@ for {set pass 1} {$pass <= $max_passes && ![clean $state]} {incr pass} {
     [expr {([clock seconds] - $pass_start) / 60.0}]]
   report_check_types -max_slew -max_capacitance -violators
 
-  if {![gains $state $previous]} {
+  # A pass that only took late clock buffers out is kept unless it loses.
+  if {![gains $state $previous] &&
+      !($pass == 1 && $trimmed > 0 && [misses $state] <= [misses $previous] + 1.0)} {
     break
   }
   set best $pass
