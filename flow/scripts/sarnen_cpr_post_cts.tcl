@@ -95,6 +95,9 @@ foreach bterm [$block getBTerms] {
     }
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets [$net getName]] \
       -location [list [ord::dbu_to_microns $port_x] $margin_y] -buffer_name crossing_driver -net_name crossing_net
+    # Supplies first: global_connect skips cells that are marked do not
+    # touch (ODB-0383), which left both buffers' VDD and VSS open.
+    global_connect
     $load setDoNotTouch 1
     [[driver_of [$iterm getNet]] getInst] setDoNotTouch 1
     utl::info FLW 957 "[$bterm getName]: a buffer at the pin drives the crossing to [$load getName] in the channel"
