@@ -36,6 +36,61 @@ foreach inst [$block getInsts] {
   }
 }
 
+# register files of lanes 1 and 2
+# In the base, every file stands at the outer side of its lane's quarter,
+# which for lanes 1 and 2 is beside the spine. With the band cut to 35.64 um
+# they reach from the partitions to 1.1 um below the north edge, and the two
+# beside the spine became walls between the lanes and the spine's top, where
+# the global router overflowed 5,854 times on M5 and M7 (run 10). They move to
+# the other end of their quarters, as lanes 0 and 3 stand at theirs: lane 1's
+# at the quarter's west end, mirrored so that its pins face east, and lane 2's
+# at the east end, its pins facing west. The north pins of both lanes already
+# span the whole quarter, over the files too, as lane 0's and 3's do. Cells
+# under a file's new place are legalized out of it with the rest below.
+set clearance [ord::microns_to_dbu 2.16]
+set file_grid [ord::microns_to_dbu 0.432]
+foreach {lane partition side orientation} {1 u_sc1 west MY 2 u_sc2 east R0} {
+  set file [$block findInst u_deskew$lane.u_sram.u_macro]
+  set box [[$block findInst $partition] getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set width [[$file getMaster] getWidth]
+  if {$side eq "west"} {
+    set x [expr {$middle + $clearance}]
+  } else {
+    set x [expr {$middle - $clearance - $width}]
+  }
+  set x [expr {round(double($x) / $file_grid) * $file_grid}]
+  lassign [$file getLocation] old_x y
+  $file setPlacementStatus PLACED
+  $file setOrient $orientation
+  $file setLocation $x $y
+  $file setPlacementStatus FIRM
+  dict set fixed [$file getName] [list [$file getLocation] [$file getOrient]]
+  utl::info FLW 997 [format "%s from x %.3f to %.3f um, %s" [$file getName] [ord::dbu_to_microns $old_x] \
+    [ord::dbu_to_microns $x] $orientation]
+}
+
+# The band's rows above the partitions' halo are made whole again, so that
+# the tap cell script cuts them around the files' new places.
+set band_bottom [expr {[[[$block findInst u_sc1] getBBox] yMax] + [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]}]
+set band_rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $band_bottom} {
+    dict set band_rows [$box yMin] [list [$row getSite] [$row getOrient]]
+    odb::dbRow_destroy $row
+  }
+}
+set site_width [[lindex [dict values $band_rows] 0 0] getWidth]
+set sites [expr {([$core xMax] - [$core xMin]) / $site_width}]
+set index 0
+foreach y [lsort -integer [dict keys $band_rows]] {
+  lassign [dict get $band_rows $y] site orientation
+  odb::dbRow_create $block band_row_$index $site [$core xMin] $y $orientation HORIZONTAL $sites $site_width
+  incr index
+}
+utl::info FLW 998 "$index band rows made whole"
+
 # north pins
 # Each pin on the north edge moves down by the shift with its shape and layer.
 set north_pins 0

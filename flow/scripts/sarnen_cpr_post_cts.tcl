@@ -100,6 +100,9 @@ foreach bterm [$block getBTerms] {
     global_connect
     $load setDoNotTouch 1
     [[driver_of [$iterm getNet]] getInst] setDoNotTouch 1
+    # The net too: repair after global route stops (RSZ-3006) when it tries to
+    # buffer a net whose load is marked do not touch.
+    [$iterm getNet] setDoNotTouch 1
     utl::info FLW 957 "[$bterm getName]: a buffer at the pin drives the crossing to [$load getName] in the channel"
     break
   }
