@@ -38,7 +38,10 @@ write_timing_model -library_name cpr_subcarrier_$corner $views/cpr_subcarrier_$c
 # mean clock arrival at the registers
 # The view gives only the earliest and latest clock tree paths. The top
 # balances its own registers against this mean, with the late derate that it
-# measures its own sinks with.
+# measures its own sinks with. The top drives each clk pin with 65 to 72 ps of
+# slew at SS (run 09b), and an ideal edge there had put the partitions'
+# registers 17.5 ps later in flat timing than this mean.
+set_input_transition 70 [get_ports clk]
 set sum 0.0
 set count 0
 foreach pin [all_registers -edge_triggered -clock_pins] {

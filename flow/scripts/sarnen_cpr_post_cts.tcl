@@ -73,8 +73,7 @@ detailed_placement
 # driver then drives the 118 um across the south partition, and the repair
 # buffer that replaced it left 398 ps of slew at u_sc2/out_ready, which missed
 # setup by 9.6 ps at sign-off and by 132.9 ps flat (run 09). Each such port
-# gets a buffer at the pin that drives the crossing to the channel's buffer,
-# and repair keeps both.
+# gets a buffer at the pin that drives the crossing to the channel's buffer.
 set height [ord::dbu_to_microns [[[$block findInst u_sc0] getMaster] getHeight]]
 set channel_bottom [ord::microns_to_dbu [expr {$::env(SOUTH_MARGIN) + $height}]]
 set margin_y [expr {$::env(SOUTH_MARGIN) / 2}]
@@ -95,14 +94,14 @@ foreach bterm [$block getBTerms] {
     }
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets [$net getName]] \
       -location [list [ord::dbu_to_microns $port_x] $margin_y] -buffer_name crossing_driver -net_name crossing_net
-    # Supplies first: global_connect skips cells that are marked do not
-    # touch (ODB-0383), which left both buffers' VDD and VSS open.
+    # Only the buffer at the pin is kept from repair, which may still buffer
+    # the crossing along the spine. With the channel's buffer kept too, repair
+    # after global route stopped on the crossing (RSZ-3006), and with the net
+    # kept it was left unbuffered: 433 ps of slew and -126 ps at u_sc2/out_ready.
+    # Supplies come first, since global_connect skips cells that are marked do
+    # not touch (ODB-0383).
     global_connect
-    $load setDoNotTouch 1
     [[driver_of [$iterm getNet]] getInst] setDoNotTouch 1
-    # The net too: repair after global route stops (RSZ-3006) when it tries to
-    # buffer a net whose load is marked do not touch.
-    [$iterm getNet] setDoNotTouch 1
     utl::info FLW 957 "[$bterm getName]: a buffer at the pin drives the crossing to [$load getName] in the channel"
     break
   }
