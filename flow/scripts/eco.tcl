@@ -288,12 +288,9 @@ for {set pass 1} {$pass <= $max_passes && (![clean $state] || ($pass == 1 && [ll
   # repair changes are estimated from their placement.
   remove_fillers
   set before [cells $block]
-  source $::env(FASTROUTE_TCL)
-  if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
-    source $::env(PRE_GLOBAL_ROUTE_TCL)
-  }
-  global_route -start_incremental
   # at most two buffers out of a late group, in two rounds
+  # They come out ahead of the incremental global route, which stopped on
+  # the merged nets (GRT-0703) when they came out inside it.
   if {$pass == 1} {
     for {set round 0} {$round < 2 && [llength $late_buffers]} {incr round} {
       remove_buffers {*}$late_buffers
@@ -306,6 +303,11 @@ for {set pass 1} {$pass <= $max_passes && (![clean $state] || ($pass == 1 && [ll
       set late_buffers [late_clock_buffers $block $late_clock_limit]
     }
   }
+  source $::env(FASTROUTE_TCL)
+  if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+  global_route -start_incremental
   split_slow_nets $block
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 25 -repair_tns 100
