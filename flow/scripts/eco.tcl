@@ -145,6 +145,22 @@ proc route {block pass} {
   error "ECO pass $pass: the router kept losing pin access"
 }
 
+# signal nets that the router's markers name
+proc marker_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set stream [open $report]
+  foreach {line name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+    if {$name ni $nets && $name ni {VDD VSS}} {
+      lappend nets $name
+    }
+  }
+  close $stream
+  return $nets
+}
+
 # loads that extraction finds too slow
 # repair_design judges a net by its own wire estimate, which passed a
 # combiner net from the spine to the band's foot that extraction put at
@@ -376,8 +392,29 @@ for {set pass 1} {$pass <= $max_passes && (![clean $state] || ($pass == 1 && [ll
   set rerouted [unrouted_nets $block]
   set markers [route $block $pass]
 
-  # If the incremental route leaves markers, every signal wire is taken out and
-  # the nets are routed again along the updated guides.
+  # Markers left by the incremental route
+  # The nets that a marker names lose their wires and are routed again. In
+  # run 09c one spacing marker beside a partition's edge sent the whole top
+  # to be routed again, which took 41 minutes and put the clock trunks on
+  # slower layers (four leaf buffers' inputs at 358 to 363 ps of slew).
+  for {set retry 1} {$retry <= 3 && $markers > 0} {incr retry} {
+    set nets [marker_nets $::env(REPORTS_DIR)/eco_route_drc_$pass.rpt]
+    set destroyed 0
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        incr destroyed [destroy_wire $net]
+      }
+    }
+    utl::info FLW 979 "ECO pass $pass: $markers markers, [llength $nets] nets named, $destroyed routed again"
+    if {!$destroyed} {
+      break
+    }
+    set markers [route $block $pass]
+  }
+
+  # If markers still remain, every signal wire is taken out and the nets are
+  # routed again along the updated guides.
   if {$markers > 0 || ![design_is_routed]} {
     utl::warn FLW 984 "ECO pass $pass: $markers markers after the incremental route, routing every net again"
     foreach net [$block getNets] {
