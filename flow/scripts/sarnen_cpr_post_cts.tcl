@@ -68,15 +68,44 @@ foreach entry $::register_file_clocks {
 detailed_placement
 
 # south inputs to the north partitions
-# dm1_ready and dm2_ready enter on the south edge, and the placer puts their
-# input buffers in the channel beside the north partitions' pins. The chip's
-# driver then drives the 118 um across the south partition, and the repair
-# buffer that replaced it left 398 ps of slew at u_sc2/out_ready, which missed
-# setup by 9.6 ps at sign-off and by 132.9 ps flat (run 09). Each such port
-# gets a buffer at the pin that drives the crossing to the channel's buffer.
-set height [ord::dbu_to_microns [[[$block findInst u_sc0] getMaster] getHeight]]
-set channel_bottom [ord::microns_to_dbu [expr {$::env(SOUTH_MARGIN) + $height}]]
-set margin_y [expr {$::env(SOUTH_MARGIN) / 2}]
+# dm1_ready and dm2_ready enter on the south edge and feed the north
+# partitions' out_ready pins in the channel. No wire crosses a partition, so
+# the router takes them round one: dm2_ready ran 240 um along the south and
+# east margins (run 09c), and dm1_ready 150 um up the spine, with no cell on
+# the way. Sign-off read -1.7 ps on dm1_ready, and flat timing, which sees the
+# partition's own paths with their derates, -57.7 ps on both.
+# Each such port now gets a buffer at its pin, kept from repair, and
+# repeaters every 80 um along the south margin, up the spine and along the
+# channel to the pin's x, where rows stand, so that the wire follows them.
+# At 45 um a BUFx6f stage took 46 ps; the estimate's wire puts the best
+# spacing near 85 um.
+set partition_box [[$block findInst u_sc0] getBBox]
+set spine_x [expr {([$partition_box xMax] + [[[$block findInst u_sc3] getBBox] xMin]) / 2}]
+set channel_bottom [$partition_box yMax]
+set channel_y [expr {([$partition_box yMax] + [[[$block findInst u_sc1] getBBox] yMin]) / 2}]
+set margin_y [expr {[$partition_box yMin] / 2}]
+set repeater_step [ord::microns_to_dbu 80.0]
+
+# points every step along a Manhattan path
+proc path_points {corners step} {
+  set points {}
+  set left $step
+  set count [expr {[llength $corners] / 2}]
+  for {set i 0} {$i < $count - 1} {incr i} {
+    lassign [lrange $corners [expr {2 * $i}] [expr {2 * $i + 3}]] x0 y0 x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set at 0
+    while {$at + $left <= $length} {
+      set at [expr {$at + $left}]
+      set fraction [expr {double($at) / $length}]
+      lappend points [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+      set left $step
+    }
+    set left [expr {$left - ($length - $at)}]
+  }
+  return $points
+}
+
 estimate_parasitics -placement
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
@@ -88,21 +117,36 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if {[lindex [$iterm getAvgXY] 2] < $channel_bottom} {
+    lassign [$iterm getAvgXY] - load_x load_y
+    if {$load_y < $channel_bottom} {
       continue
     }
+    set load_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets [$net getName]] \
-      -location [list [ord::dbu_to_microns $port_x] $margin_y] -buffer_name crossing_driver -net_name crossing_net
-    # Only the buffer at the pin is kept from repair, which may still buffer
-    # the crossing along the spine. With the channel's buffer kept too, repair
-    # after global route stopped on the crossing (RSZ-3006), and with the net
-    # kept it was left unbuffered: 433 ps of slew and -126 ps at u_sc2/out_ready.
-    # Supplies come first, since global_connect skips cells that are marked do
-    # not touch (ODB-0383).
+      -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $margin_y]] \
+      -buffer_name crossing_driver -net_name crossing_net
+    set driver [[driver_of [$iterm getNet]] getInst]
+
+    # repeaters from the load back to the port, each driving the one before
+    set points [path_points [list $port_x $margin_y $spine_x $margin_y $spine_x $channel_y $load_x $channel_y] \
+      $repeater_step]
+    set load $load_pin
+    foreach point [lreverse $points] {
+      lassign $point x y
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets -of_objects $load] -load_pins $load \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name crossing_repeater -net_name crossing_net
+      set repeater [[driver_of [[sta::sta_to_db_pin $load] getNet]] getInst]
+      set load [get_pins [$repeater getName]/A]
+    }
+
+    # Only the buffer at the pin is kept from repair. A load marked do not
+    # touch stops repair after global route (RSZ-3006). Supplies come first,
+    # since global_connect skips cells that are marked do not touch (ODB-0383).
     global_connect
-    [[driver_of [$iterm getNet]] getInst] setDoNotTouch 1
-    utl::info FLW 957 "[$bterm getName]: a buffer at the pin drives the crossing to [$load getName] in the channel"
+    $driver setDoNotTouch 1
+    utl::info FLW 957 [format "%s: a buffer at the pin and %d repeaters to %s" [$bterm getName] [llength $points] \
+      [get_full_name $load_pin]]
     break
   }
 }

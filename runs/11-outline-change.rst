@@ -1,0 +1,48 @@
+Run 11: the outline change routes
+=================================
+
+Run 10 found the shrunk top unroutable: with the band cut to 35.64 um, the register files of lanes 1 and 2, which stood
+beside the spine, reached from the partitions to 1.1 um below the north edge and walled the lanes off from the spine's
+top. The global router overflowed 5,944 times on M5 and M7 there.
+
+Fix
+---
+
+``eco/shrink.tcl`` now moves those two files to the other end of their lanes' quarters, where lanes 0 and 3 already have
+theirs. Lane 1's file goes to x = 60.912 um, mirrored (MY) so that its pins face east into its quarter, and lane 2's to
+x = 169.344 um (R0), its pins facing west. Both keep their base y of 232.032 um and stay upright. The spine's top and the
+band between the two middle files are then free of macros, about 108 um wide. The north pins of lanes 1 and 2 already
+spanned their whole quarters, over the files too, as lane 0's and lane 3's do, so the pins need no change.
+
+The band's rows above the partitions' halo are made whole again and the tap cell script cuts them around the new places.
+Making every band row whole first cut nothing at the partitions' top edge, and the power grid then stopped on two channels
+below the files (PDN-0179). The cells under the files' new places are legalized out with the rest of the shrink. Nothing
+else in the base's placement moves apart from the cells of the 52 rows that are taken away.
+
+Result on run 09b's placed base
+-------------------------------
+
+The shrunk top was built on ``build/top/i`` (run 09b's base, flow of commit 94e8337 with the crossing fix of the next
+commit) to judge the floorplan at global route and in detailed routing::
+
+    [INFO FLW-0997] u_deskew1.u_sram.u_macro from x 102.816 to 60.912 um, MY
+    [INFO FLW-0997] u_deskew2.u_sram.u_macro from x 127.440 to 169.344 um, R0
+    [INFO FLW-0998] 176 band rows made whole
+    Design area 51552 um^2 82% utilization.
+    worst slack max 25.8
+
+==========================  ====================  ====================
+figure                      run 10 (09b's base)   run 11 (09b's base)
+==========================  ====================  ====================
+global route overflow       5,944 (M5 5,347,      0
+                            M7 589)
+global route usage          stopped               20.68% (M2 20.9%,
+                                                  M5 19.0%, M7 8.1%)
+detailed route markers      not reached           0 after the router's
+                                                  passes (34.7 min on
+                                                  4 threads)
+==========================  ====================  ====================
+
+After the two repair rounds of global route, setup stood at -94.3 ps on one endpoint, ``u_sc2/out_ready``, in the flow's
+estimate; a fresh global route of the same database put that path at -16.7 ps with the crossing buffered once along the
+spine. The ECO and sign-off of the shrunk top on the closed base follow in its own record.
