@@ -236,6 +236,20 @@ proc split_slow_nets {block} {
 # parasitics, loses the balance buffer straight above that buffer (about
 # 19 ps at SS each).
 set late_clock_limit 35.0
+
+# The mean counts each partition's registers too, at its clk pin plus the
+# mean from its view, as flat timing and the chip see them. Against the top's
+# own registers alone, the top came out 13.5 ps (SS) and 18.5 ps (FF) after
+# the partitions in run 09c, which cost the input paths 23 ps of hold at FF
+# in flat timing.
+set stream [open $::env(PARTITION_VIEWS)/cpr_subcarrier_clock_slow.txt]
+set view [read $stream]
+close $stream
+if {![regexp {register_clock_mean_ps ([0-9.]+)} $view -> ::partition_insertion] ||
+    ![regexp {registers ([0-9]+)} $view -> ::partition_registers]} {
+  utl::error FLW 978 "no register clock mean in the partition's clock view"
+}
+
 proc late_clock_buffers {block limit} {
   set groups [dict create]
   set times {}
@@ -251,6 +265,12 @@ proc late_clock_buffers {block limit} {
     if {$driver ne "" && [string match clock_balance* [[$driver getInst] getName]]} {
       dict lappend groups [[$driver getInst] getName] $time
     }
+  }
+  # A partition's clk pin queried first after the parasitics source was set
+  # crashed OpenROAD, so the partitions come after the registers.
+  foreach pin [get_pins {u_sc*/clk}] {
+    set time [expr {[get_property $pin arrival_max_rise] + $::partition_insertion}]
+    lappend times {*}[lrepeat $::partition_registers $time]
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set buffers {}
