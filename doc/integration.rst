@@ -36,6 +36,9 @@ north band                 49.68 um                        35.64 um
 north pins                 on the north edge               same order and x positions, on the new edge
 west, east and south pins  see Pins                        exactly the same shapes
 partitions                 four, as placed above           same GDS in the same places
+register files             lanes 0 and 3 at the outer      lanes 1 and 2 moved to the other end of their
+                           ends of their quarters, lanes   quarters (x = 60.912 um mirrored, 169.344 um),
+                           1 and 2 beside the spine        all four upright at the same height
 netlist                    run 09b                         same up to buffering and sizing, proved
                                                            equivalent
 clock root                 spine and channel crossing      same place
@@ -43,9 +46,10 @@ status                     routed, not signed off          global route open (ru
 =========================  ==============================  ==============================================
 
 The west and east pins all lie below y = 231.12 um, the foot of the band, which is why the outline change leaves them alone.
-The outline-change revision is built by ``make shrunk`` from the base's placed database, but it has not passed global route
-yet (run record "Run 10: first try of the outline change"). It is described here from its plan (the plan, section Outline
-change), and nothing below gives a measured figure for it except its pins, which were compared on its placed database.
+The outline-change revision is built by ``make shrunk`` from the base's placed database. In the shorter band the two
+register files beside the spine walled the lanes off from it and global routing overflowed (run record "Run 10: first try
+of the outline change"), so lanes 1 and 2 have their files at the other end of their quarters, as lanes 0 and 3 have in
+both revisions. It then routes with no overflow and no marker (run record "Run 11: the outline change routes").
 
 Pins
 ----

@@ -131,6 +131,7 @@ foreach bterm [$block getBTerms] {
     set points [path_points [list $port_x $margin_y $spine_x $margin_y $spine_x $channel_y $load_x $channel_y] \
       $repeater_step]
     set load $load_pin
+    set chain [list $driver]
     foreach point [lreverse $points] {
       lassign $point x y
       insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets -of_objects $load] -load_pins $load \
@@ -138,13 +139,23 @@ foreach bterm [$block getBTerms] {
         -buffer_name crossing_repeater -net_name crossing_net
       set repeater [[driver_of [[sta::sta_to_db_pin $load] getNet]] getInst]
       set load [get_pins [$repeater getName]/A]
+      lappend chain $repeater
     }
 
-    # Only the buffer at the pin is kept from repair. A load marked do not
-    # touch stops repair after global route (RSZ-3006). Supplies come first,
-    # since global_connect skips cells that are marked do not touch (ODB-0383).
+    # The chain is kept from repair, its cells and the nets between them:
+    # left free, repair took every repeater out again after the tree (run
+    # 12c's first try). A free net with a load marked do not touch stops
+    # repair after global route (RSZ-3006), so the last net, into the
+    # channel's buffer, stays free. Supplies come first, since global_connect
+    # skips cells that are marked do not touch (ODB-0383).
     global_connect
-    $driver setDoNotTouch 1
+    set last [expr {[llength $chain] > 1 ? [lindex $chain 1] : $driver}]
+    foreach inst $chain {
+      $inst setDoNotTouch 1
+      if {$inst ne $last} {
+        [[$inst findITerm Y] getNet] setDoNotTouch 1
+      }
+    }
     utl::info FLW 957 [format "%s: a buffer at the pin and %d repeaters to %s" [$bterm getName] [llength $points] \
       [get_full_name $load_pin]]
     break
