@@ -74,17 +74,17 @@ detailed_placement
 # east margins (run 09c), and dm1_ready 150 um up the spine, with no cell on
 # the way. Sign-off read -1.7 ps on dm1_ready, and flat timing, which sees the
 # partition's own paths with their derates, -57.7 ps on both.
-# Each such port now gets a buffer at its pin, kept from repair, and
-# repeaters every 80 um along the south margin, up the spine and along the
-# channel to the pin's x, where rows stand, so that the wire follows them.
-# At 45 um a BUFx6f stage took 46 ps; the estimate's wire puts the best
-# spacing near 85 um.
+# Each such port now gets a buffer at its pin and BUFx12f repeaters every
+# 70 um along the south margin, up the spine and along the channel to the
+# partition's pin, where rows stand, so that the wire follows them. A BUFx6f
+# stage took 46 ps at 45 um and 70 ps at 80 um, and with those the tree
+# step's estimate read -47 ps into u_sc2/out_ready (run 12c's second try).
 set partition_box [[$block findInst u_sc0] getBBox]
 set spine_x [expr {([$partition_box xMax] + [[[$block findInst u_sc3] getBBox] xMin]) / 2}]
 set channel_bottom [$partition_box yMax]
 set channel_y [expr {([$partition_box yMax] + [[[$block findInst u_sc1] getBBox] yMin]) / 2}]
 set margin_y [expr {[$partition_box yMin] / 2}]
-set repeater_step [ord::microns_to_dbu 80.0]
+set repeater_step [ord::microns_to_dbu 70.0]
 
 # points every step along a Manhattan path
 proc path_points {corners step} {
@@ -121,6 +121,28 @@ foreach bterm [$block getBTerms] {
     if {$load_y < $channel_bottom} {
       continue
     }
+    # The placer's input buffer in the channel took 59 ps in front of the
+    # partition's pin, so the chain drives the pin itself.
+    set buffer [$iterm getInst]
+    set buffer_load ""
+    if {[string match BUF* [[$buffer getMaster] getName]] && ![$buffer isDoNotTouch]} {
+      set buffer_loads [[[$buffer findITerm Y] getNet] getITerms]
+      if {[llength $buffer_loads] == 2} {
+        set buffer_load [lindex [lmap load $buffer_loads {expr {[$load isInputSignal] ? $load : [continue]}}] 0]
+      }
+    }
+    if {$buffer_load ne "" && [[[$buffer_load getInst] getMaster] isBlock]} {
+      set buffer_net [[$buffer findITerm Y] getNet]
+      set buffer_name [$buffer getName]
+      $buffer_load disconnect
+      $buffer_load connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      utl::info FLW 958 "$buffer_name taken out in front of [[$buffer_load getInst] getName]"
+      estimate_parasitics -placement
+      set iterm $buffer_load
+      lassign [$iterm getAvgXY] - load_x load_y
+    }
     set load_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets [$net getName]] \
       -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $margin_y]] \
@@ -134,7 +156,7 @@ foreach bterm [$block getBTerms] {
     set chain [list $driver]
     foreach point [lreverse $points] {
       lassign $point x y
-      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets -of_objects $load] -load_pins $load \
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets -of_objects $load] -load_pins $load \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name crossing_repeater -net_name crossing_net
       set repeater [[driver_of [[sta::sta_to_db_pin $load] getNet]] getInst]
