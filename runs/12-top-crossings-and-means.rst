@@ -69,13 +69,42 @@ at 557.6 ps against the flat mean of 609.4 ps), and reads 56 ps less.
 At FF the top's own registers lie 18.5 ps after the partitions' (13.5 ps at SS), and the flat mean is mostly the
 partitions', so the input paths' hold is 23 ps tighter in flat timing than at the top alone.
 
-Fixes for run 12c
------------------
+Run 12b and the crossing tries
+------------------------------
 
-- Repeaters every 80 um along the south margin, up the spine and along the channel for each crossing (``FLW-0957``), where
-  rows stand, so that the wire follows them. At placement ``dm2_ready`` then reaches ``u_sc2/out_ready`` through two BUFx6f
-  with 26 ps to spare. At 45 um a stage took 46 ps, and the estimate's wire puts the best spacing near 85 um.
-- The ECO measures late clock groups against the mean that counts each partition's registers at its ``clk`` pin plus its
-  view's mean, so that the top's registers move towards the partitions'.
-- Markers after the ECO's incremental route send only the nets that they name to be routed again, up to three times, before
-  the whole top is (run 12b).
+Run 12b (``build/top/k``) was run 12a's route with the ECO of 0d4f0ef, which sends only the nets that a marker names to
+be routed again. Its first pass matched run 12a's to the picosecond. In its second pass the one spacing marker against
+``u_sc1``'s M4 edge came back on each of three tries, and the stage then fell back to routing the whole top, as in run 12a.
+It was stopped there. The ECO now leaves up to five markers that survive three tries for sign-off's DRC, which passed run
+12a with that marker in place.
+
+Three tries at the crossings were judged at the clock tree step and stopped there:
+
+=====================================  ==============================================  ===========================
+crossing                               dm2_ready to u_sc2/out_ready                    verdict
+=====================================  ==============================================  ===========================
+BUFx6f every 80 um along the south     -105.0 ps after repair at global route; repair  repeaters removed by repair
+margin, spine and channel, free        had taken both repeaters out after the tree
+the same, kept from repair, with the   -47.2 ps after the tree's repair                too slow
+channel buffer (BUFx2, 59 ps)
+BUFx12f every 70 um, kept, driving     -71.2 ps after the tree's repair (213 ps from   too slow
+the pin                                the pin at placement)
+one BUFx24 at the pin, driving the     +6.2 ps worst after the tree's repair (the      run 12c
+pin                                    crossing no longer the worst path)
+=====================================  ==============================================  ===========================
+
+Sign-off of run 12a shows the reason. The input budget of 500 ps after the mean arrival, the partition's clk pin 330 ps
+earlier than that mean and its 78.5 ps setup at ``out_ready`` leave 107 ps from the pin to ``out_ready``. One strong driver
+on the whole wire took 100 ps there (29.7 ps of BUFx12f and 70.7 ps of wire), while every repeater adds 55 to 70 ps of its
+own. The 56 ps that flat timing loses on these paths lie inside the partition, where the view's setup at ``out_ready``
+hides the derates and the skew of the partition's own registers, so no top-level buffering recovers them.
+
+Run 12c
+-------
+
+Run 12c (``build/top/l``, from the clock tree, flow of the last crossing commit) has:
+
+- a BUFx24 at each crossing's pin, kept from repair, driving the partition's pin, with the placer's channel buffer taken out;
+- the ECO's late clock groups measured against the mean that counts each partition's registers at its ``clk`` pin plus its
+  view's mean, so that the top's registers move towards the partitions';
+- the ECO's marker handling above.

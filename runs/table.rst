@@ -33,4 +33,5 @@ run  level               J         stage         WNS (ps)  TNS (ps)  hold (ps)  
 08e  ``sarnen_cpr``      8         sign-off      -63.5               -8.7       0         0    51,817      ``08-top-first-pass.rst``
 09   ``sarnen_cpr``      8         sign-off      -9.6                +3.2       0         0    51,788      ``09-top-closure.rst``
 09b  ``sarnen_cpr``      8         sign-off      -46.8               +11.1      0         0    51,789      ``09-top-closure.rst``
+12a  ``sarnen_cpr``      8         sign-off      -1.7                +10.3      0         0    51,855      ``12-top-crossings-and-means.rst``
 ===  ==================  ========  ============  ========  ========  =========  ========  ===  ==========  ===============================

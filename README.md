@@ -7,11 +7,13 @@ decision-directed products, and removes it before the demapper. It moves eight d
 `u_sc3`) and twelve 128 x 64 register files.
 
 **Status: not signed off.** The partition `cpr_subcarrier` passes sign-off (`SIGNOFF PASS`, run 07d). The base top
-`sarnen_cpr` (run 09b, flow of commit 7b35e62) passes every check of `signoff run` but two: setup misses by 46.8 ps on
-`dm2_ready`, whose wire crosses the south-east partition, and at FF lane 0's input registers sit 56.1 ps from the mean
-clock arrival, 0.5 ps over the limit. A buffer at the port for that crossing is committed (bda0de8) but not yet run. The
-outline-change revision (`make shrunk`) is scripted but does not pass global route yet (run 10), so its sign-off, the
-hand-off views of both revisions and release 1.0 are open. The figures come from the runs and commits named beside them.
+`sarnen_cpr` (run 12a, flow of commit 1bdfac7) fails sign-off on three items: setup misses by 1.7 ps on `dm1_ready`,
+whose wire runs round a partition to `u_sc1/out_ready`; six clock trunk pins are over the 320 ps slew limit after the ECO
+routed the whole top again for one marker; and the pending list still held the port registers' clock, which now passes.
+Flat timing misses by 57.7 ps on the same crossings and by 7.2 ps of hold at FF on `cfg_in_data`. The fixes for all of
+them are committed and run 12c is being built with them. The outline-change revision now routes (run 11, on run 09b's
+placed base), but its sign-off, the hand-off views of the shrunk revision, `make signoff` from a clean checkout and
+release 1.0 are open. The figures come from the runs and commits named beside them.
 
 ![top level after routing, run 09b](runs/layout_top.png)
 
@@ -34,27 +36,27 @@ review or a failing test. The die outline that the partitions' 52% starting util
 | scan shift | every chain shifts | 40 chains of the routed top, 202 to 433 flops, 0 wrong bits | own check, 09 |
 | partition setup, 1.111 ns at SS, 5% OCV | slack at least 0 | +5.4 ps functional, +7.2 ns shift (sign-off, extracted) | 07c, a82d33a |
 | partition hold at FF and SS | slack at least 0 | +6.4 ps functional, +15.9 ps shift | 07c, a82d33a |
-| top setup, 1.111 ns at SS | slack at least 0 | **-46.8 ps** on `dm2_ready` to `u_sc2/out_ready` (2 endpoints); every other path met; -9.6 ps in 09, -63.5 ps in 08e | 09b, 7b35e62 |
-| top hold at SS, TT, FF | slack at least 0 | +11.1 ps (+3.2 ps in 09; -8.7 ps in 08e) | 09b |
-| flat timing, both levels, SS and FF | slack at least 0 | setup **-174.2 ps** (`dm2_ready` into `u_sc2`, -29.4 ps `dm1_ready`, -15.9 ps `cfg_in_data`); hold met, +10.2 ps at FF (-8.8 ps in 08e); inside the partitions +5.4 ps | 09b, own check |
+| top setup, 1.111 ns at SS | slack at least 0 | **-1.7 ps** on `dm1_ready` to `u_sc1/out_ready` (1 endpoint); every other path met; -46.8 ps in 09b | 12a, 1bdfac7 |
+| top hold at SS, TT, FF | slack at least 0 | +10.3 ps at FF (+11.1 ps in 09b) | 12a |
+| flat timing, both levels, SS and FF | slack at least 0 | setup **-57.7 ps** (`dm1_ready` into `u_sc1`, -56.1 ps `dm2_ready` into `u_sc2`), top to top +3.6 ps (-15.9 ps in 09b); hold **-7.2 ps** at FF on `cfg_in_data[21]`; shift passes | 12a, own check |
 | top global route | no overflow | 0 | 08a to 09b |
-| top detailed route | no marker | 0 markers, after routing and after each ECO pass | 09b |
-| port registers' clock | within 55.6 ps of the mean | SS met; **56.1 ps** at FF (lane 0's input registers, 22 of 379); 62.5 to 66.1 ps in 08e | 09b |
+| top detailed route | no marker | 1 marker (M4 spacing at `u_sc1`'s edge) after the ECO, sign-off DRC passed; 0 in 09b | 12a |
+| port registers' clock | within 55.6 ps of the mean | met at every corner, 51.95 ps worst (56.1 ps at FF in 09b); the flat mean at FF sees 60.8 ps | 12a |
 | insertion delay | partitions' registers at the top's mean (B4) | top's registers 574 to 703 ps from the `clk` port at SS, mean 605 ps (681 ps in 08e); partitions' registers within 7.3 ps of the flat mean | 09b, 09, own check |
-| clock slew at typical | 60 ps | met (127 pins at up to 98.7 ps in 09, balance buffers now sized by load) | 09b |
-| data slew and capacitance | Liberty and SDC limits | met (15 pins over in 08e, 12 in 09) | 09b |
+| clock slew at typical | 60 ps | met (33.6 ps) | 12a |
+| data slew and capacitance | Liberty and SDC limits | **6 clock trunk pins** over 320 ps (up to 365 ps) after the ECO routed every net again; met in 09b | 12a |
 | partition static IR drop | 0.5% (of the 2% shared) | 0.24% | 07c, a82d33a |
-| top static IR drop | 1.5%, from the chip's M8 joins | 1.34% VDD, 1.31% VSS with chip connections every 10 um | 09b |
+| top static IR drop | 1.5%, from the chip's M8 joins | 1.34% VDD with chip connections every 10 um | 12a |
 | summed IR drop | 2% | 1.58% VDD, 1.55% VSS (partition 0.24% plus top 1.34%) | own check, 09b |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (DRC on 36 of 121 windows) | 07d, a82d33a |
-| top sign-off | `SIGNOFF PASS` | FAIL: 26 checks pass (IR, DRC, LVS, equivalence, hold, slew, goals among them); slack and clocks open, and the electrical row of the old pending list failed for want of a miss | 09b |
-| outline-change revision | routed, `SIGNOFF PASS` | **not routed**: global route overflow 5,944 in the cut band | 10 |
+| top sign-off | `SIGNOFF PASS` | FAIL: 26 checks pass (IR, DRC, LVS, equivalence, hold, clocks, goals among them); slack, electrical and the old pending row open | 12a |
+| outline-change revision | routed, `SIGNOFF PASS` | global route 0 overflow and detailed route 0 markers on run 09b's placed base; not signed off | 11 |
 | hand-off views | both revisions | `make views` writes them; base views built from run 09b (M7 check passed), shrunk none | 09b |
 | SLVT share | at most 25% per level | partition 0.2% final; top 0.9% (252 of 27,392) | 07d, 08d |
 | utilization | partition 52% at the start | 51.4% placed, 53.6% final | 03a, 07c |
 | channels | at most 12 um | spine 11.976 um, horizontal channel 10.08 um | floorplan check |
 | M7 tracks for the chip | a third, evenly spread | 1,243 of 3,731 tracks kept (33.3%), no routed shape on them; open in the LEF views | 08d, views |
-| band after the outline change | keeps the register files | 35.64 um of 49.68 um remain (register files 33.6 um); does not route yet | floorplan check, 10 |
+| band after the outline change | keeps the register files | 35.64 um of 49.68 um remain (register files 33.6 um, lanes 1 and 2 moved to their quarters' outer ends); routes | floorplan check, 11 |
 | pins | sides and order as specified | passed on both final layouts; shrunk pins equal the base's (placed database) | own check, 10 |
 | partition cells | planned 29,000 (sign-off limit 58,000) | 40,441 at synthesis | 07c |
 | top's own cells | planned 12,000 (sign-off limit 24,000) | 21,981 at synthesis | 08 |
@@ -69,19 +71,23 @@ estimates.
 
 Every open item stands in `signoff/pending` with its figure. The main ones:
 
-- Top setup: `dm2_ready` (and `dm1_ready` in the flat timing) enter on the south edge and cross a south partition to a
-  north partition's pin. The placer put their input buffers in the channel, so the chip's driver drives the crossing.
-  A buffer at the port is committed (bda0de8) for the next run.
-- Port registers at FF: lane 0's input registers 0.5 ps over the 55.6 ps limit (run 09b).
-- Flat timing: the crossing above, and `cfg_in_data` at -15.9 ps, where the flat mean lies about 15 ps after the top's
-  own (the partitions' registers are later than the top's by that much).
-- Clock insertion: 620 to 692 ps at SS after the balance against the plan's budget of 600 ps (doc/plan.rst, section Clock
-  insertion budget); the excess stands above the deskew read gates.
-- The ECO stage stops after two passes, because a third crashed inside repair_timing (run 09b record).
-- The outline-change revision does not pass global route: with the band cut to 35.64 um the two register files beside the
-  spine become walls across its whole height (run 10). Standing them at the outer ends of their lanes' quarters is the
-  proposed fix. Its sign-off, the shrunk views, the pin comparison on the final layout and release 1.0 wait on it.
-- `make signoff` has not run end to end from a clean checkout; its parts ran one by one in their build folders.
+- Top setup: `dm1_ready` and `dm2_ready` enter on the south edge and feed the north partitions' `out_ready`. No wire crosses
+  a partition, and the port's budget leaves about 107 ps from the pin to `out_ready`. Run 12a's BUFx12f at the pin missed by
+  1.7 ps; run 12c has a BUFx24 there and no channel buffer in front of the partition (runs/12). Repeaters along the way were
+  tried and were slower.
+- Flat timing: the same crossings miss by about 56 ps more than at the top alone, inside the partition, where the view's
+  setup at `out_ready` hides its derates and the skew of its own registers. No buffering at the top recovers that, so it
+  needs a change of the port budget or of the partition's input path. Flat hold at FF on `cfg_in_data` (-7.2 ps) comes
+  from the top's registers lying 18.5 ps after the partitions'; the ECO now balances against the mean with the partitions
+  counted (run 12c).
+- Data slew: the ECO's second pass routed every net again for one marker and slowed the clock trunks; the ECO now routes
+  only the nets that markers name and leaves a few survivors to sign-off's DRC.
+- Clock insertion: the top's registers at 587 to 697 ps at SS (12a, flat check) against the plan's budget of 600 ps
+  (doc/plan.rst, section Clock insertion budget).
+- The outline-change revision routes but has not been taken through its ECO and sign-off on a closed base; the shrunk views,
+  the pin comparison on its final layout and release 1.0 wait on it.
+- `make signoff` has not run end to end from a clean checkout; its parts ran one by one in their build folders. At 8
+  threads it takes about six hours (partition about an hour, each top about 1.5 hours, sign-off of the three about an hour).
 - Mutant survivors: the restart condition on the partition's slicer-level register cannot be shown at the top's ports,
   because the top holds `slicer_level_in` at the active level from a restart's launch and the words around the restart are
   dropped. A saturation term of the combiner's stage 9 (`g_coeff[0].negative`) changes E only for window sums beyond their
