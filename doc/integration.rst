@@ -42,7 +42,7 @@ register files             lanes 0 and 3 at the outer      lanes 1 and 2 moved t
 netlist                    run 09b                         same up to buffering and sizing, proved
                                                            equivalent
 clock root                 spine and channel crossing      same place
-status                     routed, not signed off          global route open (run 10)
+status                     routed, not signed off          routed (run 11), not signed off
 =========================  ==============================  ==============================================
 
 The west and east pins all lie below y = 231.12 um, the foot of the band, which is why the outline change leaves them alone.
@@ -331,22 +331,25 @@ Two parts of the block's timing and power rest on simplified views, and the figu
 What is open
 ------------
 
-The block is not signed off. Sign-off of run 09b passes every check but two, and the project's own checks leave one more.
-Each item is listed in ``signoff/pending`` with its figure:
+The block is not signed off. Sign-off of run 12a passes every check but slack and data slew, and the project's own checks
+leave flat timing and the clock levels at FF. Each item is listed in ``signoff/pending`` with its figure:
 
 ==================  ==================================================================================================
-item                figure and cause (run 09b)
+item                figure and cause (run 12a)
 ==================  ==================================================================================================
-top setup           -46.8 ps at SS on ``dm2_ready`` to ``u_sc2/out_ready``, whose wire crosses ``u_sc3`` from the port
-                    and is driven by the chip; a buffer at the port is committed for the next run
-port registers      lane 0's input registers up to 56.1 ps from the mean at FF, limit 55.6 ps
-flat timing         setup -174.2 ps at SS on the same crossing into ``u_sc2`` (-29.4 ps into ``u_sc1``), and
-                    -15.9 ps on ``cfg_in_data``; hold met
-outline change      the shrunk top does not pass global route (run 10)
+top setup           -1.7 ps at SS on ``dm1_ready`` to ``u_sc1/out_ready``; the wire runs round a partition, and the
+                    port's budget leaves 107 ps from the pin to ``out_ready``
+data slew           six clock trunk pins up to 365 ps after the ECO routed the whole top again for one marker
+flat timing         setup -57.7 ps on ``dm1_ready`` into ``u_sc1`` and -56.1 ps on ``dm2_ready`` into ``u_sc2``; the
+                    difference to the top's own figure lies inside the partition, so the chip should treat the
+                    ``dm*_ready`` budget of 500 ps as too long by about 60 ps until it is settled; hold -7.2 ps at FF
+                    on ``cfg_in_data[21]``
+clock levels, FF    lane 0 and 3's input registers up to 60.8 ps from the flat mean (limit 55.6 ps)
+outline change      routes on run 09b's placed base (run 11); ECO, sign-off and views not yet run on a closed base
 ==================  ==================================================================================================
 
-Hold, slew, capacitance, clock slew, IR drop, DRC, LVS and equivalence pass at the top in run 09b. Not built yet: the
-outline-change revision and its views. The base's views (``make views-base``) were written from run 09b. ``make signoff``
-has not run from a clean checkout in one piece. The port budgets, the pin positions and the 10 um joins above are not
-expected to change with the remaining fixes; the insertion delays will move with any change to the clock tree, so they
-should be measured again on the final layout of each revision with ``scripts/clock_insertion.tcl``.
+Hold, IR drop, DRC, LVS, equivalence, the port registers' clock and clock slew pass at the top in run 12a. The base's views
+(``make views-base``) were last written from run 09b. ``make signoff`` has not run from a clean checkout in one piece. The
+port budgets, the pin positions and the 10 um joins above are not expected to change with the remaining fixes; the
+insertion delays will move with any change to the clock tree, so they should be measured again on the final layout of each
+revision with ``scripts/clock_insertion.tcl``.
