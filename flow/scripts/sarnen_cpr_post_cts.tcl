@@ -68,18 +68,19 @@ foreach entry $::register_file_clocks {
 detailed_placement
 
 # south inputs to the north partitions
-# dm1_ready and dm2_ready enter on the south edge and feed the north
-# partitions' out_ready pins in the channel. No wire crosses a partition, so
-# the router takes them round one: dm2_ready ran 240 um along the south and
-# east margins, and dm1_ready 150 um up the spine (run 12a). The port's budget
-# leaves about 107 ps from the pin to out_ready, which one strong driver on
-# the whole wire meets best: BUFx12f left dm1_ready 1.7 ps short, and a
-# chain of BUFx12f repeaters every 70 um took 159 ps at placement. Each such
-# port gets a BUFx24 at its pin, kept from repair, which drives the
-# partition's pin itself; the placer's buffer in the channel took 59 ps.
-set partition_box [[$block findInst u_sc0] getBBox]
-set channel_bottom [$partition_box yMax]
-set margin_y [expr {[$partition_box yMin] / 2}]
+# dm1_ready and dm2_ready enter on the south edge, and the placer puts their
+# input buffers in the channel beside the north partitions' pins. The chip's
+# driver then drives the 118 um across the south partition, and the repair
+# buffer that replaced it left 398 ps of slew at u_sc2/out_ready, which missed
+# setup by 9.6 ps at sign-off and by 132.9 ps flat (run 09). Each such port
+# gets a buffer at the pin that drives the crossing to the channel's buffer.
+# Repeaters along the way were slower, and a BUFx24 that drove the
+# partition's pin without the channel's buffer stopped global route after
+# repair (GRT-0232, run 12c). Both are recorded in runs/12.
+set height [ord::dbu_to_microns [[[$block findInst u_sc0] getMaster] getHeight]]
+set channel_bottom [ord::microns_to_dbu [expr {$::env(SOUTH_MARGIN) + $height}]]
+set margin_y [expr {$::env(SOUTH_MARGIN) / 2}]
+estimate_parasitics -placement
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
     continue
@@ -90,42 +91,21 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] - load_x load_y
-    if {$load_y < $channel_bottom} {
+    set load [$iterm getInst]
+    if {[lindex [$iterm getAvgXY] 2] < $channel_bottom} {
       continue
     }
-
-    # channel buffer out
-    set buffer [$iterm getInst]
-    set buffer_load ""
-    if {[string match BUF* [[$buffer getMaster] getName]] && ![$buffer isDoNotTouch]} {
-      set buffer_loads [[[$buffer findITerm Y] getNet] getITerms]
-      if {[llength $buffer_loads] == 2} {
-        set buffer_load [lindex [lmap load $buffer_loads {expr {[$load isInputSignal] ? $load : [continue]}}] 0]
-      }
-    }
-    if {$buffer_load ne "" && [[[$buffer_load getInst] getMaster] isBlock]} {
-      set buffer_net [[$buffer findITerm Y] getNet]
-      set buffer_name [$buffer getName]
-      $buffer_load disconnect
-      $buffer_load connect $net
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $buffer_net
-      utl::info FLW 958 "$buffer_name taken out in front of [[$buffer_load getInst] getName]"
-      set iterm $buffer_load
-    }
-
-    # driver at the pin
-    # Supplies come first, since global_connect skips cells that are marked
-    # do not touch (ODB-0383). Only the driver is kept: a free net into a
-    # load marked do not touch stops repair after global route (RSZ-3006).
-    estimate_parasitics -placement
-    insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -net [get_nets [$net getName]] \
-      -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $margin_y]] \
-      -buffer_name crossing_driver -net_name crossing_net
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -location [list [ord::dbu_to_microns $port_x] $margin_y] -buffer_name crossing_driver -net_name crossing_net
+    # Only the buffer at the pin is kept from repair, which may still buffer
+    # the crossing along the spine. With the channel's buffer kept too, repair
+    # after global route stopped on the crossing (RSZ-3006), and with the net
+    # kept it was left unbuffered: 433 ps of slew and -126 ps at u_sc2/out_ready.
+    # Supplies come first, since global_connect skips cells that are marked do
+    # not touch (ODB-0383).
     global_connect
     [[driver_of [$iterm getNet]] getInst] setDoNotTouch 1
-    utl::info FLW 957 "[$bterm getName]: a buffer at the pin drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    utl::info FLW 957 "[$bterm getName]: a buffer at the pin drives the crossing to [$load getName] in the channel"
     break
   }
 }

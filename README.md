@@ -11,7 +11,7 @@ decision-directed products, and removes it before the demapper. It moves eight d
 whose wire runs round a partition to `u_sc1/out_ready`; six clock trunk pins are over the 320 ps slew limit after the ECO
 routed the whole top again for one marker; and the pending list still held the port registers' clock, which now passes.
 Flat timing misses by 57.7 ps on the same crossings and by 7.2 ps of hold at FF on `cfg_in_data`. The fixes for all of
-them are committed and run 12c is being built with them. The outline-change revision now routes (run 11, on run 09b's
+them are committed for the next run (run 12c), which has not been taken to the end yet. The outline-change revision now routes (run 11, on run 09b's
 placed base), but its sign-off, the hand-off views of the shrunk revision, `make signoff` from a clean checkout and
 release 1.0 are open. The figures come from the runs and commits named beside them.
 
