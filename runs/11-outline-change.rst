@@ -22,8 +22,8 @@ else in the base's placement moves apart from the cells of the 52 rows that are 
 Result on run 09b's placed base
 -------------------------------
 
-The shrunk top was built on ``build/top/i`` (run 09b's base, flow of commit 94e8337 with the crossing fix of the next
-commit) to judge the floorplan at global route and in detailed routing::
+The shrunk top was built on ``build/top/i`` (run 09b's base, flow of commit 450e124) to judge the floorplan at global
+route and in detailed routing::
 
     [INFO FLW-0997] u_deskew1.u_sram.u_macro from x 102.816 to 60.912 um, MY
     [INFO FLW-0997] u_deskew2.u_sram.u_macro from x 127.440 to 169.344 um, R0
@@ -45,4 +45,20 @@ detailed route markers      not reached           0 after the router's
 
 After the two repair rounds of global route, setup stood at -94.3 ps on one endpoint, ``u_sc2/out_ready``, in the flow's
 estimate; a fresh global route of the same database put that path at -16.7 ps with the crossing buffered once along the
-spine. The ECO and sign-off of the shrunk top on the closed base follow in its own record.
+spine.
+
+Second build, with run 12c's flow
+---------------------------------
+
+The shrunk top was built again from the shrink on the same placed base with the flow of run 12c (the BUFx24 crossing
+without the channel's buffer, the ECO's late clock groups against the mean with the partitions counted, and its marker
+handling). It routed again with no overflow (usage 20.68%) and no marker (26.3 min on 6 threads), which its own global
+route passed where the base's run 12c stopped. The crossing into ``u_sc2/out_ready`` was its worst path, at -107.3 ps after
+both repair rounds of global route. The ECO's lines::
+
+    ECO start: setup WNS -83.1 ps and TNS -158.3 ps with scan_en at 0, hold WNS -21.5 ps, 22 slew and 0 capacitance violators
+    ECO pass 1: setup WNS -83.9 ps and TNS -102.3 ps with scan_en at 0, hold WNS 5.5 ps, 1 slew and 0 capacitance
+      violators, 892 cells added, 47 resized, 1 removed, 3672 nets routed again, 0 markers, 18.5 min
+
+That build was not taken further. The crossing is back to run 12a's form, and the shrunk top's ECO and sign-off follow on
+the next closed base.

@@ -102,9 +102,19 @@ hides the derates and the skew of the partition's own registers, so no top-level
 Run 12c
 -------
 
-Run 12c (``build/top/l``, from the clock tree, flow of the last crossing commit) has:
+Run 12c (``build/top/l``, flow of 80c2df1 with the BUFx24 crossing of the commit before it) rebuilt the top from the
+clock tree with:
 
 - a BUFx24 at each crossing's pin, kept from repair, driving the partition's pin, with the placer's channel buffer taken out;
 - the ECO's late clock groups measured against the mean that counts each partition's registers at its ``clk`` pin plus its
   view's mean, so that the top's registers move towards the partitions';
 - the ECO's marker handling above.
+
+Its clock tree step matched run 12a (+6.2 ps worst after the tree's repair). Global route itself ended with no overflow,
+but the incremental route after ``repair_design`` (169 buffers in 163 nets, against 139 in 142 in run 12a) stopped::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The congestion report of that step was not written, and the cause is not found. The only change before that step is the
+crossing, so it is back to run 12a's form (a BUFx12f at the pin that drives the channel's buffer), and run 12d rebuilds
+the top with that and the ECO fixes. Run 12d had not reached its ECO when this record was written.
