@@ -36,18 +36,22 @@ L4     moderate  a registered ready accepts a word on the edge that  every ready
 B1     serious   the 12 um spine cannot hold the combiner and 360    pair sums of facing partitions at their port      global route of the top (runs 04, 06
                  loop nets                                           rows, 224 nets along the spine; M5 keeps 90% of   08 and 09): no overflow since run 08a,
                                                                      its tracks in global routing                      0 router markers in run 09's route and
-                                                                                                                       in every pass of its ECO
+                                                                                                                       in every pass of its ECO; the shrunk
+                                                                                                                       revision routes with 0 overflow and 0
+                                                                                                                       markers (run 11)
 B2     moderate  flat deskew SRAMs may not reach the grid            SRAMs upright (second review, item R1); M5 and    floorplan check, vias on both supplies
                                                                      M6 straps of at most 4 um pitch over the band     of every band SRAM (run 03)
 B3     moderate  single-track M7 straps drop too much between chip   chip M8 connection pitch derived in the plan,     the top's IR check with those sources
                  connections 20 um apart                             10 um from the routed top's drop; drop judged     (run 08d): 1.34% at 10 um, 1.52% at
-                                                                     from those points                                 12 um; summed with the partition 1.58%
+                                                                     from those points                                 12 um; summed with the partition 1.58%;
+                                                                                                                       1.34% again in run 12a
 B4     moderate  a clock root at the die center is off the           root at the spine and channel crossing, the same  insertion delay to each partition pin
                  partitions' pins and moves with the outline change  in both revisions                                 (``make check-clock-levels``, run 09):
-                                                                                                                       364 to 370 ps at SS, partitions'
-                                                                                                                       registers within 7.3 ps of the flat
-                                                                                                                       mean; the shrunk revision has not
-                                                                                                                       passed global route (run 10)
+                                                                                                                       303 to 333 ps at SS in run 12a,
+                                                                                                                       partitions' registers -23.2 to +6.6 ps
+                                                                                                                       from the flat mean (limit 55.6 ps);
+                                                                                                                       the shrunk revision routes (run 11)
+                                                                                                                       but has no final layout to measure
 =====  ========  ==================================================  ================================================  ==============================
 
 Second review

@@ -10,10 +10,10 @@ decision-directed products, and removes it before the demapper. It moves eight d
 `sarnen_cpr` (run 12a, flow of commit 1bdfac7) fails sign-off on three items: setup misses by 1.7 ps on `dm1_ready`,
 whose wire runs round a partition to `u_sc1/out_ready`; six clock trunk pins are over the 320 ps slew limit after the ECO
 routed the whole top again for one marker; and the pending list still held the port registers' clock, which now passes.
-Flat timing misses by 57.7 ps on the same crossings and by 7.2 ps of hold at FF on `cfg_in_data`. The fixes for all of
-them are committed for the next run (run 12c), which has not been taken to the end yet. The outline-change revision now routes (run 11, on run 09b's
-placed base), but its sign-off, the hand-off views of the shrunk revision, `make signoff` from a clean checkout and
-release 1.0 are open. The figures come from the runs and commits named beside them.
+Flat timing misses by 57.7 ps on the same crossings and by 7.2 ps of hold at FF on `cfg_in_data`. The ECO fixes for the
+slew and the flat hold are committed but not yet run to the end: run 12c stopped at global route (runs/12). The
+outline-change revision routes (run 11), but its sign-off, the hand-off views of the shrunk revision, `make signoff` from
+a clean checkout and release 1.0 are open. The figures come from the runs and commits named beside them.
 
 ![top level after routing, run 09b](runs/layout_top.png)
 
@@ -72,14 +72,14 @@ estimates.
 Every open item stands in `signoff/pending` with its figure. The main ones:
 
 - Top setup: `dm1_ready` and `dm2_ready` enter on the south edge and feed the north partitions' `out_ready`. No wire crosses
-  a partition, and the port's budget leaves about 107 ps from the pin to `out_ready`. Run 12a's BUFx12f at the pin missed by
-  1.7 ps; run 12c has a BUFx24 there and no channel buffer in front of the partition (runs/12). Repeaters along the way were
-  tried and were slower.
+  a partition, and the port's budget leaves about 107 ps from the pin to `out_ready`; run 12a's BUFx12f at the pin took
+  100 ps and missed by 1.7 ps. Repeaters along the way were slower, and a BUFx24 driving the partition's pin stopped global
+  route after repair (runs/12).
 - Flat timing: the same crossings miss by about 56 ps more than at the top alone, inside the partition, where the view's
   setup at `out_ready` hides its derates and the skew of its own registers. No buffering at the top recovers that, so it
   needs a change of the port budget or of the partition's input path. Flat hold at FF on `cfg_in_data` (-7.2 ps) comes
   from the top's registers lying 18.5 ps after the partitions'; the ECO now balances against the mean with the partitions
-  counted (run 12c).
+  counted, not yet run to the end.
 - Data slew: the ECO's second pass routed every net again for one marker and slowed the clock trunks; the ECO now routes
   only the nets that markers name and leaves a few survivors to sign-off's DRC.
 - Clock insertion: the top's registers at 587 to 697 ps at SS (12a, flat check) against the plan's budget of 600 ps
