@@ -62,3 +62,37 @@ both repair rounds of global route. The ECO's lines::
 
 That build was not taken further. The crossing is back to run 12a's form, and the shrunk top's ECO and sign-off follow on
 the next closed base.
+
+First sign-off of the shrunk top
+--------------------------------
+
+That build was taken to GDS and signed off as it stood (``signoff run signoff/sarnen_cpr_shrunk.toml -D flow=build/top/i
+--out build/signoff/sarnen_cpr_shrunk_i``, not recorded), to see what the outline change does to the checks that the
+crossing does not touch::
+
+    fail setup/func/SS: -0.078159 ns (at least 0), dm2_ready to u_sc2/out_ready; 2 of 4179 endpoints miss
+    fail drop/VDD: 1.5191 % (at most 1.5), 10.6 mV at u_deskew3.u_sram.u_macro (227.956, 248.976)
+
+Frozen (logic and pin order against run 09b's final layout), equivalence, electrical, the port registers' clock, LVS,
+gate simulation and every other check that had finished passed. DRC had not finished when this record was written.
+
+=====================================  ================================================================================
+check                                  result (shrunk top on run 09b's base, run 12c's flow)
+=====================================  ================================================================================
+setup, func, SS                        -78.2 ps on ``dm2_ready`` to ``u_sc2/out_ready`` (BUFx24 crossing, since
+                                       dropped); every other path met
+hold                                   met (+20.0 ps in the ECO's own figure)
+slew, capacitance, clock slew          met
+static IR drop                         VDD 1.52% at lane 3's register file, over the 1.5% share; VSS met
+frozen, equivalence, LVS               pass
+pin comparison (own check)             pass: 421 west, east and south pins equal, 264 north pins in order and moved
+                                       by exactly 14.040 um (against run 09b's final layout)
+final targets (own check)              pass: die 238.776 x 266.76 um, SLVT 0.6%, 1,243 of 3,731 M7 tracks kept free,
+                                       2,376 chip connection points at most 10 um apart, pins on their edges
+chip connection points                 1,188 a rail, against 1,232 in the base (27 a strap, not 28)
+=====================================  ================================================================================
+
+The drop rises from the base's 1.34% because the band's register files now stand 1.1 um from the north edge, where each M7
+strap has its last chip connection point 2.3 um from its end, and lane 3's file is the one farthest east, beside the strap
+at x = 235.792 um that has no connection point in either revision. Stronger straps over the band or a closer chip pitch
+there are the candidates; neither has been tried.
