@@ -92,7 +92,7 @@ final targets (own check)              pass: die 238.776 x 266.76 um, SLVT 0.6%,
 chip connection points                 1,188 a rail, against 1,232 in the base (27 a strap, not 28)
 =====================================  ================================================================================
 
-The drop rises from the base's 1.34% because the band's register files now stand 1.1 um from the north edge, where each M7
-strap has its last chip connection point 2.3 um from its end, and lane 3's file is the one farthest east, beside the strap
-at x = 235.792 um that has no connection point in either revision. Stronger straps over the band or a closer chip pitch
-there are the candidates; neither has been tried.
+The drop rises from the base's 1.34%. The band's register files now stand 1.1 um from the north edge, where each M7 strap
+has its last chip connection point 2.3 um from its end, and the worst point lies at lane 3's file, the farthest east. That
+reading has not been checked against the drop map yet. Stronger straps over the band or a closer chip pitch there are the
+candidates, and neither has been tried.
