@@ -50,14 +50,14 @@ review or a failing test. The die outline that the partitions' 52% starting util
 | summed IR drop | 2% | 1.58% VDD, 1.55% VSS (partition 0.24% plus top 1.34%) | own check, 09b |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (DRC on 36 of 121 windows) | 07d, a82d33a |
 | top sign-off | `SIGNOFF PASS` | FAIL: 26 checks pass (IR, DRC, LVS, equivalence, hold, clocks, goals among them); slack, electrical and the old pending row open | 12a |
-| outline-change revision | routed, `SIGNOFF PASS` | global route 0 overflow and detailed route 0 markers on run 09b's placed base; not signed off | 11 |
+| outline-change revision | routed, `SIGNOFF PASS` | routed with 0 overflow and 0 markers; first sign-off on run 09b's base: setup **-78.2 ps** on `dm2_ready` (a crossing variant since dropped) and VDD drop **1.52%** at lane 3's register file; frozen, equivalence, LVS, electrical and clocks pass | 11 |
 | hand-off views | both revisions | `make views` writes them; base views built from run 09b (M7 check passed), shrunk none | 09b |
 | SLVT share | at most 25% per level | partition 0.2% final; top 0.9% (252 of 27,392) | 07d, 08d |
 | utilization | partition 52% at the start | 51.4% placed, 53.6% final | 03a, 07c |
 | channels | at most 12 um | spine 11.976 um, horizontal channel 10.08 um | floorplan check |
 | M7 tracks for the chip | a third, evenly spread | 1,243 of 3,731 tracks kept (33.3%), no routed shape on them; open in the LEF views | 08d, views |
 | band after the outline change | keeps the register files | 35.64 um of 49.68 um remain (register files 33.6 um, lanes 1 and 2 moved to their quarters' outer ends); routes | floorplan check, 11 |
-| pins | sides and order as specified | passed on both final layouts; shrunk pins equal the base's (placed database) | own check, 10 |
+| pins | sides and order as specified | passed on both final layouts; the shrunk top's final pins equal the base's (421 W/E/S pins, 264 north pins in order, 14.040 um lower) | own check, 11 |
 | partition cells | planned 29,000 (sign-off limit 58,000) | 40,441 at synthesis | 07c |
 | top's own cells | planned 12,000 (sign-off limit 24,000) | 21,981 at synthesis | 08 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; survivors listed below | CI, 3dc6ad3; 08d |
@@ -84,8 +84,9 @@ Every open item stands in `signoff/pending` with its figure. The main ones:
   only the nets that markers name and leaves a few survivors to sign-off's DRC.
 - Clock insertion: the top's registers at 587 to 697 ps at SS (12a, flat check) against the plan's budget of 600 ps
   (doc/plan.rst, section Clock insertion budget).
-- The outline-change revision routes but has not been taken through its ECO and sign-off on a closed base; the shrunk views,
-  the pin comparison on its final layout and release 1.0 wait on it.
+- The outline-change revision routes and was signed off once on run 09b's base (run 11): setup on the `dm2_ready`
+  crossing and a VDD drop of 1.52% at lane 3's register file (share 1.5%) fail there. It has not been built on a closed
+  base, so the shrunk views and release 1.0 wait on it.
 - `make signoff` has not run end to end from a clean checkout; its parts ran one by one in their build folders. At 8
   threads it takes about six hours (partition about an hour, each top about 1.5 hours, sign-off of the three about an hour).
 - Mutant survivors: the restart condition on the partition's slicer-level register cannot be shown at the top's ports,
