@@ -73,8 +73,12 @@ crossing does not touch::
     fail setup/func/SS: -0.078159 ns (at least 0), dm2_ready to u_sc2/out_ready; 2 of 4179 endpoints miss
     fail drop/VDD: 1.5191 % (at most 1.5), 10.6 mV at u_deskew3.u_sram.u_macro (227.956, 248.976)
 
-Frozen (logic and pin order against run 09b's final layout), equivalence, electrical, the port registers' clock, LVS,
-gate simulation and every other check that had finished passed. DRC had not finished when this record was written.
+Every other check passed, 28 in all: frozen (logic and pin order against run 09b's final layout), equivalence,
+electrical, the port registers' clock, LVS, DRC, gate simulation and the die-area goal of 63,696 um2 among them::
+
+    SIGNOFF FAIL sarnen_cpr_shrunk (not signed off): 28 passed; failed: ir, slack, record
+
+The ``record`` failure only says that the run was not recorded.
 
 =====================================  ================================================================================
 check                                  result (shrunk top on run 09b's base, run 12c's flow)
@@ -84,7 +88,7 @@ setup, func, SS                        -78.2 ps on ``dm2_ready`` to ``u_sc2/out_
 hold                                   met (+20.0 ps in the ECO's own figure)
 slew, capacitance, clock slew          met
 static IR drop                         VDD 1.52% at lane 3's register file, over the 1.5% share; VSS met
-frozen, equivalence, LVS               pass
+frozen, equivalence, LVS, DRC          pass
 pin comparison (own check)             pass: 421 west, east and south pins equal, 264 north pins in order and moved
                                        by exactly 14.040 um (against run 09b's final layout)
 final targets (own check)              pass: die 238.776 x 266.76 um, SLVT 0.6%, 1,243 of 3,731 M7 tracks kept free,

@@ -50,7 +50,7 @@ review or a failing test. The die outline that the partitions' 52% starting util
 | summed IR drop | 2% | 1.58% VDD, 1.55% VSS (partition 0.24% plus top 1.34%) | own check, 09b |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks (DRC on 36 of 121 windows) | 07d, a82d33a |
 | top sign-off | `SIGNOFF PASS` | FAIL: 26 checks pass (IR, DRC, LVS, equivalence, hold, clocks, goals among them); slack, electrical and the old pending row open | 12a |
-| outline-change revision | routed, `SIGNOFF PASS` | routed with 0 overflow and 0 markers; first sign-off on run 09b's base: setup **-78.2 ps** on `dm2_ready` (a crossing variant since dropped) and VDD drop **1.52%** at lane 3's register file; frozen, equivalence, LVS, electrical and clocks pass | 11 |
+| outline-change revision | routed, `SIGNOFF PASS` | routed with 0 overflow and 0 markers; first sign-off on run 09b's base: setup **-78.2 ps** on `dm2_ready` (a crossing variant since dropped) and VDD drop **1.52%** at lane 3's register file; 28 checks pass, frozen, equivalence, LVS, DRC, electrical, clocks and the area goal among them | 11 |
 | hand-off views | both revisions | `make views` writes them; base views built from run 09b (M7 check passed), shrunk none | 09b |
 | SLVT share | at most 25% per level | partition 0.2% final; top 0.9% (252 of 27,392) | 07d, 08d |
 | utilization | partition 52% at the start | 51.4% placed, 53.6% final | 03a, 07c |
