@@ -123,10 +123,20 @@ proc unrouted_nets {block} {
 
 # The router can stop with DRT-1231 (a pin without access point) on a net
 # that kept its wires beside a new cell. The wires of every net it names are
-# taken out and the route runs again.
+# taken out and the route runs again. So are those of every net that the
+# stopped call set out to route: in run 15's shrunk top the router stopped in
+# its second iteration, and the call after it met 971 markers on wires of the
+# first call's iterations that it never tried to mend, for 62 iterations.
 proc route {block pass} {
   set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$pass.rpt \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+  set open_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [$net getTermCount] > 1} {
+      lappend open_nets $net
+    }
+  }
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$arguments} message]
@@ -145,7 +155,12 @@ proc route {block pass} {
         incr nets [destroy_wire [$iterm getNet]]
       }
     }
-    utl::info FLW 983 "ECO pass $pass: $nets nets without pin access taken out, routing again"
+    set again 0
+    foreach net $open_nets {
+      incr again [destroy_wire $net]
+    }
+    utl::info FLW 983 "ECO pass $pass: $nets nets without pin access taken out, and $again routed by the\
+      stopped call, routing again"
   }
   error "ECO pass $pass: the router kept losing pin access"
 }
