@@ -160,7 +160,7 @@ $(eval $(call level_stages,cpr_subcarrier,,,,))
 $(eval $(call level_stages,sarnen_cpr,$(BUILD)/cpr_subcarrier/stamps/abstract.done,\
   $(TOP_VIEW_FILES),flow/scripts/sarnen_cpr_tracks.tcl flow/scripts/sarnen_cpr_m7_reserve.tcl,\
   flow/scripts/sarnen_cpr_clock_root.tcl flow/scripts/sarnen_cpr_scan_pins.tcl flow/scripts/sarnen_cpr_regions.tcl \
-  flow/scripts/sarnen_cpr_link_cells.tcl flow/scripts/sarnen_cpr_fence_release.tcl))
+  flow/scripts/sarnen_cpr_fence_release.tcl))
 
 # partition views
 # The views come from ABSTRACT_SOURCE of the partition's run: 3_place or 4_cts

@@ -37,15 +37,14 @@ foreach inst [$block getInsts] {
 }
 
 # register files of lanes 1 and 2
-# Until run 16 the base stood lanes 1's and 2's files beside the spine. With
-# the band cut to 35.64 um they reach from the partitions to 1.1 um below the
-# north edge, and there they became walls between the lanes and the spine's
-# top, where the global router overflowed 5,854 times on M5 and M7 (run 10).
-# They stand at the other end of their quarters, as lanes 0 and 3 stand at
-# theirs: lane 1's at the quarter's west end, mirrored so that its pins face
-# east, and lane 2's at the east end, its pins facing west. The base's
-# floorplan has stood them so since run 16, and on such a base this step
-# leaves them where they are. The north pins of both lanes already
+# In the base, every file stands at the outer side of its lane's quarter,
+# which for lanes 1 and 2 is beside the spine. With the band cut to 35.64 um
+# they reach from the partitions to 1.1 um below the north edge, and the two
+# beside the spine became walls between the lanes and the spine's top, where
+# the global router overflowed 5,854 times on M5 and M7 (run 10). They move to
+# the other end of their quarters, as lanes 0 and 3 stand at theirs: lane 1's
+# at the quarter's west end, mirrored so that its pins face east, and lane 2's
+# at the east end, its pins facing west. The north pins of both lanes already
 # span the whole quarter, over the files too, as lane 0's and 3's do. Cells
 # under a file's new place are legalized out of it with the rest below.
 set clearance [ord::microns_to_dbu 2.16]

@@ -11,16 +11,3 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
-
-# The configuration links' cells (sarnen_cpr_link_cells.tcl) stood FIRM
-# through global placement, and are legalized and repaired as any other cell.
-set released 0
-foreach inst [$block getInsts] {
-  set property [odb::dbIntProperty_find $inst link_cell]
-  if {$property ne "NULL"} {
-    $inst setPlacementStatus PLACED
-    odb::dbProperty_destroy $property
-    incr released
-  }
-}
-utl::info FLW 969 "configuration link cells released for legalization: $released"

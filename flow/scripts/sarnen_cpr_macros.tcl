@@ -33,17 +33,12 @@ foreach {name x y orientation} [list \
 }
 
 # deskew register files
-# Each stands upright in the band at one end of its lane's quarter of the
-# north edge, mirrored so that its pins face the rest of the quarter, where
+# Each stands upright in the band at the outer side of its lane's quarter of
+# the north edge, mirrored so that its pins face the rest of the quarter, where
 # the lane's input register and FIFO control sit between the equalizer pins and
-# the partition's symbol pins. Lanes 0 and 1 stand at the west ends of their
-# quarters, lanes 2 and 3 at the east ends, so that none stands beside the
-# spine: there lanes 1's and 2's were walls between the spine's top and the
-# band's foot, where global routing overflowed in the shrunk top (run 10) and
-# in the base once the placement changed (run 16), and took 21 rounds to
-# converge in run 15. The outline-change revision has stood them so since run
-# 11. The base sits just above the partitions, low enough that the file still
-# fits once the outline change takes 5% of the die height off the band.
+# the partition's symbol pins. The base sits just above the partitions, low
+# enough that the file still fits once the outline change takes 5% of the die
+# height off the band.
 set die [[ord::get_db_block] getDieArea]
 set die_top [ord::dbu_to_microns [$die yMax]]
 set base [expr {ceil(($band_bottom + 0.9) / 0.048) * 0.048}]
@@ -57,12 +52,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set file_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   set column_left [expr {$lane < 2 ? $west_margin : $east_column}]
-  set quarter_left [expr {$column_left + ($lane % 2) * $width / 2}]
-  if {$lane < 2} {
-    set x [expr {$quarter_left + $clearance}]
+  if {$lane % 2 == 0} {
+    set x [expr {$column_left + $clearance}]
     set orientation MY
   } else {
-    set x [expr {$quarter_left + $width / 2 - $clearance - $file_width}]
+    set x [expr {$column_left + $width - $clearance - $file_width}]
     set orientation R0
   }
   set x [expr {round($x / 0.432) * 0.432}]

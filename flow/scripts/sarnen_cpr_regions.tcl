@@ -1,5 +1,4 @@
-# Combiner stages 8 and 9 fenced into the channel and the band; the
-# configuration links' registers placed at their pins
+# Combiner stages 8 and 9 fenced into the channel and the band
 
 # Stage 8 holds most of the top's logic, and the spine has room only for
 # stage 7 and the loop's wires. Each coefficient's stages 8 and 9 form one
@@ -170,5 +169,4 @@ if {[llength $band_members]} {
   place_fence band_fence $band_members [tcl::mathfunc::min {*}$band_rows] [tcl::mathfunc::max {*}$band_rows]
 }
 
-source $::env(FLOW_SCRIPTS)/sarnen_cpr_link_cells.tcl
 source $::env(FLOW_SCRIPTS)/sarnen_cpr_clock_root.tcl
