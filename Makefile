@@ -76,6 +76,12 @@ ECO_CORNERS = slow typical fast
 ECO_HOLD_MARGIN_sarnen_cpr = 25
 ECO_HOLD_MARGIN_cpr_subcarrier = 15
 
+# After the ECO, registers that still miss setup at SS and have hold slack to
+# spare take a later clock from a buffer of their own (flow/scripts/skew.tcl).
+# The top's configuration input link missed by 18.0 ps in run 15 with 27 to
+# 35 ps of hold slack at FF.
+SKEW_sarnen_cpr = flow/scripts/skew.tcl
+
 # stages of one level
 # Each stage's hash covers its own inputs and the previous stage's hash, and
 # the stamp is rewritten only when that hash changes, so a stage reruns when
@@ -133,12 +139,15 @@ $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.hash $(BUILD)/$(1)/s
 $(BUILD)/$(1)/stamps/final.hash: FORCE $(BUILD)/$(1)/stamps/route.hash
 	@$$(call settings,$(1),$$(FINAL_VARS),final)
 	@$$(stamp) $(BUILD)/$(1)/stamps/final.settings $(BUILD)/$(1)/stamps/route.hash $(ECO_$(1)) \
+	  $(if $(ECO_$(1)),flow/scripts/eco_procs.tcl) $(SKEW_$(1)) \
 	  $(if $(ECO_$(1)),'setting:ECO_CORNERS=$(ECO_CORNERS)' 'setting:ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1))')
 
 $(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/final.hash $(BUILD)/$(1)/stamps/route.done
 	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(if $(ECO_$(1)),$$(call orfs,$(1)) 'CORNERS=$(ECO_CORNERS)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) \
 	  RUN_SCRIPT=$(CURDIR)/$(ECO_$(1)) RUN_LOG_NAME_STEM=6_eco run)
+	$(if $(SKEW_$(1)),$$(call orfs,$(1)) 'CORNERS=$(ECO_CORNERS)' \
+	  RUN_SCRIPT=$(CURDIR)/$(SKEW_$(1)) RUN_LOG_NAME_STEM=6_skew run)
 	$$(call orfs,$(1)) do-6_report elapsed do-gds
 	touch $$@
 
