@@ -22,14 +22,16 @@ set results $::env(RESULTS_DIR)
 set stage_start [clock seconds]
 
 # the skew buffer and what it is assumed to add at each corner before it is
-# routed (ps, measured on light loads in run 15: BUFx4 35 ps at SS), and the
-# slack that every hold and launch check keeps beyond that
-set buffer_cell BUFx4_ASAP7_75t_R
-set assumed_delay [dict create slow 40.0 typical 26.0 fast 18.0]
+# routed (ps), and the slack that every hold and launch check keeps beyond
+# that. A BUFx4 added about 60 ps at SS and 30 ps at FF on six registers
+# (run 16), which put nine port registers up to 61.0 ps after the ports'
+# mean clock, over sign-off's 55.6 ps; a BUFx6f adds about half as much.
+set buffer_cell BUFx6f_ASAP7_75t_R
+set assumed_delay [dict create slow 32.0 typical 21.0 fast 16.0]
 set keep 6.0
 # Registers within this of a setup miss count too: sign-off's extraction
 # read the link's paths up to 3 ps worse than the flow's (run 15).
-set setup_target 8.0
+set setup_target 4.0
 set most_registers 200
 
 proc worst_slack_of {paths} {
