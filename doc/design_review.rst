@@ -40,7 +40,10 @@ B1     serious   the 12 um spine cannot hold the combiner and 360    pair sums o
                                                                                                                        revision routes with 0 overflow and 0
                                                                                                                        markers (run 11); with the resistance-
                                                                                                                        aware route both revisions route with
-                                                                                                                       0 overflow and 0 markers (run 15)
+                                                                                                                       0 overflow and 0 markers (run 15); but
+                                                                                                                       four other placements of the top
+                                                                                                                       overflowed at the spine's crossings
+                                                                                                                       (run 16a to 16d), so the margin is thin
 B2     moderate  flat deskew SRAMs may not reach the grid            SRAMs upright (second review, item R1); M5 and    floorplan check, vias on both supplies
                                                                      M6 straps of at most 4 um pitch over the band     of every band SRAM (run 03)
 B3     moderate  single-track M7 straps drop too much between chip   chip M8 connection pitch derived in the plan,     the top's IR check with those sources

@@ -15,9 +15,10 @@ instance       quadrant      origin (um)          orientation
 ``u_sc3``      south-east    125.376, 5.04        MY
 =============  ============  ===================  ===========
 
-The block is not signed off yet. Unless another run is named, every figure here comes from the routed base layout of run 09b
-(see the run record "Run 09: the top's clock tree, repair at global route and the converging ECO"). The partitions inside it are the layout that passed sign-off in run
-07d.
+The base top and the partition pass sign-off (run 16 and run 15); the outline-change revision does not yet. Unless
+another run is named, every figure here comes from the routed base layout of run 16 (see the run record "Run 16: the
+configuration input link, four placements that did not route, and useful skew"), which is run 15's layout with four clock
+buffers added. The partitions inside it are the layout that passed sign-off in run 15.
 
 Revisions
 ---------
@@ -39,10 +40,10 @@ partitions                 four, as placed above           same GDS in the same 
 register files             lanes 0 and 3 at the outer      lanes 1 and 2 moved to the other end of their
                            ends of their quarters, lanes   quarters (x = 60.912 um mirrored, 169.344 um),
                            1 and 2 beside the spine        all four upright at the same height
-netlist                    run 09b                         same up to buffering and sizing, proved
+netlist                    run 16                          same up to buffering and sizing, proved
                                                            equivalent
 clock root                 spine and channel crossing      same place
-status                     routed, not signed off          routed (run 11), not signed off
+status                     signed off (run 16)             routed (runs 11 and 15), not signed off
 =========================  ==============================  ==============================================
 
 The west and east pins all lie below y = 231.12 um, the foot of the band, which is why the outline change leaves them alone.
@@ -152,20 +153,20 @@ Each register's arrival is the rising edge midway between its early and late arr
 corner   top's registers (1624)  register files  partition ``clk`` pins           partitions' registers
          min, mean, max (ps)     (ps)            u_sc0, u_sc1, u_sc2, u_sc3 (ps)  (ps, estimate)
 =======  ======================  ==============  ===============================  ========================
-SS       574.4, 605.3, 703.1     581.1 to 631.8  352.4, 331.7, 344.9, 352.0       564.0 to 648.2
-TT       427.1, 451.0, 555.9     443.5 to 482.9  261.7, 243.8, 254.1, 261.4       424.1 to 484.9
-FF       337.1, 361.8, 468.4     364.1 to 399.7  209.5, 193.7, 202.3, 209.2       337.2 to 391.6
+SS       646.7, 668.3, 715.6     630.3 to 679.6  385.6, 397.6, 382.2, 385.4       625.0 to 746.6
+TT       474.9, 494.0, 535.6     473.0 to 517.2  283.3, 288.9, 279.7, 283.1       459.7 to 562.3
+FF       373.5, 393.4, 431.4     382.3 to 422.6  224.6, 227.3, 221.3, 224.5       364.4 to 454.2
 =======  ======================  ==============  ===============================  ========================
 
 SS is 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C. The partitions' registers are the ``clk`` pin's arrival plus the
-partition view's clock tree path (232.2 to 295.8 ps at SS, 180.3 to 223.2 ps at TT, 143.6 to 182.1 ps at FF), the view's early
+partition view's clock tree path (242.8 to 349.0 ps at SS, 180.0 to 273.3 ps at TT, 143.1 to 226.9 ps at FF), the view's early
 and late figures, so they rest on the abstract and are estimates. The port budgets count from the mean arrival at the top's
 registers. The SDC's own measure in the same session, which also counts the eight macro clock pins, lies within 1 ps of the
-mean in the table. The chip should balance the flops that talk to the block's ports against that mean, about 605 ps at SS (681
-ps in run 08e). At FF lane 0's input registers sit up to 56.1 ps from the mean, 0.5 ps beyond the specification's 55.6 ps (see
-What is open).
+mean in the table. The chip should balance the flops that talk to the block's ports against that mean, about 668 ps at SS
+(605 ps in run 09b). The port registers sit within 45.6 ps (SS) and 44.3 ps (FF) of the flat mean, inside the
+specification's 55.6 ps (own check ``check-clock-levels``, run 16).
 
-The table was measured on the routed base top (run 09b) in one single-threaded sta session per corner, reading
+The table was measured on the routed base top (run 16, ``FLOW=build/top/q``) in one single-threaded sta session per corner, reading
 ``6_final.v``, ``6_final.spef``, the corner's Liberty, the register file's view, the partition's views and the functional
 SDC::
 
@@ -173,7 +174,7 @@ SDC::
 
 with ``CORNER=typical`` and ``CORNER=fast`` for the other corners, and ``FLOW=`` for another build folder than
 ``build/flow``. The flat analysis of both netlists (``make -f checks.mk check-clock-levels``) put the partitions' clk pins at
-364 to 370 ps at SS with the port driver included, and their registers within 7.3 ps of the flat mean (run 09).
+391.3 to 406.7 ps at SS with the port driver included, and their registers within 10.2 ps of the flat mean (run 16).
 
 Reset
 -----
@@ -340,23 +341,24 @@ Two parts of the block's timing and power rest on simplified views, and the figu
 What is open
 ------------
 
-The block is not signed off. In run 15 the base top passes every sign-off check but setup (and two that wait on recorded
-runs), and the project's own checks leave flat timing on one input link and one crossing. Each item is listed in ``signoff/pending`` with its figure:
+The base top passes sign-off in run 16 (``SIGNOFF PASS``, 29 checks: setup +2.2 ps at SS, hold +7.7 ps at FF, IR 0.91%,
+port skew 47.3 ps) and the partition in run 15 (28 checks). Each open item is listed in ``signoff/pending`` with its
+figure:
 
 ==================  ==================================================================================================
-item                figure and cause (run 15)
+item                figure and cause (run 16)
 ==================  ==================================================================================================
-top setup           -18.0 ps at SS on 5 endpoints of the configuration input link (``cfg_in_data[6]`` to
-                    ``u_config.u_input.down_data[6]``); the ECO's hold buffers for FF sit on the same input paths
-flat timing         the same link: setup -24.1 ps at SS, hold -0.6 ps at FF on ``cfg_id[2]`` (-0.4 ps in shift); the
-                    worst path from the top into ``u_sc1`` misses by 1.4 ps (57.7 ps in run 12a)
-outline change      the shrunk top of run 15 routes with no overflow and no marker, but its ECO did not finish, so it
-                    has no final layout, sign-off or views
+flat timing         setup -3.8 ps at SS on the configuration input link (``cfg_in_data[14]`` into ``u_config.u_input``)
+                    and -0.7 ps from ``dm1_ready`` into ``u_sc1``'s FIFO, where the partition's view reads 7 ps better
+                    than flat timing; hold +0.6 ps at FF
+outline change      the shrunk top's ECO meets 971 router markers that it does not mend (runs 15 and 16), so it has no
+                    final layout, sign-off or views yet
 ==================  ==================================================================================================
 
-Hold, data and clock slew, IR drop (0.86% VDD), LVS, equivalence, the port registers' clock and the clock levels at SS and
-FF pass at the top in run 15. The base's views (``make views-base``) were last written from run 09b. ``make signoff`` has
-not run from a clean checkout in one piece. The port budgets and the pin positions are not expected to change with the
-remaining fixes. The chip connections every 10 um stand, now on twice as many M7 straps. The insertion delays will move
-with any change to the clock tree, so they should be measured again on the final layout of each revision with
+Seven registers of run 16 take their clock from a skew buffer after the ECO (``flow/scripts/skew.tcl``): five of the
+configuration input link's ``u_config.u_input.down_data`` registers and two of the combiner's. The link's count among the port
+registers that the chip balances against, 45.6 ps (SS) and 44.3 ps (FF) from the flat mean, inside the 55.6 ps limit.
+``make signoff`` has not yet run from a clean checkout in one piece. The port budgets and the pin positions are not
+expected to change. The chip connections every 10 um stand, on twice as many M7 straps as before run 15. The insertion
+delays move with any change to the clock tree, so they should be measured again on the final layout of each revision with
 ``scripts/clock_insertion.tcl``.

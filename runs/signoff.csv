@@ -31,16 +31,16 @@ sarnen_cpr,bench_steady_start_ns,920.2
 sarnen_cpr,bench_symbols_per_cycle,8
 sarnen_cpr,bench_tracking_decision_errors,0
 sarnen_cpr,bench_workload_decision_errors,0
-sarnen_cpr,cell_area_um2,3543.32
+sarnen_cpr,cell_area_um2,3584.3
 sarnen_cpr,core_area_um2,65919
 sarnen_cpr,die_area_um2,67048.3
 sarnen_cpr,excepted_endpoints,8
 sarnen_cpr,exceptions,7
-sarnen_cpr,hold_slack_ns,0.011067
+sarnen_cpr,hold_slack_ns,0.007687
 sarnen_cpr,max_delays_ns,1.111
 sarnen_cpr,period_ns,1.111
-sarnen_cpr,power_mw,175.542
-sarnen_cpr,setup_slack_ns,-0.046813
+sarnen_cpr,power_mw,175.154
+sarnen_cpr,setup_slack_ns,0.002191
 sarnen_cpr,synth_cells,21981
 sarnen_cpr,timed_endpoints,10670
-sarnen_cpr,wire_length_um,292433
+sarnen_cpr,wire_length_um,284128

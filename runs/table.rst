@@ -40,4 +40,10 @@ run  level               J         stage         WNS (ps)  TNS (ps)  hold (ps)  
 14   ``cpr_subcarrier``  8         ECO           +6.2      0         +21.3      0         0                ``13-honest-views-and-crossings.rst``
 15   ``cpr_subcarrier``  8         sign-off      +3.6      0         +6.5       0         0    5,405       ``13-honest-views-and-crossings.rst``
 15   ``sarnen_cpr``      8         global route  -35.9                -11.2      0                          ``13-honest-views-and-crossings.rst``
+15   ``sarnen_cpr``      8         sign-off      -18.0               +7.2       0         0                ``13-honest-views-and-crossings.rst``
+16a  ``sarnen_cpr``      8         global route                                 stopped                    ``14-configuration-link-and-skew.rst``
+16b  ``sarnen_cpr``      8         global route                                 18,651                     ``14-configuration-link-and-skew.rst``
+16c  ``sarnen_cpr``      8         global route                                 stopped                    ``14-configuration-link-and-skew.rst``
+16d  ``sarnen_cpr``      8         global route                                 stopped                    ``14-configuration-link-and-skew.rst``
+16   ``sarnen_cpr``      8         sign-off      +2.2      0         +7.7       0         0    51,830      ``14-configuration-link-and-skew.rst``
 ===  ==================  ========  ============  ========  ========  =========  ========  ===  ==========  ===============================

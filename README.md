@@ -6,22 +6,27 @@ decision-directed products, and removes it before the demapper. It moves eight d
 900 MHz in ASAP7, as a top level (`sarnen_cpr`) with four hardened subcarrier partitions (`cpr_subcarrier`, `u_sc0` to
 `u_sc3`) and twelve 128 x 64 register files.
 
-**Status: not signed off.** Run 15 (build folder `build/top/o`, flow of commit 0fef830) rebuilt both levels after the
-partition's RTL and views changed (runs/13). The partition `cpr_subcarrier` passes sign-off (`SIGNOFF PASS`, 28 checks,
-recorded into runs/signoff.csv: setup +3.6 ps, hold +6.5 ps, IR 0.24%). The
-base top `sarnen_cpr` passes 27 sign-off checks (DRC, LVS, IR at 0.87%, electrical, clocks, hold and equivalence among
-them). Setup misses by 18.0 ps at SS on 5 endpoints, all on the configuration input link (`cfg_in_data[6]` to
-`u_config.u_input.down_data[6]`). `levels` failed because the partition's run had not been recorded yet (it has been
-since, without a new run of the top), and `record` because the top's run was not. Flat timing of both netlists misses on the same link (-24.1 ps setup at SS, -0.6 ps hold at FF on
-`cfg_id[2]`) and by 1.4 ps on the worst path from the top into `u_sc1`, where run 12a missed by 57.7 ps; the clock levels
-pass at SS and FF.
-The outline-change revision was built on the same base to detailed routing with no marker, but its ECO had not finished
-when these figures were taken, so its sign-off, the hand-off views, `make signoff` from a clean checkout and release 1.0
-are open. The figures come from the runs and commits named beside them.
+**Status: the partition and the base top pass sign-off; the outline-change revision, a clean `make signoff` and release
+1.0 are open.** Run 16 (build copy `build/top/q`, flow of commit 9a6ec77) is run 15's routed top with the final stage's new
+useful-skew step (`flow/scripts/skew.tcl`) applied to its unchanged ECO result, the step and the final report run by hand
+on the copy in the order that `make final` runs them. It gives `SIGNOFF PASS` on `sarnen_cpr`, 29 checks, recorded into
+runs/signoff.csv: setup +2.2 ps at SS, hold +7.7 ps at FF, static IR 0.91%, port skew 47.3 ps, DRC and LVS clean, and
+levels passed against the partition's recorded run 15 (`SIGNOFF PASS`, 28 checks: setup +3.6 ps, hold +6.5 ps, IR 0.24%).
+The skew step gave seven registers a later clock from four BUFx6f, five of them on the configuration input link that had
+missed by 18.0 ps; four placements that would have moved that link to its pins did not route (runs/14). Flat timing of
+both netlists passes at FF in both modes and in shift at SS, and misses in the functional mode at SS: by 3.8 ps on the
+configuration input link and by 0.7 ps from `dm1_ready` into `u_sc1`, 7 ps worse than the top reads through the
+partition's view. Clock levels, the summed IR drop, the final targets, scan shift and the loop latency pass on it.
+The outline-change revision (run 16 shrunk, `build/top/o/sarnen_cpr_shrunk`, run 15's shrunk route with this flow's final
+stage) met the same 971 router markers in its ECO's first pass as in run 15, which marker retries did not mend; it was still
+in its ECO when these figures were taken, so it has no sign-off or views.
+`make signoff` from a clean checkout of commit 9a6ec77 was started in this session and was building the partition when
+these figures were taken. The figures come from the
+runs and commits named beside them.
 
 ![top level after routing, run 15](runs/layout_top.png)
 
-The routed top (run 15): four partitions in a 2x2 array, the deskew register files upright in the north band, the
+The routed top (run 15; run 16 adds four clock buffers to it): four partitions in a 2x2 array, the deskew register files upright in the north band, the
 combiner's cells in the spine and the horizontal channel. Drawn by `scripts/layout_picture.tcl`.
 
 ## RTL freeze and outline
@@ -42,23 +47,23 @@ FIFO's count compare, so the FIFO now forms its next count and almost-full flag 
 | scan shift | every chain shifts | 40 chains of the routed top, 202 to 433 flops, 0 wrong bits | own check, 09 |
 | partition setup, 1.111 ns at SS, 5% OCV | slack at least 0 | +3.6 ps functional, +7.2 ns shift (sign-off, extracted) | 15, 0fef830 |
 | partition hold at FF and SS | slack at least 0 | +6.5 ps functional and shift | 15, 0fef830 |
-| top setup, 1.111 ns at SS | slack at least 0 | **-18.0 ps** on `cfg_in_data[6]` to `u_config.u_input.down_data[6]` (5 endpoints of the configuration input link); the `dm*_ready` crossings pass | 15, 0fef830 |
-| top hold at SS, TT, FF | slack at least 0 | +7.2 ps at FF, +27.2 ps at TT | 15 |
-| flat timing, both levels, SS and FF | slack at least 0 | setup **-24.1 ps** at SS on the configuration input link and **-1.4 ps** from the top into `u_sc1` (-57.7 ps in 12a); hold **-0.6 ps** at FF (-0.4 ps in shift) on the configuration link | 15, own check |
+| top setup, 1.111 ns at SS | slack at least 0 | +2.2 ps (sign-off, extracted); the configuration input link's five failing registers and two of the combiner's on four skew buffers; run 15 missed by 18.0 ps | 16, 9a6ec77 |
+| top hold at SS, TT, FF | slack at least 0 | +7.7 ps at FF, +28.5 ps at TT | 16 |
+| flat timing, both levels, SS and FF | slack at least 0 | setup **-3.8 ps** at SS on the configuration input link (`cfg_in_data[14]`) and **-0.7 ps** from `dm1_ready` into `u_sc1` (the top reads +6.5 ps there through the partition's view); hold +0.6 ps at FF (+0.8 ps in shift); shift at SS passes | 16, own check |
 | top global route | no overflow | 0, resistance-aware | 08a to 15 |
-| top detailed route | no marker | 0 after routing and after both ECO passes; sign-off DRC passed | 15 |
-| port registers' clock | within 55.6 ps of the mean | sign-off's port skew 32.2 ps; flat clock levels 38.7 ps (SS) and 34.3 ps (FF) from the flat mean | 15 |
-| insertion delay | partitions' registers at the top's mean (B4) | top's registers 638 to 708 ps from the `clk` port at SS, mean 675.9 ps; partitions' registers within 10.6 ps of the flat mean | 15, own check |
-| clock slew at typical | 60 ps | met (29.8 ps) | 15 |
-| data slew and capacitance | Liberty and SDC limits | met, the partitions' 80 ps input limit included; clock slew 29.8 ps at TT | 15 |
+| top detailed route | no marker | 0 after routing, after both ECO passes and after the skew step; sign-off DRC passed | 16 |
+| port registers' clock | within 55.6 ps of the mean | sign-off's port skew 47.3 ps (61.0 ps with a BUFx4 as skew buffer, which failed); flat clock levels 45.6 ps (SS) and 44.3 ps (FF) from the flat mean | 16 |
+| insertion delay | partitions' registers at the top's mean (B4) | top's registers 637.6 to 723.0 ps from the `clk` port at SS, mean 675.7 ps; partitions' registers within 10.2 ps of the flat mean | 16, own check |
+| clock slew at typical | 60 ps | met (29.5 ps) | 16 |
+| data slew and capacitance | Liberty and SDC limits | met, the partitions' 80 ps input limit included | 16 |
 | partition static IR drop | 0.5% (of the 2% shared) | 0.24% | 15 |
-| top static IR drop | 1.5%, from the chip's M8 joins | 0.87% with chip connections every 10 um on M7 straps twice as dense (1.34% in 12a) | 15 |
-| summed IR drop | 2% | 1.09% VDD, 1.11% VSS (partition 0.24% plus top 0.86% and 0.87%) | own check, 15 |
+| top static IR drop | 1.5%, from the chip's M8 joins | 0.91% with chip connections every 10 um on M7 straps twice as dense (1.34% in 12a) | 16 |
+| summed IR drop | 2% | 1.12% VDD, 1.16% VSS (partition 0.24% plus top 0.88% and 0.91%) | own check, 16 |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks, recorded | 15 |
-| top sign-off | `SIGNOFF PASS` | FAIL: 27 checks pass (DRC, LVS, IR, electrical, clocks, hold, equivalence, goals among them); slack open; levels failed because the partition's run was not yet recorded, record because this run was not | 15 |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks, recorded | 16, 9a6ec77 |
 | outline-change revision | routed, `SIGNOFF PASS` | run 15 on the closed grid: global route 0 overflow, detailed route 0 markers; its ECO met 971 router markers in its first pass and did not finish, so no sign-off yet; run 11's sign-off on run 09b's base failed setup and a 1.52% VDD drop | 15, 11 |
-| hand-off views | both revisions | `make views` writes them; base views built from run 09b (M7 check passed), shrunk none | 09b |
-| SLVT share | at most 25% per level | partition 0.0% placed; top 0.8% (217 of 27,685) final | 15 |
+| hand-off views | both revisions | `make views` writes them; base views built from run 16, shrunk none | 16 |
+| SLVT share | at most 25% per level | partition 0.0% placed; top 0.8% (217 of 27,689) final | 16 |
 | utilization | partition 52% at the start | 51.4% placed, 53.6% final | 03a, 07c |
 | channels | at most 12 um | spine 11.976 um, horizontal channel 10.08 um | floorplan check |
 | M7 tracks for the chip | a third, evenly spread | 1,243 of 3,731 tracks kept (33.3%), no routed shape on them; open in the LEF views | 08d, views |
@@ -77,22 +82,23 @@ estimates.
 
 Every open item stands in `signoff/pending` with its figure. The main ones:
 
-- Top setup and flat timing on the configuration input link: -18.0 ps at SS at the top (5 endpoints into
-  `u_config.u_input`), -24.1 ps in flat timing, and -0.6 ps of hold at FF on `cfg_id[2]`. Flat timing also misses by
-  1.4 ps on the worst path from the top into `u_sc1`. The link's pins sit on the west
-  edge in the north partitions' rows, and its input registers must meet both the 610 ps budget and hold from a 0 ps
-  minimum; the ECO's hold buffers for FF lie on the same paths. Placing the input registers at the pins is the next step.
-- The ECO stage stops after two passes. With the resistance-aware incremental route its first pass now loses 38 ps to
-  routing instead of 132 ps, and the second leaves the base at -15.3 ps on its own judgement (runs/13).
-- The outline-change revision: the shrunk top of run 15 routes with 0 overflow and 0 markers on the closed grid, but its
-  ECO hit 971 router markers in its first pass and did not finish, so its sign-off and views are open. The VDD drop that
-  failed it in run 11 (1.52%) came from the single-track M7 straps, which are now twice as dense; the base drops 0.86%.
-- `make signoff` has not run end to end from a clean checkout; its parts ran one by one in their build folders. It now
-  builds the base and shrunk tops side by side from the base's placement, and should take about four hours at 7 threads
-  each.
-- Clock insertion: the top's registers lie 638 to 708 ps after the `clk` port at SS in run 15 (mean 675.9 ps, flat check)
-  against the plan's budget of 600 ps (doc/plan.rst, section Clock insertion budget). The port registers sit within 38.7 ps (SS) and 34.3 ps (FF) of
-  the flat mean, inside the 55.6 ps limit.
+- Flat timing of both netlists in the functional mode at SS: -3.8 ps on the configuration input link (10 endpoints into
+  `u_config.u_input`) and -0.7 ps from `dm1_ready` into `u_sc1`'s FIFO (run 16). The link's registers stand 85 to 112 um
+  from their west pins; four placements that moved them there overflowed in global routing at the spine's crossings
+  (runs/14), and the skew step's setup target is held back by the port registers' 55.6 ps limit. The crossing's loss lies
+  inside the partition, where its view reads 7 ps better than flat timing.
+- Global routing of the top converges with little room: run 15's placement took 21 of its 30 rounds, and four other
+  placements did not converge (runs 16a to 16d). Any change ahead of routing should be judged there first.
+- The ECO stage stops after two passes, and its incremental detailed route can stick on markers that it does not mend
+  (the shrunk top's 971 in runs 15 and 16); the second call after a DRT-1231 starts from an unchanged database, so that
+  is not the cause.
+- The outline-change revision: its ECO meets 971 router markers that neither the incremental route nor routing the named
+  nets again mends, and the stage then routes every net again; its sign-off, views and release 1.0 are open.
+- `make signoff` has not yet finished from a clean checkout; run 16's sign-off ran on a copy of run 15's build folder.
+- Clock insertion: the top's registers lie 637.6 to 723.0 ps after the `clk` port at SS in run 16 (mean 675.7 ps, flat
+  check) against the plan's budget of 600 ps (doc/plan.rst, section Clock insertion budget). The port registers sit within
+  45.6 ps (SS) and 44.3 ps (FF) of the flat mean, inside the 55.6 ps limit; the skew buffers took the link's registers
+  from 38.7 ps to there.
 - Mutant survivors: the restart condition on the partition's slicer-level register cannot be shown at the top's ports,
   because the top holds `slicer_level_in` at the active level from a restart's launch and the words around the restart are
   dropped. A saturation term of the combiner's stage 9 (`g_coeff[0].negative`) changes E only for window sums beyond their
