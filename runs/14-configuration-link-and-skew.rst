@@ -129,4 +129,22 @@ Run 16's shrunk top (``build/top/o/sarnen_cpr_shrunk``: run 15's shrunk route, t
 first pass exactly: 11,934 and 1,128 markers, DRT-1231 on the same pin, 12,910 down to 971, then 971 for the rest of the
 router's iterations. Taking out and routing again the 653 nets that the markers name gave 971 again. What holds these
 markers is not known; the base's ECO, on the same scripts, reached 0 in seven iterations. The stage's last resort, routing
-every net again along the updated guides, follows after three such tries.
+every net again along the updated guides, came to 971 too, after 11,633 in its first iteration::
+
+    ECO pass 1: setup WNS -17.0 ps and TNS -85.8 ps with scan_en at 0, hold WNS -0.0 ps, 2 slew and 0 capacitance
+      violators, 1070 cells added, 307 resized, 0 removed, 29339 nets routed again, 971 markers, 117.8 min
+
+Of the 971 markers, 904 lie where no cell was added, moved or resized against the shrunk top's ``5_route.odb``, whose own
+detailed route had ended with none; 58 lie at new cells and 9 at moved or resized ones. The second pass met 971 again and
+was routing every net again when this record was written. The markers come from something that the ECO's session does
+and the flow's detailed-route stage does not, with the same router arguments; it was not found.
+
+A clean checkout (``make signoff``)
+-----------------------------------
+
+``make signoff NUM_CORES=7`` was started on a clean clone of commit 9a6ec77 with an empty build folder. The partition's
+``6_final.def`` came out equal to run 15's, and the top's ``3_place.odb``, ``4_cts.odb`` and ``5_route.odb`` equal to run
+15's (MD5). The top's ECO repeated run 15's passes figure for figure (-24.3 and -15.3 ps), the skew step gave +3.9 ps
+with 7 registers on 4 buffers as on the copy, and the top's ``6_final.def`` and ``6_final.v`` are equal to run 16's. So
+run 16's signed-off layout is the one that the committed flow builds. The shrunk top of the same run met the same 971
+markers, and the run had not finished when this record was written; its sign-off and own checks did not run.

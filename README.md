@@ -18,10 +18,12 @@ both netlists passes at FF in both modes and in shift at SS, and misses in the f
 configuration input link and by 0.7 ps from `dm1_ready` into `u_sc1`, 7 ps worse than the top reads through the
 partition's view. Clock levels, the summed IR drop, the final targets, scan shift and the loop latency pass on it.
 The outline-change revision (run 16 shrunk, `build/top/o/sarnen_cpr_shrunk`, run 15's shrunk route with this flow's final
-stage) met the same 971 router markers in its ECO's first pass as in run 15, which marker retries did not mend; it was still
-in its ECO when these figures were taken, so it has no sign-off or views.
-`make signoff` from a clean checkout of commit 9a6ec77 was started in this session and was building the partition when
-these figures were taken. The figures come from the
+stage) met the same 971 router markers in its ECO's first pass as in run 15. Neither routing the named nets again nor routing
+every net again mended them (971 each time), and its second pass met them again; it was still in its ECO when these
+figures were taken, so it has no sign-off or views.
+`make signoff` from a clean checkout of commit 9a6ec77 was started in this session. It rebuilt the partition and the base
+top bit for bit equal to runs 15 and 16 (the partition's `6_final.def`, the top's `6_final.def` and `6_final.v`), and was in
+the shrunk top's ECO when these figures were taken, so it has not finished. The figures come from the
 runs and commits named beside them.
 
 ![top level after routing, run 15](runs/layout_top.png)
@@ -61,7 +63,7 @@ FIFO's count compare, so the FIFO now forms its next count and almost-full flag 
 | summed IR drop | 2% | 1.12% VDD, 1.16% VSS (partition 0.24% plus top 0.88% and 0.91%) | own check, 16 |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks, recorded | 15 |
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks, recorded | 16, 9a6ec77 |
-| outline-change revision | routed, `SIGNOFF PASS` | run 15 on the closed grid: global route 0 overflow, detailed route 0 markers; its ECO met 971 router markers in its first pass and did not finish, so no sign-off yet; run 11's sign-off on run 09b's base failed setup and a 1.52% VDD drop | 15, 11 |
+| outline-change revision | routed, `SIGNOFF PASS` | runs 15 and 16: global route 0 overflow, detailed route 0 markers; its ECO meets 971 router markers that no reroute mends (904 where no cell changed), so no final layout or sign-off yet; run 11's sign-off on run 09b's base failed setup and a 1.52% VDD drop | 16, 11 |
 | hand-off views | both revisions | `make views` writes them; base views built from run 16, shrunk none | 16 |
 | SLVT share | at most 25% per level | partition 0.0% placed; top 0.8% (217 of 27,689) final | 16 |
 | utilization | partition 52% at the start | 51.4% placed, 53.6% final | 03a, 07c |
@@ -93,8 +95,9 @@ Every open item stands in `signoff/pending` with its figure. The main ones:
   (the shrunk top's 971 in runs 15 and 16); the second call after a DRT-1231 starts from an unchanged database, so that
   is not the cause.
 - The outline-change revision: its ECO meets 971 router markers that neither the incremental route nor routing the named
-  nets again mends, and the stage then routes every net again; its sign-off, views and release 1.0 are open.
-- `make signoff` has not yet finished from a clean checkout; run 16's sign-off ran on a copy of run 15's build folder.
+  nets or every net again mends, 904 of them where no cell changed; its sign-off, views and release 1.0 are open.
+- `make signoff` has not yet finished from a clean checkout. Run 16's sign-off ran on a copy of run 15's build folder; the
+  clean checkout's build of the same commit gave the same partition and base top, bit for bit, but waits on the shrunk top.
 - Clock insertion: the top's registers lie 637.6 to 723.0 ps after the `clk` port at SS in run 16 (mean 675.7 ps, flat
   check) against the plan's budget of 600 ps (doc/plan.rst, section Clock insertion budget). The port registers sit within
   45.6 ps (SS) and 44.3 ps (FF) of the flat mean, inside the 55.6 ps limit; the skew buffers took the link's registers
