@@ -76,10 +76,12 @@ ECO_CORNERS = slow typical fast
 ECO_HOLD_MARGIN_sarnen_cpr = 25
 ECO_HOLD_MARGIN_cpr_subcarrier = 15
 
-# After the ECO, registers that still miss setup at SS and have hold slack to
-# spare take a later clock from a buffer of their own (flow/scripts/skew.tcl).
-# The top's configuration input link missed by 18.0 ps in run 15 with 27 to
-# 35 ps of hold slack at FF.
+# After the ECO, registers within 12 ps of a setup miss at SS that have hold
+# slack to spare take a later clock from a buffer of their own
+# (flow/scripts/skew.tcl), port registers only while they stay inside the
+# port clock window. The top's configuration input link missed by 18.0 ps in
+# run 15 with 27 to 35 ps of hold slack at FF, and flat timing read its input
+# paths 9.4 ps worse than the flow in run 16.
 SKEW_sarnen_cpr = flow/scripts/skew.tcl
 
 # stages of one level

@@ -348,7 +348,14 @@ for {set pass 1} {$pass <= $max_passes && (![clean $state] || ($pass == 1 && [ll
   if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
     set resistance_aware -resistance_aware
   }
-  global_route -end_incremental {*}$resistance_aware -congestion_report_file $reports/congestion_eco_$pass.rpt
+  # the flow's own arguments of its global route stage
+  set global_route_arguments {-congestion_iterations 30 -verbose}
+  if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+    set global_route_arguments $::env(GLOBAL_ROUTE_ARGS)
+  }
+  # No congestion report here: given to -end_incremental, its file was
+  # written to the working folder under a control character's name (run 16).
+  global_route -end_incremental {*}$resistance_aware
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
@@ -363,7 +370,10 @@ for {set pass 1} {$pass <= $max_passes && (![clean $state] || ($pass == 1 && [ll
   # run 09c one spacing marker beside a partition's edge sent the whole top
   # to be routed again, which took 41 minutes and put the clock trunks on
   # slower layers (four leaf buffers' inputs at 358 to 363 ps of slew).
-  for {set retry 1} {$retry <= 3 && $markers > 0} {incr retry} {
+  # The tries stop once one leaves as many markers as before: in the shrunk
+  # top of runs 15 and 16, three tries of the 653 named nets each ended at
+  # the same 971 markers. Over 50 markers go straight to the fresh route below.
+  for {set retry 1} {$retry <= 3 && $markers > 0 && $markers <= 50} {incr retry} {
     set nets [marker_nets $::env(REPORTS_DIR)/eco_route_drc_$pass.rpt]
     set destroyed 0
     foreach name $nets {
@@ -376,7 +386,11 @@ for {set pass 1} {$pass <= $max_passes && (![clean $state] || ($pass == 1 && [ll
     if {!$destroyed} {
       break
     }
+    set previous_markers $markers
     set markers [route $block $pass]
+    if {$markers >= $previous_markers} {
+      break
+    }
   }
 
   # If many markers still remain, every signal wire is taken out and the nets
@@ -387,12 +401,19 @@ for {set pass 1} {$pass <= $max_passes && (![clean $state] || ($pass == 1 && [ll
   if {$markers > 0 && $markers <= 5 && [design_is_routed]} {
     utl::warn FLW 981 "ECO pass $pass: $markers markers left after the incremental route"
   } elseif {$markers > 0 || ![design_is_routed]} {
-    utl::warn FLW 984 "ECO pass $pass: $markers markers after the incremental route, routing every net again"
+    # Routing every net again along the incremental route's guides ended at
+    # the same 971 markers in the shrunk top (run 16), while a fresh global
+    # route of the same placement took the detailed router to 0 markers, as
+    # in the flow's own route stage. So the guides are made again first.
+    utl::warn FLW 984 "ECO pass $pass: $markers markers after the incremental route, routing every net again\
+      from a fresh global route"
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
         destroy_wire $net
       }
     }
+    global_route -congestion_report_file $reports/congestion_eco_$pass.rpt {*}$global_route_arguments \
+      {*}$resistance_aware
     set rerouted [unrouted_nets $block]
     set markers [route $block $pass]
   }

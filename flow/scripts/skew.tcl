@@ -1,7 +1,8 @@
 # Useful skew for the last setup misses on the routed database
 
-# Runs after eco.tcl, on its result. A register that misses setup at SS only
-# because its data arrive late, and that has hold slack to spare at every
+# Runs after eco.tcl, on its result. A register that misses setup at SS, or
+# comes within the setup target of a miss, only because its data arrive late,
+# and that has hold slack to spare at every
 # corner on its inputs and setup slack to spare on the paths that it
 # launches, takes its clock from a buffer of its own on its leaf net. The
 # configuration input link of run 15 is the case: its registers missed setup
@@ -29,10 +30,24 @@ set stage_start [clock seconds]
 set buffer_cell BUFx6f_ASAP7_75t_R
 set assumed_delay [dict create slow 32.0 typical 21.0 fast 16.0]
 set keep 6.0
-# Registers within this of a setup miss count too: sign-off's extraction
-# read the link's paths up to 3 ps worse than the flow's (run 15).
-set setup_target 4.0
+# Registers within this of a setup miss count too. Sign-off's extraction read
+# the link's paths up to 3 ps worse than the flow's (run 15), and flat timing,
+# whose port budgets count from the mean over every register of the chip,
+# read the link's input paths 9.4 ps worse than the flow (run 16: -3.8 ps at
+# cfg_in_data[14], which the flow had at +5.6 ps).
+set setup_target 12.0
 set most_registers 200
+
+# Sign-off holds the registers on port paths within 5% of the period of the
+# mean clock arrival at every corner (55.6 ps). A port register that the step
+# delays stays inside that window, less the keep margin, at SS and FF with
+# the buffer's assumed delay. The mean and each register's latency are
+# measured as the SDC's port budgets measure them. The assumed delay is itself
+# a bound: run 16's four BUFx6f left the worst port register 47.3 ps from the
+# mean in sign-off, where this estimate gives 50.4 ps, so the window keeps 3 ps.
+set port_skew_share 0.05
+set port_keep 3.0
+source /opt/signoff/sdc.tcl
 
 proc worst_slack_of {paths} {
   set worst 1e9
@@ -60,15 +75,63 @@ proc skew_line {label state} {
     [dict get $state slew] [dict get $state cap]
 }
 
+# registers on port paths: D fed from an input port, or an output feeding an
+# output port
+proc on_port_path {cell} {
+  global input_names output_names
+  foreach pin [get_fanin -to [get_pins -of_objects $cell -filter "name == D"] -startpoints_only -flat] {
+    if {[dict exists $input_names [get_full_name $pin]]} {
+      return 1
+    }
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    if {[dict exists $output_names [get_full_name $pin]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 extract $results/6_1_fill.odb $results/6_skew_before.spef
 set before [skew_state]
 puts [skew_line "skew start" $before]
-if {[dict get $before setup] >= 0} {
-  utl::info FLW 1001 "skew: setup is met, nothing to do"
-  exit
-}
 
-# candidates: registers whose D pin misses setup at SS
+# the port window
+set input_names [dict create]
+foreach port [all_inputs] {
+  dict set input_names [get_full_name $port] 1
+}
+set output_names [dict create]
+foreach port [all_outputs] {
+  dict set output_names [get_full_name $port] 1
+}
+lassign [::clock_arrival::measure clk] clock_name latencies means
+set latency_of [dict create]
+dict for {pin corners} $latencies {
+  dict set latency_of [get_full_name $pin] $corners
+}
+set port_window [expr {$port_skew_share * [get_property [get_clocks clk] period] - $port_keep}]
+foreach corner {slow fast} {
+  if {![dict exists $means $corner]} {
+    utl::error FLW 1013 "skew: no mean clock arrival at $corner"
+  }
+  utl::info FLW 1014 [format "skew: mean clock arrival at %s %.1f ps, port registers kept within %.1f ps of it" \
+    $corner [sta::time_sta_ui [dict get $means $corner]] $port_window]
+}
+# The port budgets count from the register nearest the mean, which the step
+# leaves alone.
+set reference_pins {}
+set stream [open $results/6_1_fill.sdc]
+foreach {match pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} [read $stream]] {
+  if {$pin ni $reference_pins} {
+    lappend reference_pins $pin
+  }
+}
+close $stream
+utl::info FLW 1015 "skew: reference pins of the port budgets: $reference_pins"
+
+# candidates: registers whose D pin has less setup slack than the target at SS
 set_case_analysis 0 [get_ports scan_en]
 set misses [find_timing_paths -path_delay max -scenes slow -slack_max $setup_target -group_path_count $most_registers \
   -endpoint_path_count 1]
@@ -81,6 +144,8 @@ foreach path_end $misses {
 set groups [dict create]
 set leaf_nets [dict create]
 set chosen 0
+set chosen_names {}
+set chosen_worst 1e9
 foreach endpoint $endpoints {
   lassign $endpoint cell slack
   set name [get_full_name $cell]
@@ -92,7 +157,30 @@ foreach endpoint $endpoints {
   if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
     continue
   }
-  set miss [expr {$setup_target - $slack}]
+  set clock_name_of_pin "$name/CLK"
+  if {$clock_name_of_pin in $reference_pins} {
+    utl::info FLW 1016 "skew: $name is the port budgets' reference, left alone"
+    continue
+  }
+  if {[on_port_path $cell]} {
+    if {![dict exists $latency_of $clock_name_of_pin]} {
+      utl::error FLW 1017 "skew: no clock latency measured at $clock_name_of_pin"
+    }
+    set outside 0
+    foreach corner {slow fast} {
+      set latency [sta::time_sta_ui [dict get $latency_of $clock_name_of_pin $corner]]
+      set off [expr {$latency + 1.05 * [dict get $assumed_delay $corner] - [sta::time_sta_ui [dict get $means $corner]]}]
+      if {abs($off) > $port_window} {
+        utl::info FLW 1018 [format "skew: %s, a port register, would stand %.1f ps from the mean at %s" $name $off $corner]
+        set outside 1
+        break
+      }
+    }
+    if {$outside} {
+      continue
+    }
+  }
+  set miss [expr {-$slack}]
   if {$miss > 0.95 * [dict get $assumed_delay slow] - $keep} {
     utl::info FLW 1002 [format "skew: %s has %.1f ps of setup slack, more than one buffer mends" $name $slack]
     continue
@@ -125,6 +213,8 @@ foreach endpoint $endpoints {
   dict lappend groups [[$clock_iterm getNet] getName] [list $inst $clock_pin]
   dict set leaf_nets [[$clock_iterm getNet] getName] [get_nets -of_objects $clock_pin]
   incr chosen
+  lappend chosen_names $name
+  set chosen_worst [expr {min($chosen_worst, $slack)}]
   utl::info FLW 1005 [format "skew: %s, setup slack %.1f ps, launch slack %.1f ps" $name $slack $launch]
 }
 unset_case_analysis [get_ports scan_en]
@@ -218,9 +308,21 @@ orfs_write_db $results/6_skew.odb
 extract $results/6_skew.odb $results/6_skew_after.spef
 set after [skew_state]
 puts [skew_line "skew result" $after]
+set_case_analysis 0 [get_ports scan_en]
+set chosen_after 1e9
+foreach name $chosen_names {
+  set pins [get_pins -of_objects [get_cells $name] -filter "name == D"]
+  set chosen_after [expr {min($chosen_after, [worst_slack_of [find_timing_paths -path_delay max -scenes slow -to $pins \
+    -group_path_count 1 -endpoint_path_count 1]])}]
+}
+unset_case_analysis [get_ports scan_en]
+utl::info FLW 1019 [format "skew: the delayed registers' worst setup slack at SS %.1f ps, before %.1f ps" \
+  $chosen_after $chosen_worst]
 
-# kept only if setup gains and nothing else is lost
-if {[dict get $after setup] > [dict get $before setup] + 1.0 &&
+# kept only if setup gains and nothing else is lost: the worst slack, or that
+# of the delayed registers where the worst lies elsewhere and stays
+if {([dict get $after setup] > [dict get $before setup] + 1.0 ||
+     ($chosen_after > $chosen_worst + 1.0 && [dict get $after setup] >= [dict get $before setup] - 0.5)) &&
     [dict get $after hold] >= min(0.0, [dict get $before hold]) &&
     [dict get $after slew] <= [dict get $before slew] && [dict get $after cap] <= [dict get $before cap]} {
   file copy -force $results/6_skew.odb $results/6_1_fill.odb
