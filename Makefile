@@ -84,6 +84,18 @@ ECO_HOLD_MARGIN_cpr_subcarrier = 15
 # paths 9.4 ps worse than the flow in run 16.
 SKEW_sarnen_cpr = flow/scripts/skew.tcl
 
+# The ECO runs in one session unless the detailed router stops with DRT-1231:
+# the pass is then routed in new sessions, and eco.tcl leaves the file
+# 6_eco_resume.tcl for the next pass, which runs in a session of its own.
+# Arguments: the level's results folder, then the flow's command.
+eco_sessions = rm -f $(1)/6_eco_resume.tcl; \
+  for session in 1 2 3; do \
+    stem=6_eco; if [ $$session -gt 1 ]; then stem=6_eco_$$session; fi; \
+    $(2) RUN_LOG_NAME_STEM=$$stem run || exit 1; \
+    test -f $(1)/6_eco_resume.tcl || break; \
+  done; \
+  test ! -f $(1)/6_eco_resume.tcl
+
 # stages of one level
 # Each stage's hash covers its own inputs and the previous stage's hash, and
 # the stamp is rewritten only when that hash changes, so a stage reruns when
@@ -141,13 +153,13 @@ $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/route.hash $(BUILD)/$(1)/s
 $(BUILD)/$(1)/stamps/final.hash: FORCE $(BUILD)/$(1)/stamps/route.hash
 	@$$(call settings,$(1),$$(FINAL_VARS),final)
 	@$$(stamp) $(BUILD)/$(1)/stamps/final.settings $(BUILD)/$(1)/stamps/route.hash $(ECO_$(1)) \
-	  $(if $(ECO_$(1)),flow/scripts/eco_procs.tcl) $(SKEW_$(1)) \
+	  $(if $(ECO_$(1)),flow/scripts/eco_procs.tcl flow/scripts/eco_route.tcl) $(SKEW_$(1)) \
 	  $(if $(ECO_$(1)),'setting:ECO_CORNERS=$(ECO_CORNERS)' 'setting:ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1))')
 
 $(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/final.hash $(BUILD)/$(1)/stamps/route.done
 	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	$(if $(ECO_$(1)),$$(call orfs,$(1)) 'CORNERS=$(ECO_CORNERS)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) \
-	  RUN_SCRIPT=$(CURDIR)/$(ECO_$(1)) RUN_LOG_NAME_STEM=6_eco run)
+	$(if $(ECO_$(1)),$$(call eco_sessions,$(BUILD)/$(1)/results/asap7/$(1)/base,$$(call orfs,$(1)) \
+	  'CORNERS=$(ECO_CORNERS)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) RUN_SCRIPT=$(CURDIR)/$(ECO_$(1))))
 	$(if $(SKEW_$(1)),$$(call orfs,$(1)) 'CORNERS=$(ECO_CORNERS)' \
 	  RUN_SCRIPT=$(CURDIR)/$(SKEW_$(1)) RUN_LOG_NAME_STEM=6_skew run)
 	$$(call orfs,$(1)) do-6_report elapsed do-gds

@@ -64,12 +64,12 @@ $(SHRUNK_STAMPS)/route.done: $(SHRUNK_STAMPS)/route.hash $(SHRUNK_STAMPS)/cts.do
 $(SHRUNK_STAMPS)/final.hash: FORCE $(SHRUNK_STAMPS)/route.hash
 	@$(call shrunk_settings,$(FINAL_VARS),final)
 	@$(stamp) $(SHRUNK_STAMPS)/final.settings $(SHRUNK_STAMPS)/route.hash $(ECO_sarnen_cpr) \
-	  flow/scripts/eco_procs.tcl $(SKEW_sarnen_cpr) 'setting:ECO_CORNERS=$(ECO_CORNERS)' 'setting:ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_sarnen_cpr)'
+	  flow/scripts/eco_procs.tcl flow/scripts/eco_route.tcl $(SKEW_sarnen_cpr) 'setting:ECO_CORNERS=$(ECO_CORNERS)' 'setting:ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_sarnen_cpr)'
 
 $(SHRUNK_STAMPS)/final.done: $(SHRUNK_STAMPS)/final.hash $(SHRUNK_STAMPS)/route.done
 	$(orfs_shrunk) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	$(orfs_shrunk) 'CORNERS=$(ECO_CORNERS)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_sarnen_cpr) \
-	  RUN_SCRIPT=$(CURDIR)/$(ECO_sarnen_cpr) RUN_LOG_NAME_STEM=6_eco run
+	$(call eco_sessions,$(SHRUNK_RESULTS),$(orfs_shrunk) 'CORNERS=$(ECO_CORNERS)' \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_sarnen_cpr) RUN_SCRIPT=$(CURDIR)/$(ECO_sarnen_cpr))
 	$(orfs_shrunk) 'CORNERS=$(ECO_CORNERS)' RUN_SCRIPT=$(CURDIR)/$(SKEW_sarnen_cpr) RUN_LOG_NAME_STEM=6_skew run
 	$(orfs_shrunk) do-6_report elapsed do-gds
 	touch $@

@@ -5,12 +5,26 @@
 # came out slower than estimated (run 08a), so this stage repairs slew, setup
 # and hold on extracted parasitics, moves only new and resized cells, routes
 # again only the nets that the repair touched, and repeats while that gains.
+#
+# Where the detailed router has stopped in this session (DRT-1231), it is not
+# called here again: the pass is routed in new sessions
+# (flow/scripts/eco_route.tcl), and the next pass runs in a new session of
+# this script, which takes up from the file 6_eco_resume.tcl. The make recipe
+# runs it again while that file stands.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+set resume_file $::env(RESULTS_DIR)/6_eco_resume.tcl
+set resume_pass 0
+if {[file exists $resume_file]} {
+  source $resume_file
+  load_design 6_eco_pass$resume_best.odb 6_1_fill.sdc
+} else {
+  load_design 6_1_fill.odb 6_1_fill.sdc
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
+set ::route_in_new_session 1
 
 # The flow's stages set the cells that repair may not use, and this one must
 # too: without it the repair put HB1xp67 delay cells on long nets and the
@@ -233,13 +247,24 @@ proc net_driver {net} {
 
 # start
 set stage_start [clock seconds]
-file copy -force $results/6_1_fill.odb $results/6_1_fill_before_eco.odb
-extract $results/6_1_fill.odb $results/6_eco_before.spef
+if {$resume_pass} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/6_eco_pass$resume_best.spef
+  }
+  set best $resume_best
+  set first_pass $resume_pass
+  set trimmed $resume_trimmed
+} else {
+  file copy -force $results/6_1_fill.odb $results/6_1_fill_before_eco.odb
+  extract $results/6_1_fill.odb $results/6_eco_before.spef
+  set best 0
+  set first_pass 1
+  set trimmed 0
+}
 est::set_parasitics_src placement
 set state [timing_state]
-puts [state_line "ECO start" $state]
+puts [state_line [expr {$resume_pass ? "ECO resumed at pass $resume_pass, pass $best's result" : "ECO start"}] $state]
 report_check_types -max_slew -max_capacitance -violators
-set best 0
 set best_state $state
 
 # The trim is off. Taking a balance buffer out hands its wire and loads to
@@ -253,8 +278,8 @@ set late_buffers [late_clock_buffers $block $late_clock_limit]
 if {!$trim_late_clocks} {
   set late_buffers {}
 }
-set trimmed 0
-for {set pass 1} {$pass <= $max_passes && (![clean $state] || ($pass == 1 && [llength $late_buffers]))} {incr pass} {
+for {set pass $first_pass} {$pass <= $max_passes && (![clean $state] || ($pass == 1 && [llength $late_buffers]))} \
+    {incr pass} {
   set pass_start [clock seconds]
 
   # repair
@@ -348,11 +373,6 @@ for {set pass 1} {$pass <= $max_passes && (![clean $state] || ($pass == 1 && [ll
   if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} {
     set resistance_aware -resistance_aware
   }
-  # the flow's own arguments of its global route stage
-  set global_route_arguments {-congestion_iterations 30 -verbose}
-  if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
-    set global_route_arguments $::env(GLOBAL_ROUTE_ARGS)
-  }
   # No congestion report here: given to -end_incremental, its file was
   # written to the working folder under a control character's name (run 16).
   global_route -end_incremental {*}$resistance_aware
@@ -363,6 +383,7 @@ for {set pass 1} {$pass <= $max_passes && (![clean $state] || ($pass == 1 && [ll
     }
   }
   set rerouted [unrouted_nets $block]
+  set ::routed_elsewhere ""
   set markers [route $block $pass]
 
   # Markers left by the incremental route
@@ -373,7 +394,7 @@ for {set pass 1} {$pass <= $max_passes && (![clean $state] || ($pass == 1 && [ll
   # The tries stop once one leaves as many markers as before: in the shrunk
   # top of runs 15 and 16, three tries of the 653 named nets each ended at
   # the same 971 markers. Over 50 markers go straight to the fresh route below.
-  for {set retry 1} {$retry <= 3 && $markers > 0 && $markers <= 50} {incr retry} {
+  for {set retry 1} {$retry <= 3 && $markers > 0 && $markers <= 50 && $::routed_elsewhere eq ""} {incr retry} {
     set nets [marker_nets $::env(REPORTS_DIR)/eco_route_drc_$pass.rpt]
     set destroyed 0
     foreach name $nets {
@@ -398,38 +419,47 @@ for {set pass 1} {$pass <= $max_passes && (![clean $state] || ($pass == 1 && [ll
   # tries are left for sign-off's DRC to judge: in run 12b one spacing marker
   # against u_sc1's M4 edge came back on every try, and routing the whole top
   # again in run 12a had not removed it either.
-  if {$markers > 0 && $markers <= 5 && [design_is_routed]} {
-    utl::warn FLW 981 "ECO pass $pass: $markers markers left after the incremental route"
-  } elseif {$markers > 0 || ![design_is_routed]} {
-    # Routing every net again along the incremental route's guides ended at
-    # the same 971 markers in the shrunk top (run 16), while a fresh global
-    # route of the same placement took the detailed router to 0 markers, as
-    # in the flow's own route stage. So the guides are made again first.
-    utl::warn FLW 984 "ECO pass $pass: $markers markers after the incremental route, routing every net again\
-      from a fresh global route"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        destroy_wire $net
-      }
-    }
-    global_route -congestion_report_file $reports/congestion_eco_$pass.rpt {*}$global_route_arguments \
-      {*}$resistance_aware
-    set rerouted [unrouted_nets $block]
-    set markers [route $block $pass]
+  if {$::routed_elsewhere eq ""} {
+    set routed [design_is_routed]
+  } else {
+    set routed $::routed_elsewhere_complete
   }
-  if {![design_is_routed]} {
+  if {$markers > 0 && $markers <= 5 && $routed} {
+    utl::warn FLW 981 "ECO pass $pass: $markers markers left after the incremental route"
+  } elseif {$markers > 0 || !$routed} {
+    # Routing every net again along the incremental route's guides ended at
+    # the same 971 markers in the shrunk top (run 16), and so did a fresh
+    # global route and detailed route in the ECO's own session (run 17),
+    # while the same placement routed from a fresh global route in a new
+    # session came to 0 markers. So every net is routed again that way.
+    utl::warn FLW 984 "ECO pass $pass: $markers markers after the incremental route, routing every net again\
+      from a fresh global route in a new session"
+    if {$::routed_elsewhere eq ""} {
+      orfs_write_db $results/6_eco_route_in.odb
+    } else {
+      file copy -force $results/$::routed_elsewhere $results/6_eco_route_in.odb
+    }
+    lassign [route_elsewhere 6_eco_route_in.odb 6_eco_route_out.odb 1 $reports/eco_route_drc_$pass.rpt] markers routed
+    set ::routed_elsewhere 6_eco_route_out.odb
+    set rerouted all
+  }
+  if {!$routed} {
     utl::error FLW 982 "ECO left unrouted nets"
   }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
 
   # The database is written before extraction, which would drop the router's
-  # patches from it (run 08c).
-  orfs_write_db $results/6_eco_pass$pass.odb
+  # patches from it (run 08c). Routed in a new session, it was written there.
+  if {$::routed_elsewhere eq ""} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    orfs_write_db $results/6_eco_pass$pass.odb
+  } else {
+    file copy -force $results/$::routed_elsewhere $results/6_eco_pass$pass.odb
+  }
   extract $results/6_eco_pass$pass.odb $results/6_eco_pass$pass.spef
   set previous $state
   set state [timing_state]
-  puts [format "%s, %d cells added, %d resized, %d removed, %d nets routed again, %d markers, %.1f min" \
+  puts [format "%s, %d cells added, %d resized, %d removed, %s nets routed again, %d markers, %.1f min" \
     [state_line "ECO pass $pass" $state] $added $resized $removed $rerouted $markers \
     [expr {([clock seconds] - $pass_start) / 60.0}]]
   report_check_types -max_slew -max_capacitance -violators
@@ -441,7 +471,21 @@ for {set pass 1} {$pass <= $max_passes && (![clean $state] || ($pass == 1 && [ll
   }
   set best $pass
   set best_state $state
+
+  # After a route in new sessions, this session's database lacks the pass's
+  # wires, so the next pass runs in a new session of this script.
+  if {$::routed_elsewhere ne "" && $pass < $max_passes && ![clean $state]} {
+    set stream [open $resume_file w]
+    puts $stream "# written by flow/scripts/eco.tcl after pass $pass, whose route ran in new sessions"
+    puts $stream "set resume_pass [expr {$pass + 1}]"
+    puts $stream "set resume_best $best"
+    puts $stream "set resume_trimmed $trimmed"
+    close $stream
+    utl::info FLW 992 "ECO: pass $pass was routed in new sessions, pass [expr {$pass + 1}] runs in a new session"
+    exit
+  }
 }
+file delete -force $resume_file
 
 # result
 # The best pass's database becomes the stage's result. Its slack is the one

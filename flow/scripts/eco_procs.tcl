@@ -79,8 +79,58 @@ proc route {block pass} {
     }
     utl::info FLW 983 "ECO pass $pass: $nets nets without pin access taken out, and $again routed by the\
       stopped call, routing again"
+    # In a session where the router has stopped, its later calls kept the
+    # shrunk top at 971 markers whatever was routed again (runs 15 to 17), so
+    # eco.tcl routes on in new sessions (flow/scripts/eco_route.tcl).
+    if {[info exists ::route_in_new_session] && $::route_in_new_session} {
+      orfs_write_db $::env(RESULTS_DIR)/6_eco_route_in.odb
+      lassign [route_elsewhere 6_eco_route_in.odb 6_eco_route_out.odb 0 \
+        $::env(REPORTS_DIR)/eco_route_drc_$pass.rpt] markers routed
+      set ::routed_elsewhere 6_eco_route_out.odb
+      set ::routed_elsewhere_complete $routed
+      return $markers
+    }
   }
   error "ECO pass $pass: the router kept losing pin access"
+}
+
+# A detailed route in a new session, repeated while the router stops on pins
+# without access. Returns the markers and whether every net is routed.
+proc route_elsewhere {in out fresh report} {
+  for {set session 1} {$session <= 4} {incr session} {
+    set ::env(ECO_ROUTE_IN) $in
+    set ::env(ECO_ROUTE_OUT) $out
+    set ::env(ECO_ROUTE_FRESH) $fresh
+    set ::env(ECO_ROUTE_DRC) $report
+    file delete -force $::env(RESULTS_DIR)/$out.markers
+    flush stdout
+    set status 0
+    if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+          $::env(FLOW_SCRIPTS)/eco_route.tcl >@ stdout 2>@ stderr} message options]} {
+      set code [lindex [dict get $options -errorcode] 0]
+      if {$code eq "CHILDSTATUS"} {
+        set status [lindex [dict get $options -errorcode] 2]
+      } else {
+        error "eco_route: $message"
+      }
+    }
+    if {$status == 3} {
+      # pins without access: their nets are out, and the route runs again
+      set fresh 0
+      continue
+    }
+    if {$status != 0} {
+      error "eco_route: exit status $status"
+    }
+    set stream [open $::env(RESULTS_DIR)/$out.markers]
+    set line [read $stream]
+    close $stream
+    if {![regexp {markers (\d+) routed (\d+)} $line -> markers routed]} {
+      error "eco_route: no result in $out.markers"
+    }
+    return [list $markers $routed]
+  }
+  error "eco_route: the router kept losing pin access in new sessions"
 }
 
 # signal nets that the router's markers name
