@@ -1,7 +1,9 @@
-# Clock insertion delay of the routed top at one corner: CORNER=slow|typical|fast [FLOW=build/flow] sta -no_splash -threads 1 -exit scripts/clock_insertion.tcl
+# Clock insertion delay of the routed top at one corner: CORNER=slow|typical|fast [FLOW=build/flow]
+# [TOP_LEVEL=sarnen_cpr|sarnen_cpr_shrunk] sta -no_splash -threads 1 -exit scripts/clock_insertion.tcl
 
 set corner $::env(CORNER)
 set flow [expr {[info exists ::env(FLOW)] ? $::env(FLOW) : "build/flow"}]
+set level [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "sarnen_cpr"}]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set process [dict get {slow SS typical TT fast FF} $corner]
 
@@ -47,7 +49,7 @@ if {[catch {
   read_liberty $partition_view
 
   # routed top
-  set results $flow/sarnen_cpr/results/asap7/sarnen_cpr/base
+  set results $flow/$level/results/asap7/sarnen_cpr/base
   read_verilog $results/6_final.v
   link_design sarnen_cpr
   read_spef $results/6_final.spef

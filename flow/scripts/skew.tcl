@@ -26,9 +26,12 @@ set stage_start [clock seconds]
 # routed (ps), and the slack that every hold and launch check keeps beyond
 # that. A BUFx4 added about 60 ps at SS and 30 ps at FF on six registers
 # (run 16), which put nine port registers up to 61.0 ps after the ports'
-# mean clock, over sign-off's 55.6 ps; a BUFx6f adds about half as much.
+# mean clock, over sign-off's 55.6 ps. A BUFx6f added 20.8 ps of setup slack
+# at SS to the worst register that it delayed in run 17a, where 32 ps had been
+# assumed; that estimate kept the shrunk top's link out of the port window
+# (run 17b). The figures at TT and FF keep the SS figure's share of run 16's.
 set buffer_cell BUFx6f_ASAP7_75t_R
-set assumed_delay [dict create slow 32.0 typical 21.0 fast 16.0]
+set assumed_delay [dict create slow 22.0 typical 15.0 fast 11.0]
 set keep 6.0
 # Registers within this of a setup miss count too. Sign-off's extraction read
 # the link's paths up to 3 ps worse than the flow's (run 15), and flat timing,
@@ -42,11 +45,14 @@ set most_registers 200
 # mean clock arrival at every corner (55.6 ps). A port register that the step
 # delays stays inside that window, less the keep margin, at SS and FF with
 # the buffer's assumed delay. The mean and each register's latency are
-# measured as the SDC's port budgets measure them. The assumed delay is itself
-# a bound: run 16's four BUFx6f left the worst port register 47.3 ps from the
-# mean in sign-off, where this estimate gives 50.4 ps, so the window keeps 3 ps.
+# measured as the SDC's port budgets measure them. The window keeps 3 ps from
+# the limit for the estimate, and the delayed port registers are measured
+# again once their buffers are routed and extracted: the result is kept only
+# if they stay within 1 ps of the limit. The shrunk top's link came to 54.4 ps
+# in that measure (run 17d).
 set port_skew_share 0.05
 set port_keep 3.0
+set port_keep_measured 1.0
 source /opt/signoff/sdc.tcl
 
 proc worst_slack_of {paths} {
@@ -145,6 +151,7 @@ set groups [dict create]
 set leaf_nets [dict create]
 set chosen 0
 set chosen_names {}
+set chosen_port_pins {}
 set chosen_worst 1e9
 foreach endpoint $endpoints {
   lassign $endpoint cell slack
@@ -179,9 +186,12 @@ foreach endpoint $endpoints {
     if {$outside} {
       continue
     }
+    set port_register 1
+  } else {
+    set port_register 0
   }
   set miss [expr {-$slack}]
-  if {$miss > 0.95 * [dict get $assumed_delay slow] - $keep} {
+  if {$miss > 0.95 * [dict get $assumed_delay slow]} {
     utl::info FLW 1002 [format "skew: %s has %.1f ps of setup slack, more than one buffer mends" $name $slack]
     continue
   }
@@ -214,6 +224,9 @@ foreach endpoint $endpoints {
   dict set leaf_nets [[$clock_iterm getNet] getName] [get_nets -of_objects $clock_pin]
   incr chosen
   lappend chosen_names $name
+  if {$port_register} {
+    lappend chosen_port_pins $clock_name_of_pin
+  }
   set chosen_worst [expr {min($chosen_worst, $slack)}]
   utl::info FLW 1005 [format "skew: %s, setup slack %.1f ps, launch slack %.1f ps" $name $slack $launch]
 }
@@ -319,11 +332,30 @@ unset_case_analysis [get_ports scan_en]
 utl::info FLW 1019 [format "skew: the delayed registers' worst setup slack at SS %.1f ps, before %.1f ps" \
   $chosen_after $chosen_worst]
 
+# the delayed port registers against the port window, measured on the routed
+# and extracted buffers
+lassign [::clock_arrival::measure clk] clock_name latencies means
+set latency_of [dict create]
+dict for {pin corners} $latencies {
+  dict set latency_of [get_full_name $pin] $corners
+}
+set worst_port_off 0.0
+foreach pin $chosen_port_pins {
+  foreach corner {slow fast} {
+    set off [expr {abs([sta::time_sta_ui [dict get $latency_of $pin $corner]] - \
+      [sta::time_sta_ui [dict get $means $corner]])}]
+    set worst_port_off [expr {max($worst_port_off, $off)}]
+  }
+}
+set port_window_measured [expr {$port_skew_share * [get_property [get_clocks clk] period] - $port_keep_measured}]
+utl::info FLW 1020 [format "skew: %d delayed port registers, the farthest %.1f ps from the mean (window %.1f ps)" \
+  [llength $chosen_port_pins] $worst_port_off $port_window_measured]
+
 # kept only if setup gains and nothing else is lost: the worst slack, or that
 # of the delayed registers where the worst lies elsewhere and stays
 if {([dict get $after setup] > [dict get $before setup] + 1.0 ||
      ($chosen_after > $chosen_worst + 1.0 && [dict get $after setup] >= [dict get $before setup] - 0.5)) &&
-    [dict get $after hold] >= min(0.0, [dict get $before hold]) &&
+    [dict get $after hold] >= min(0.0, [dict get $before hold]) && $worst_port_off <= $port_window_measured &&
     [dict get $after slew] <= [dict get $before slew] && [dict get $after cap] <= [dict get $before cap]} {
   file copy -force $results/6_skew.odb $results/6_1_fill.odb
   file copy -force $results/6_skew_after.spef $results/6_eco_after.spef
