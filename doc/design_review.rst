@@ -43,7 +43,9 @@ B1     serious   the 12 um spine cannot hold the combiner and 360    pair sums o
                                                                                                                        0 overflow and 0 markers (run 15); but
                                                                                                                        four other placements of the top
                                                                                                                        overflowed at the spine's crossings
-                                                                                                                       (run 16a to 16d), so the margin is thin
+                                                                                                                       (run 16a to 16d), so the margin is
+                                                                                                                       thin; the shrunk revision's ECO routes
+                                                                                                                       to 0 markers in new sessions (run 17d)
 B2     moderate  flat deskew SRAMs may not reach the grid            SRAMs upright (second review, item R1); M5 and    floorplan check, vias on both supplies
                                                                      M6 straps of at most 4 um pitch over the band     of every band SRAM (run 03)
 B3     moderate  single-track M7 straps drop too much between chip   chip M8 connection pitch derived in the plan,     the top's IR check with those sources
@@ -55,8 +57,12 @@ B4     moderate  a clock root at the die center is off the           root at the
                                                                                                                        303 to 333 ps at SS in run 12a,
                                                                                                                        partitions' registers -23.2 to +6.6 ps
                                                                                                                        from the flat mean (limit 55.6 ps);
-                                                                                                                       the shrunk revision routes (run 11)
-                                                                                                                       but has no final layout to measure
+                                                                                                                       shrunk revision (run 17d): clk pins
+                                                                                                                       371.9 to 402.2 ps at SS, partitions'
+                                                                                                                       registers -12.9 to +17.0 ps from the
+                                                                                                                       flat mean; its skewed link registers
+                                                                                                                       57.6 ps, over the limit in the flat
+                                                                                                                       check (sign-off's port skew 54.4 ps)
 =====  ========  ==================================================  ================================================  ==============================
 
 Second review

@@ -15,10 +15,12 @@ instance       quadrant      origin (um)          orientation
 ``u_sc3``      south-east    125.376, 5.04        MY
 =============  ============  ===================  ===========
 
-The base top and the partition pass sign-off (run 16 and run 15); the outline-change revision does not yet. Unless
-another run is named, every figure here comes from the routed base layout of run 16 (see the run record "Run 16: the
-configuration input link, four placements that did not route, and useful skew"), which is run 15's layout with four clock
-buffers added. The partitions inside it are the layout that passed sign-off in run 15.
+The partition, the base top and the outline-change revision pass sign-off (runs 15, 17a and 17d), each on a hand-run copy
+of the flow's build folders; ``make signoff`` has not yet run end to end from a clean checkout, and no release was cut.
+Unless another run is named, every figure here comes from the routed base layout of run 17a (see the run record "Run 17:
+the shrunk top's ECO routes again, and the skew step keeps to the port window"), which is run 15's layout with nine clock
+buffers added, and the outline-change figures from run 17d. The partitions inside both are the layout that passed
+sign-off in run 15.
 
 Revisions
 ---------
@@ -40,17 +42,19 @@ partitions                 four, as placed above           same GDS in the same 
 register files             lanes 0 and 3 at the outer      lanes 1 and 2 moved to the other end of their
                            ends of their quarters, lanes   quarters (x = 60.912 um mirrored, 169.344 um),
                            1 and 2 beside the spine        all four upright at the same height
-netlist                    run 16                          same up to buffering and sizing, proved
+netlist                    run 17a                         same up to buffering and sizing, proved
                                                            equivalent
 clock root                 spine and channel crossing      same place
-status                     signed off (run 16)             routed (runs 11 and 15), not signed off
+status                     signed off (run 17a)            signed off (run 17d)
 =========================  ==============================  ==============================================
 
 The west and east pins all lie below y = 231.12 um, the foot of the band, which is why the outline change leaves them alone.
 The outline-change revision is built by ``make shrunk`` from the base's placed database. In the shorter band the two
 register files beside the spine walled the lanes off from it and global routing overflowed (run record "Run 10: first try
 of the outline change"), so lanes 1 and 2 have their files at the other end of their quarters, as lanes 0 and 3 have in
-both revisions. It then routes with no overflow and no marker (run record "Run 11: the outline change routes").
+both revisions. It then routes with no overflow and no marker (run record "Run 11: the outline change routes"). Its
+final ECO adds about 1,100 cells, most of them hold buffers in the band, and there the detailed router stopped once on a
+pin without access; the ECO then routes in new sessions, which came to 0 markers (run record "Run 17").
 
 Pins
 ----
@@ -149,32 +153,48 @@ The ``clk`` port net is 26.8 fF of wire plus the mux pin, about 27 fF in all. Th
 ``BUFx2_ASAP7_75t_R`` driving the port, whose own delay (97.1 to 107.5 ps at SS) is left out, so they count from the port.
 Each register's arrival is the rising edge midway between its early and late arrival, which takes out the 5% OCV derates.
 
+Base, run 17a:
+
 =======  ======================  ==============  ===============================  ========================
 corner   top's registers (1624)  register files  partition ``clk`` pins           partitions' registers
          min, mean, max (ps)     (ps)            u_sc0, u_sc1, u_sc2, u_sc3 (ps)  (ps, estimate)
 =======  ======================  ==============  ===============================  ========================
-SS       646.7, 668.3, 715.6     630.3 to 679.6  385.6, 397.6, 382.2, 385.4       625.0 to 746.6
-TT       474.9, 494.0, 535.6     473.0 to 517.2  283.3, 288.9, 279.7, 283.1       459.7 to 562.3
-FF       373.5, 393.4, 431.4     382.3 to 422.6  224.6, 227.3, 221.3, 224.5       364.4 to 454.2
+SS       646.9, 668.9, 713.4     630.3 to 679.9  385.6, 397.6, 382.2, 385.4       625.0 to 746.6
+TT       474.9, 494.4, 533.3     473.0 to 517.5  283.3, 288.9, 279.7, 283.1       459.7 to 562.3
+FF       373.5, 393.7, 428.8     382.3 to 422.8  224.6, 227.3, 221.3, 224.5       364.4 to 454.2
+=======  ======================  ==============  ===============================  ========================
+
+Outline change, run 17d:
+
+=======  ======================  ==============  ===============================  ========================
+corner   top's registers (1624)  register files  partition ``clk`` pins           partitions' registers
+         min, mean, max (ps)     (ps)            u_sc0, u_sc1, u_sc2, u_sc3 (ps)  (ps, estimate)
+=======  ======================  ==============  ===============================  ========================
+SS       622.9, 670.6, 725.0     624.6 to 678.2  372.0, 392.0, 402.2, 371.9       614.7 to 751.2
+TT       469.4, 492.8, 537.6     467.9 to 510.6  270.8, 283.8, 291.4, 270.7       450.6 to 564.7
+FF       371.2, 390.3, 429.2     377.0 to 413.0  213.1, 222.4, 228.2, 213.0       356.1 to 455.2
 =======  ======================  ==============  ===============================  ========================
 
 SS is 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C. The partitions' registers are the ``clk`` pin's arrival plus the
 partition view's clock tree path (242.8 to 349.0 ps at SS, 180.0 to 273.3 ps at TT, 143.1 to 226.9 ps at FF), the view's early
 and late figures, so they rest on the abstract and are estimates. The port budgets count from the mean arrival at the top's
 registers. The SDC's own measure in the same session, which also counts the eight macro clock pins, lies within 1 ps of the
-mean in the table. The chip should balance the flops that talk to the block's ports against that mean, about 668 ps at SS
-(605 ps in run 09b). The port registers sit within 45.6 ps (SS) and 44.3 ps (FF) of the flat mean, inside the
-specification's 55.6 ps (own check ``check-clock-levels``, run 16).
+mean in the table (668.2 ps at SS on the base, 669.8 ps on the outline change). The chip should balance the flops that
+talk to the block's ports against that mean, about 669 ps at SS in both revisions. The port registers sit within 43.3 ps
+(SS) and 41.7 ps (FF) of the flat mean on the base (own check ``check-clock-levels``, run 17a), and sign-off's port skew
+is 44.5 ps on the base and 54.4 ps on the outline change, inside the specification's 55.6 ps. The outline change's
+figure is the nearer to the limit because its configuration input link takes a later clock from four skew buffers.
 
-The table was measured on the routed base top (run 16, ``FLOW=build/top/q``) in one single-threaded sta session per corner, reading
-``6_final.v``, ``6_final.spef``, the corner's Liberty, the register file's view, the partition's views and the functional
-SDC::
+The table was measured on the routed tops of runs 17a (``FLOW=build/top/y``) and 17d (``FLOW=build/top/x3``,
+``TOP_LEVEL=sarnen_cpr_shrunk``) in one single-threaded sta session per corner, reading ``6_final.v``, ``6_final.spef``, the
+corner's Liberty, the register file's view, the partition's views and the functional SDC::
 
     CORNER=slow sta -no_splash -threads 1 -exit scripts/clock_insertion.tcl
 
-with ``CORNER=typical`` and ``CORNER=fast`` for the other corners, and ``FLOW=`` for another build folder than
-``build/flow``. The flat analysis of both netlists (``make -f checks.mk check-clock-levels``) put the partitions' clk pins at
-391.3 to 406.7 ps at SS with the port driver included, and their registers within 10.2 ps of the flat mean (run 16).
+with ``CORNER=typical`` and ``CORNER=fast`` for the other corners, ``FLOW=`` for another build folder than
+``build/flow`` and ``TOP_LEVEL=sarnen_cpr_shrunk`` for the outline change. The flat analysis of both netlists
+(``make -f checks.mk check-clock-levels``) put the partitions' clk pins at 391.3 to 406.7 ps at SS with the port driver
+included, and their registers within 10.1 ps of the flat mean, on the base (run 17a).
 
 Reset
 -----
@@ -273,10 +293,14 @@ their drops add:
 ==============  ===============  ==============================================  ======================  ========
 level           share            measured from                                   drop                    run
 ==============  ===============  ==============================================  ======================  ========
-partition       0.5% (3.5 mV)    its M6 supply pins                              0.24%                   07c
-top             1.5% (10.5 mV)   the chip's joins, to every cell and partition   1.34% VDD, 1.31% VSS    09b
+partition       0.5% (3.5 mV)    its M6 supply pins                              0.24%                   15
+top, base       1.5% (10.5 mV)   the chip's joins, to every cell and partition   0.88% VDD, 0.91% VSS    17a
                                  pin
-sum             2%                                                               1.58% VDD, 1.55% VSS    09b
+top, outline    1.5% (10.5 mV)   the same                                        1.07% VDD, 0.93% VSS    17d
+change
+sum, base       2%                                                               1.12% VDD, 1.16% VSS    17a
+sum, outline    2%                                                               1.31% VDD, 1.17% VSS    17d
+change
 ==============  ===============  ==============================================  ======================  ========
 
 The millivolts are at the typical corner's 0.7 V. The shares are the locked limits of each level's sign-off. The drop of the
@@ -294,7 +318,7 @@ Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the block's registers, the mean of the top's registers in the clock table
-(680.9 ps after the ``clk`` port at SS). An input delay of 500 ps means that the data must reach the pin at most 500 ps after
+(668.9 ps after the ``clk`` port at SS on the base, 670.6 ps on the outline change). An input delay of 500 ps means that the data must reach the pin at most 500 ps after
 that edge. An output delay of 560 ps is the time that the chip keeps for itself from the pin to its capturing flop. Every
 minimum delay is 0, so the chip must not change an input before that edge. The SDC drives every input with
 ``BUFx2_ASAP7_75t_R`` and loads every output with 2 fF. For example, ``dm0_data`` must be valid at its pin 551 ps after the
@@ -341,24 +365,27 @@ Two parts of the block's timing and power rest on simplified views, and the figu
 What is open
 ------------
 
-The base top passes sign-off in run 16 (``SIGNOFF PASS``, 29 checks: setup +2.2 ps at SS, hold +7.7 ps at FF, IR 0.91%,
-port skew 47.3 ps) and the partition in run 15 (28 checks). Each open item is listed in ``signoff/pending`` with its
-figure:
+The partition (run 15, 28 checks), the base top (run 17a, 29 checks: setup +4.6 ps at SS, hold +11.3 ps at FF, IR 0.91%,
+port skew 44.5 ps) and the outline-change revision (run 17d, 30 checks: setup +2.0 ps, hold +8.5 ps, IR 1.07%, port skew
+54.4 ps) pass sign-off, each on a copy of an earlier build folder with the present flow's final stage run by hand. Each
+open item is listed in ``signoff/pending`` with its figure:
 
-==================  ==================================================================================================
-item                figure and cause (run 16)
-==================  ==================================================================================================
-flat timing         setup -3.8 ps at SS on the configuration input link (``cfg_in_data[14]`` into ``u_config.u_input``)
-                    and -0.7 ps from ``dm1_ready`` into ``u_sc1``'s FIFO, where the partition's view reads 7 ps better
-                    than flat timing; hold +0.6 ps at FF
-outline change      the shrunk top's ECO meets 971 router markers that it does not mend (runs 15 and 16), so it has no
-                    final layout, sign-off or views yet
-==================  ==================================================================================================
+===================  ==================================================================================================
+item                 figure and cause
+===================  ==================================================================================================
+flat timing          the base misses by 2.3 ps at SS on the configuration input link (``cfg_in_data[6]``) and by 0.9 ps
+                     from ``dm1_ready`` into ``u_sc1``'s FIFO, where the partition's view reads 7 ps better than flat
+                     timing (run 17a); the outline change passes (run 17d)
+flat clock levels    the outline change's nine latest configuration input registers, delayed by skew buffers, stand
+                     57.6 ps from the flat mean of all registers at SS (limit 55.6 ps); sign-off's port skew against
+                     the top's registers reads 54.4 ps (run 17d)
+clean build          ``make signoff`` has not run end to end from a clean checkout on the present commit, so no
+                     release was cut
+===================  ==================================================================================================
 
-Seven registers of run 16 take their clock from a skew buffer after the ECO (``flow/scripts/skew.tcl``): five of the
-configuration input link's ``u_config.u_input.down_data`` registers and two of the combiner's. The link's count among the port
-registers that the chip balances against, 45.6 ps (SS) and 44.3 ps (FF) from the flat mean, inside the 55.6 ps limit.
-``make signoff`` has not yet run from a clean checkout in one piece. The port budgets and the pin positions are not
-expected to change. The chip connections every 10 um stand, on twice as many M7 straps as before run 15. The insertion
-delays move with any change to the clock tree, so they should be measured again on the final layout of each revision with
-``scripts/clock_insertion.tcl``.
+The configuration input link's registers take their clock from skew buffers after the ECO (``flow/scripts/skew.tcl``):
+30 registers on nine buffers in the base (the input and output links and six of the combiner's), 12 of the input
+link on four in the outline change. They count among the port registers that the chip balances against; see the clock section for their
+spread. The port budgets and the pin positions are not expected to change. The chip connections every 10 um stand. The
+insertion delays move with any change to the clock tree, so they should be measured again on the final layout of each
+revision with ``scripts/clock_insertion.tcl``.

@@ -6,30 +6,33 @@ decision-directed products, and removes it before the demapper. It moves eight d
 900 MHz in ASAP7, as a top level (`sarnen_cpr`) with four hardened subcarrier partitions (`cpr_subcarrier`, `u_sc0` to
 `u_sc3`) and twelve 128 x 64 register files.
 
-**Status: the partition and the base top pass sign-off; the outline-change revision, a clean `make signoff` and release
-1.0 are open.** Run 16 (build copy `build/top/q`, flow of commit 9a6ec77) is run 15's routed top with the final stage's new
-useful-skew step (`flow/scripts/skew.tcl`) applied to its unchanged ECO result, the step and the final report run by hand
-on the copy in the order that `make final` runs them. It gives `SIGNOFF PASS` on `sarnen_cpr`, 29 checks, recorded into
-runs/signoff.csv: setup +2.2 ps at SS, hold +7.7 ps at FF, static IR 0.91%, port skew 47.3 ps, DRC and LVS clean, and
-levels passed against the partition's recorded run 15 (`SIGNOFF PASS`, 28 checks: setup +3.6 ps, hold +6.5 ps, IR 0.24%).
-The skew step gave seven registers a later clock from four BUFx6f, five of them on the configuration input link that had
-missed by 18.0 ps; four placements that would have moved that link to its pins did not route (runs/14). Flat timing of
-both netlists passes at FF in both modes and in shift at SS, and misses in the functional mode at SS: by 3.8 ps on the
-configuration input link and by 0.7 ps from `dm1_ready` into `u_sc1`, 7 ps worse than the top reads through the
-partition's view. Clock levels, the summed IR drop, the final targets, scan shift and the loop latency pass on it.
-The outline-change revision (run 16 shrunk, `build/top/o/sarnen_cpr_shrunk`, run 15's shrunk route with this flow's final
-stage) met the same 971 router markers in its ECO's first pass as in run 15. Neither routing the named nets again nor routing
-every net again mended them (971 each time), and its second pass met them again; it was still in its ECO when these
-figures were taken, so it has no sign-off or views.
-`make signoff` from a clean checkout of commit 9a6ec77 was started in this session. It rebuilt the partition and the base
-top bit for bit equal to runs 15 and 16 (the partition's `6_final.def`, the top's `6_final.def` and `6_final.v`), and was in
-the shrunk top's ECO when these figures were taken, so it has not finished. The figures come from the
-runs and commits named beside them.
+**Status: the partition, the base top and the outline-change revision each pass sign-off on hand-run copies of this
+flow's build folders; flat timing misses by 2.3 ps at SS on the base; `make signoff` from a clean checkout and release
+1.0 are open.** Figures come from the runs and commits named beside them:
 
-![top level after routing, run 15](runs/layout_top.png)
+- Partition: run 15, `SIGNOFF PASS`, 28 checks (setup +3.6 ps, hold +6.5 ps, IR 0.24%), recorded. A clean checkout of
+  commit a433009 rebuilt its ECO figure for figure (runs/15).
+- Base top: run 17a (`build/top/y`, run 15's routed top and run 16's ECO result with the skew step of commit b8f39ee),
+  `SIGNOFF PASS`, 29 checks, recorded: setup +4.6 ps at SS, hold +11.3 ps at FF, port skew 44.5 ps, IR 0.91%.
+  Run 17c repeats its skew step with commit 14daf33 at the flow's 7 threads (below).
+- Outline-change revision: run 17d (`build/top/x3`, run 16's shrunk route with the ECO of commit a433009 and the skew
+  step of commit 14daf33), ``SIGNOFF PASS`, 30 checks, recorded: setup +2.0 ps at SS, hold +8.5 ps at FF, port skew 54.4 ps,
+  IR 1.07%, die 63,695.9 um2`. The ECO had stuck at 971 router markers in runs 15 and 16; it now routes
+  in a new session once the router has stopped with DRT-1231 (runs/15), and came to 0 markers in both passes.
+- Flat timing of both netlists (own check) misses in the functional mode at SS: by 2.3 ps on the configuration input
+  link and 0.9 ps from `dm1_ready` into `u_sc1` on the base (run 17a); it passes on the outline change (run 17d). The flat
+  clock levels pass on the base and miss on the outline change by 2.0 ps at SS (its skewed link registers 57.6 ps from
+  the flat mean, where sign-off's port skew reads 54.4 ps). The pin comparison, the final targets and the summed IR drop
+  pass on both.
+- `make signoff` from a clean checkout: started on commits b8f39ee and a433009 in this session and stopped each time for
+  a fix to the flow (the partition's ECO of a433009 came out figure for figure as run 15's); it has not run end to end
+  on the present commit, so nothing is released.
 
-The routed top (run 15; run 16 adds four clock buffers to it): four partitions in a 2x2 array, the deskew register files upright in the north band, the
-combiner's cells in the spine and the horizontal channel. Drawn by `scripts/layout_picture.tcl`.
+![top level after routing, run 15](runs/layout_top.png) ![outline-change revision, run 17d](runs/layout_top_shrunk.png)
+
+The routed top (left, run 15; runs 16 and 17 add the skew buffers): four partitions in a 2x2 array, the deskew register
+files upright in the north band, the combiner's cells in the spine and the horizontal channel. Right, the
+outline-change revision of run 17d, 14.04 um lower, with the band cut to 35.64 um. Drawn by `scripts/layout_picture.tcl`.
 
 ## RTL freeze and outline
 
@@ -49,28 +52,28 @@ FIFO's count compare, so the FIFO now forms its next count and almost-full flag 
 | scan shift | every chain shifts | 40 chains of the routed top, 202 to 433 flops, 0 wrong bits | own check, 09 |
 | partition setup, 1.111 ns at SS, 5% OCV | slack at least 0 | +3.6 ps functional, +7.2 ns shift (sign-off, extracted) | 15, 0fef830 |
 | partition hold at FF and SS | slack at least 0 | +6.5 ps functional and shift | 15, 0fef830 |
-| top setup, 1.111 ns at SS | slack at least 0 | +2.2 ps (sign-off, extracted); the configuration input link's five failing registers and two of the combiner's on four skew buffers; run 15 missed by 18.0 ps | 16, 9a6ec77 |
-| top hold at SS, TT, FF | slack at least 0 | +7.7 ps at FF, +28.5 ps at TT | 16 |
-| flat timing, both levels, SS and FF | slack at least 0 | setup **-3.8 ps** at SS on the configuration input link (`cfg_in_data[14]`) and **-0.7 ps** from `dm1_ready` into `u_sc1` (the top reads +6.5 ps there through the partition's view); hold +0.6 ps at FF (+0.8 ps in shift); shift at SS passes | 16, own check |
+| top setup, 1.111 ns at SS | slack at least 0 | base +4.6 ps (sign-off, extracted; 30 registers on nine skew buffers); outline change +2.0 ps (-10.0 ps in run 17b before the skew step took its configuration link) | 17a, b8f39ee; 17d, 14daf33 |
+| top hold at SS, TT, FF | slack at least 0 | base +11.3 ps at FF, +24.8 ps at TT; outline change +8.5 ps at FF, +21.1 ps at TT | 17a; 17d |
+| flat timing, both levels, SS and FF | slack at least 0 | base: setup **-2.3 ps** at SS at `cfg_in_data[6]` and **-0.9 ps** from `dm1_ready` into `u_sc1` (the top reads +6.5 ps there through the partition's view), hold +4.5 ps at FF, shift passes; outline change: passes in both modes at SS and FF (setup +3.6 ps at SS, hold +6.5 ps at FF) | 17a; 17d, own check |
 | top global route | no overflow | 0, resistance-aware | 08a to 15 |
-| top detailed route | no marker | 0 after routing, after both ECO passes and after the skew step; sign-off DRC passed | 16 |
-| port registers' clock | within 55.6 ps of the mean | sign-off's port skew 47.3 ps (61.0 ps with a BUFx4 as skew buffer, which failed); flat clock levels 45.6 ps (SS) and 44.3 ps (FF) from the flat mean | 16 |
-| insertion delay | partitions' registers at the top's mean (B4) | top's registers 637.6 to 723.0 ps from the `clk` port at SS, mean 675.7 ps; partitions' registers within 10.2 ps of the flat mean | 16, own check |
-| clock slew at typical | 60 ps | met (29.5 ps) | 16 |
+| top detailed route | no marker | 0 after routing, after both ECO passes and after the skew step in both revisions (the outline change's ECO routed in new sessions); sign-off DRC passed | 17a, 17d |
+| port registers' clock | within 55.6 ps of the mean | sign-off's port skew: base 44.5 ps, outline change 54.4 ps; flat clock levels: base 43.3 ps (SS) and 41.7 ps (FF), outline change **57.6 ps** at SS (9 skewed link registers over) and 47.2 ps at FF | 17a; 17d, own check |
+| insertion delay | partitions' registers at the top's mean (B4) | base: top's registers 646.9 to 713.4 ps from the `clk` port at SS, mean 668.9 ps, partitions' registers within 10.1 ps of the flat mean; outline change: 622.9 to 725.0 ps, mean 670.6 ps, partitions' registers -12.9 to +17.0 ps from the flat mean | 17a, 17d, own check |
+| clock slew at typical | 60 ps | met (base 39.9 ps, outline change 29.2 ps) | 17a, 17d |
 | data slew and capacitance | Liberty and SDC limits | met, the partitions' 80 ps input limit included | 16 |
 | partition static IR drop | 0.5% (of the 2% shared) | 0.24% | 15 |
-| top static IR drop | 1.5%, from the chip's M8 joins | 0.91% with chip connections every 10 um on M7 straps twice as dense (1.34% in 12a) | 16 |
-| summed IR drop | 2% | 1.12% VDD, 1.16% VSS (partition 0.24% plus top 0.88% and 0.91%) | own check, 16 |
+| top static IR drop | 1.5%, from the chip's M8 joins | base 0.91%, outline change 1.07%, with chip connections every 10 um on M7 straps twice as dense (1.34% in 12a) | 17a, 17d |
+| summed IR drop | 2% | base 1.12% VDD, 1.16% VSS (partition 0.24% plus top 0.88% and 0.91%); outline change 1.31% VDD, 1.17% VSS (top 1.07% and 0.93%) | own check, 17a, 17d |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks, recorded | 15 |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks, recorded | 16, 9a6ec77 |
-| outline-change revision | routed, `SIGNOFF PASS` | runs 15 and 16: global route 0 overflow, detailed route 0 markers; its ECO meets 971 router markers that no reroute mends (904 where no cell changed), so no final layout or sign-off yet; run 11's sign-off on run 09b's base failed setup and a 1.52% VDD drop | 16, 11 |
-| hand-off views | both revisions | `make views` writes them; base views built from run 16, shrunk none | 16 |
-| SLVT share | at most 25% per level | partition 0.0% placed; top 0.8% (217 of 27,689) final | 16 |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks, recorded (also run 17c, the committed skew step at 7 threads: RUN17C) | 17a, b8f39ee |
+| outline-change revision | routed, `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks, recorded; die 63,695.9 um2 (goal 63,696); run 17b, before the skew step took the link, failed setup by 10.0 ps | 17d, a433009 and 14daf33 |
+| hand-off views | both revisions | `make views` writes them; built by hand from runs 17a (base) and 17d (outline change), not from a clean build | 17a, 17d |
+| SLVT share | at most 25% per level | partition 0.0% placed; top 0.8% (217 of 27,694) final; outline change 1.4% (403 of 28,042) | 17a, 17d |
 | utilization | partition 52% at the start | 51.4% placed, 53.6% final | 03a, 07c |
 | channels | at most 12 um | spine 11.976 um, horizontal channel 10.08 um | floorplan check |
 | M7 tracks for the chip | a third, evenly spread | 1,243 of 3,731 tracks kept (33.3%), no routed shape on them; open in the LEF views | 08d, views |
 | band after the outline change | keeps the register files | 35.64 um of 49.68 um remain (register files 33.6 um, lanes 1 and 2 moved to their quarters' outer ends); routes | floorplan check, 11 |
-| pins | sides and order as specified | passed on both final layouts; the shrunk top's final pins equal the base's (421 W/E/S pins, 264 north pins in order, 14.040 um lower) | own check, 11 |
+| pins | sides and order as specified | passed on both final layouts; the outline change's final pins equal the base's (421 W/E/S pins, 264 north pins in order, 14.040 um lower) | own check, 17b, 17d |
 | partition cells | planned 29,000 (sign-off limit 58,000) | 40,441 at synthesis | 07c |
 | top's own cells | planned 12,000 (sign-off limit 24,000) | 21,981 at synthesis | 08 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; survivors listed below | CI, 3dc6ad3; 08d |
@@ -84,24 +87,26 @@ estimates.
 
 Every open item stands in `signoff/pending` with its figure. The main ones:
 
-- Flat timing of both netlists in the functional mode at SS: -3.8 ps on the configuration input link (10 endpoints into
-  `u_config.u_input`) and -0.7 ps from `dm1_ready` into `u_sc1`'s FIFO (run 16). The link's registers stand 85 to 112 um
-  from their west pins; four placements that moved them there overflowed in global routing at the spine's crossings
-  (runs/14), and the skew step's setup target is held back by the port registers' 55.6 ps limit. The crossing's loss lies
-  inside the partition, where its view reads 7 ps better than flat timing.
+- `make signoff` has not run end to end from a clean checkout on the present commit. The flow changed three times in
+  this session (commits b8f39ee, a433009, 14daf33), each change found on hand-run copies, and the clean runs started on
+  the first two were stopped for the next change. The sign-off figures above come from copies of run 15's and run 16's
+  build folders with this flow's final stage run by hand in the order that `make` runs it, not from one clean build, and
+  no release was cut.
+- Flat timing of both netlists in the functional mode at SS: -2.3 ps at `cfg_in_data[6]` and -0.9 ps from `dm1_ready`
+  into `u_sc1`'s FIFO on the base (run 17a); the outline change passes (run 17d). The link's registers stand 85 to 112 um from their west
+  pins; four placements that moved them there overflowed in global routing (runs 16a to 16d), and the skew step is bound
+  by the port registers' 55.6 ps window. The crossing's loss lies inside the partition, where its view reads 7 ps better
+  than flat timing.
+- Flat clock levels of the outline change: its nine latest configuration input registers, which the skew step delayed,
+  stand 57.6 ps from the flat mean of all registers at SS (limit 55.6 ps); sign-off's port skew, against the top's own
+  registers, reads 54.4 ps and passes. The skew step measures its window against the top's registers only.
+- The flow's SDC names its port-budget reference register after the clock tree, and sign-off chooses its own on the
+  final layout, so input and output paths read a few ps apart (10 ps on the shrunk top's link, runs/15). The ECO and
+  skew steps should read the constraints again on the extracted layout.
 - Global routing of the top converges with little room: run 15's placement took 21 of its 30 rounds, and four other
-  placements did not converge (runs 16a to 16d). Any change ahead of routing should be judged there first.
-- The ECO stage stops after two passes, and its incremental detailed route can stick on markers that it does not mend
-  (the shrunk top's 971 in runs 15 and 16); the second call after a DRT-1231 starts from an unchanged database, so that
-  is not the cause.
-- The outline-change revision: its ECO meets 971 router markers that neither the incremental route nor routing the named
-  nets or every net again mends, 904 of them where no cell changed; its sign-off, views and release 1.0 are open.
-- `make signoff` has not yet finished from a clean checkout. Run 16's sign-off ran on a copy of run 15's build folder; the
-  clean checkout's build of the same commit gave the same partition and base top, bit for bit, but waits on the shrunk top.
-- Clock insertion: the top's registers lie 637.6 to 723.0 ps after the `clk` port at SS in run 16 (mean 675.7 ps, flat
-  check) against the plan's budget of 600 ps (doc/plan.rst, section Clock insertion budget). The port registers sit within
-  45.6 ps (SS) and 44.3 ps (FF) of the flat mean, inside the 55.6 ps limit; the skew buffers took the link's registers
-  from 38.7 ps to there.
+  placements did not converge (runs 16a to 16d).
+- Clock insertion: the top's registers lie 646.9 to 713.4 ps after the `clk` port at SS in run 17a (mean 668.9 ps)
+  against the plan's budget of 600 ps (doc/plan.rst, section Clock insertion budget).
 - Mutant survivors: the restart condition on the partition's slicer-level register cannot be shown at the top's ports,
   because the top holds `slicer_level_in` at the active level from a restart's launch and the words around the restart are
   dropped. A saturation term of the combiner's stage 9 (`g_coeff[0].negative`) changes E only for window sums beyond their
