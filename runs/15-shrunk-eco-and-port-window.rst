@@ -164,7 +164,8 @@ IR 1.07%, die area 63,695.9 um2 against the goal of 63,696 um2; DRC on 130 of 64
 
 Run 17c (``build/top/y2``): the base's skew step of commit 14daf33 on run 16's ECO result at 7 threads. It chose the same
 30 registers on 9 buffers as run 17a (4 threads): setup -15.3 to +5.5 ps, hold +11.3 ps, the delayed port registers at
-most 44.5 ps from the mean once routed, kept, 15.6 min.
+most 44.5 ps from the mean once routed, kept, 15.6 min. Its sign-off (``build/signoff/sarnen_cpr_y2``, recorded): ``SIGNOFF PASS sarnen_cpr``,
+29 checks, with run 17a's figures to the tenth of a ps (setup +4.6 ps, hold +11.3 ps, port skew 44.5 ps, IR 0.91%).
 
 Clean checkouts
 ---------------

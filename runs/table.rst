@@ -50,5 +50,6 @@ run    level                  J         stage         WNS (ps)  TNS (ps)  hold (
 17b-1  ``sarnen_cpr_shrunk``  8         ECO trial                                    0         971              ``15-shrunk-eco-and-port-window.rst``
 17b    ``sarnen_cpr_shrunk``  7         sign-off      -10.0     -37.5     +16.7      0         0    51,846      ``15-shrunk-eco-and-port-window.rst``
 17c    ``sarnen_cpr``         7         skew step     +5.5      0         +11.3                0                ``15-shrunk-eco-and-port-window.rst``
+17c    ``sarnen_cpr``         7         sign-off      +4.6      0         +11.3      0         0    51,831      ``15-shrunk-eco-and-port-window.rst``
 17d    ``sarnen_cpr_shrunk``  7         sign-off      +2.0      0         +8.5       0         0    51,847      ``15-shrunk-eco-and-port-window.rst``
 =====  =====================  ========  ============  ========  ========  =========  ========  ===  ==========  ===============================

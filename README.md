@@ -14,7 +14,8 @@ flow's build folders; flat timing misses by 2.3 ps at SS on the base; `make sign
   commit a433009 rebuilt its ECO figure for figure (runs/15).
 - Base top: run 17a (`build/top/y`, run 15's routed top and run 16's ECO result with the skew step of commit b8f39ee),
   `SIGNOFF PASS`, 29 checks, recorded: setup +4.6 ps at SS, hold +11.3 ps at FF, port skew 44.5 ps, IR 0.91%.
-  Run 17c repeats its skew step with commit 14daf33 at the flow's 7 threads (below).
+  Run 17c (`build/top/y2`) repeats its skew step with commit 14daf33 at the flow's 7 threads: the same 30 registers, and
+  `SIGNOFF PASS` with the same figures, recorded.
 - Outline-change revision: run 17d (`build/top/x3`, run 16's shrunk route with the ECO of commit a433009 and the skew
   step of commit 14daf33), ``SIGNOFF PASS`, 30 checks, recorded: setup +2.0 ps at SS, hold +8.5 ps at FF, port skew 54.4 ps,
   IR 1.07%, die 63,695.9 um2`. The ECO had stuck at 971 router markers in runs 15 and 16; it now routes
@@ -65,7 +66,7 @@ FIFO's count compare, so the FIFO now forms its next count and almost-full flag 
 | top static IR drop | 1.5%, from the chip's M8 joins | base 0.91%, outline change 1.07%, with chip connections every 10 um on M7 straps twice as dense (1.34% in 12a) | 17a, 17d |
 | summed IR drop | 2% | base 1.12% VDD, 1.16% VSS (partition 0.24% plus top 0.88% and 0.91%); outline change 1.31% VDD, 1.17% VSS (top 1.07% and 0.93%) | own check, 17a, 17d |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks, recorded | 15 |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks, recorded (also run 17c, the committed skew step at 7 threads: RUN17C) | 17a, b8f39ee |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks, recorded (run 17c, the committed skew step at the flow's 7 threads: `SIGNOFF PASS`, 29 checks, the same figures, recorded) | 17a, b8f39ee; 17c, 14daf33 |
 | outline-change revision | routed, `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks, recorded; die 63,695.9 um2 (goal 63,696); run 17b, before the skew step took the link, failed setup by 10.0 ps | 17d, a433009 and 14daf33 |
 | hand-off views | both revisions | `make views` writes them; built by hand from runs 17a (base) and 17d (outline change), not from a clean build | 17a, 17d |
 | SLVT share | at most 25% per level | partition 0.0% placed; top 0.8% (217 of 27,694) final; outline change 1.4% (403 of 28,042) | 17a, 17d |
@@ -107,6 +108,9 @@ Every open item stands in `signoff/pending` with its figure. The main ones:
   placements did not converge (runs 16a to 16d).
 - Clock insertion: the top's registers lie 646.9 to 713.4 ps after the `clk` port at SS in run 17a (mean 668.9 ps)
   against the plan's budget of 600 ps (doc/plan.rst, section Clock insertion budget).
+- `runs/signoff.csv` holds the partition's run 15, the base's run 17c and the outline change's run 17d, each recorded by
+  `signoff run --record` on its copy. `runs/signoff_*.txt` and `runs/own_checks.txt` still come from an older
+  `make signoff`; this session's sign-offs and own checks ran directly, and runs/15 gives their figures.
 - Mutant survivors: the restart condition on the partition's slicer-level register cannot be shown at the top's ports,
   because the top holds `slicer_level_in` at the active level from a restart's launch and the words around the restart are
   dropped. A saturation term of the combiner's stage 9 (`g_coeff[0].negative`) changes E only for window sums beyond their
