@@ -68,7 +68,7 @@ FIFO's count compare, so the FIFO now forms its next count and almost-full flag 
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks, recorded | 15 |
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks, recorded (run 17c, the committed skew step at the flow's 7 threads: `SIGNOFF PASS`, 29 checks, the same figures, recorded) | 17a, b8f39ee; 17c, 14daf33 |
 | outline-change revision | routed, `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks, recorded; die 63,695.9 um2 (goal 63,696); run 17b, before the skew step took the link, failed setup by 10.0 ps | 17d, a433009 and 14daf33 |
-| hand-off views | both revisions | `make views` writes them; built by hand from runs 17a (base) and 17d (outline change), not from a clean build | 17a, 17d |
+| hand-off views | both revisions | `make views` writes them; built from the copies of runs 17c (base) and 17d (outline change), not from a clean build | 17c, 17d |
 | SLVT share | at most 25% per level | partition 0.0% placed; top 0.8% (217 of 27,694) final; outline change 1.4% (403 of 28,042) | 17a, 17d |
 | utilization | partition 52% at the start | 51.4% placed, 53.6% final | 03a, 07c |
 | channels | at most 12 um | spine 11.976 um, horizontal channel 10.08 um | floorplan check |
