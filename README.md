@@ -100,7 +100,8 @@ Every open item stands in `signoff/pending` with its figure. The main ones:
   than flat timing.
 - Flat clock levels of the outline change: its nine latest configuration input registers, which the skew step delayed,
   stand 57.6 ps from the flat mean of all registers at SS (limit 55.6 ps); sign-off's port skew, against the top's own
-  registers, reads 54.4 ps and passes. The skew step measures its window against the top's registers only.
+  registers, reads 54.4 ps and passes. The flat mean lies about 3 ps before the top's own, pulled by the partitions'
+  registers, and the skew step measures its window against the top's registers only.
 - The flow's SDC names its port-budget reference register after the clock tree, and sign-off chooses its own on the
   final layout, so input and output paths read a few ps apart (10 ps on the shrunk top's link, runs/15). The ECO and
   skew steps should read the constraints again on the extracted layout.
