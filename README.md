@@ -7,8 +7,8 @@ decision-directed products, and removes it before the demapper. It moves eight d
 `u_sc3`) and twelve 128 x 64 register files.
 
 **Status: the partition, the base top and the outline-change revision each pass sign-off on hand-run copies of this
-flow's build folders; flat timing misses by 2.3 ps at SS on the base; `make signoff` from a clean checkout and release
-1.0 are open.** Figures come from the runs and commits named beside them:
+flow's build folders; flat timing misses by 2.3 ps at SS on the base and the outline change's flat clock levels by
+2.0 ps; `make signoff` from a clean checkout and release 1.0 are open.** Figures come from the runs and commits named beside them:
 
 - Partition: run 15, `SIGNOFF PASS`, 28 checks (setup +3.6 ps, hold +6.5 ps, IR 0.24%), recorded. A clean checkout of
   commit a433009 rebuilt its ECO figure for figure (runs/15).
@@ -17,8 +17,8 @@ flow's build folders; flat timing misses by 2.3 ps at SS on the base; `make sign
   Run 17c (`build/top/y2`) repeats its skew step with commit 14daf33 at the flow's 7 threads: the same 30 registers, and
   `SIGNOFF PASS` with the same figures, recorded.
 - Outline-change revision: run 17d (`build/top/x3`, run 16's shrunk route with the ECO of commit a433009 and the skew
-  step of commit 14daf33), ``SIGNOFF PASS`, 30 checks, recorded: setup +2.0 ps at SS, hold +8.5 ps at FF, port skew 54.4 ps,
-  IR 1.07%, die 63,695.9 um2`. The ECO had stuck at 971 router markers in runs 15 and 16; it now routes
+  step of commit 14daf33), `SIGNOFF PASS`, 30 checks, recorded: setup +2.0 ps at SS, hold +8.5 ps at FF, port skew
+  54.4 ps, IR 1.07%, die 63,695.9 um2. The ECO had stuck at 971 router markers in runs 15 and 16; it now routes
   in a new session once the router has stopped with DRT-1231 (runs/15), and came to 0 markers in both passes.
 - Flat timing of both netlists (own check) misses in the functional mode at SS: by 2.3 ps on the configuration input
   link and 0.9 ps from `dm1_ready` into `u_sc1` on the base (run 17a); it passes on the outline change (run 17d). The flat
