@@ -40,6 +40,13 @@ $(addprefix check-clock-levels-,$(FLAT_CORNERS)): check-clock-levels-%:
 	$(call flat_session,clock_levels,func,$*,$(FLAT_CHECKS)/clocks-$*) \
 	  > $(FLAT_CHECKS)/clocks-$*/clock_levels.log 2>&1; status=$$?; cat $(FLAT_CHECKS)/clocks-$*/clock_levels.log; exit $$status
 
+# Diagnosis, not a check: the register that the SDC takes as the port budgets'
+# reference in the flat session, with the pins in FLAT_PINS for comparison.
+.PHONY: $(addprefix flat-reference-,$(FLAT_RUNS))
+$(addprefix flat-reference-,$(FLAT_RUNS)): flat-reference-%:
+	@mkdir -p $(FLAT_CHECKS)/reference-$*
+	$(call flat_session,flat_reference,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),$(FLAT_CHECKS)/reference-$*,FLAT_PINS='$(FLAT_PINS)')
+
 # Each case must end with its exit status: 2 where the input cannot be timed,
 # 1 where it is timed and misses. Three copies of the partition's parasitics
 # leave the fourth copy's nets unannotated. A third of the period as setup
