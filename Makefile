@@ -27,7 +27,10 @@ include checks.mk
 ORFS_ARGS_sarnen_cpr = MAKE_TRACKS=$(CURDIR)/flow/scripts/sarnen_cpr_tracks.tcl \
   PARTITION_VIEWS=$(CURDIR)/$(PARTITION_VIEWS)
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Each call runs its targets one after the other. Under make signoff's -j 2,
+# a call shared the jobserver and started do-gds beside do-6_report, before
+# 6_final.def was written, once the other revision's stage had ended (run 18).
+orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   'DONT_USE_CELLS=$(DONT_USE)' $(ORFS_ARGS_$(1))
