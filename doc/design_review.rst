@@ -62,7 +62,12 @@ B4     moderate  a clock root at the die center is off the           root at the
                                                                                                                        registers -12.9 to +17.0 ps from the
                                                                                                                        flat mean; its skewed link registers
                                                                                                                        57.6 ps, over the limit in the flat
-                                                                                                                       check (sign-off's port skew 54.4 ps)
+                                                                                                                       check (sign-off's port skew 54.4 ps);
+                                                                                                                       the root stays, but the routed clock
+                                                                                                                       reaches the clk pins -13.6, -5.6,
+                                                                                                                       +20.0 and -13.5 ps from the base's
+                                                                                                                       (u_sc0 to u_sc3, SS; run 18 repeats
+                                                                                                                       both layouts): open
 =====  ========  ==================================================  ================================================  ==============================
 
 Second review

@@ -15,12 +15,12 @@ instance       quadrant      origin (um)          orientation
 ``u_sc3``      south-east    125.376, 5.04        MY
 =============  ============  ===================  ===========
 
-The partition, the base top and the outline-change revision pass sign-off (runs 15, 17a and 17d), each on a hand-run copy
-of the flow's build folders; ``make signoff`` has not yet run end to end from a clean checkout, and no release was cut.
-Unless another run is named, every figure here comes from the routed base layout of run 17a (see the run record "Run 17:
-the shrunk top's ECO routes again, and the skew step keeps to the port window"), which is run 15's layout with nine clock
-buffers added, and the outline-change figures from run 17d. The partitions inside both are the layout that passed
-sign-off in run 15.
+Release 1.0 is commit 18e0fe5. ``make signoff`` from a clean checkout of it (run 18, see the run record "Run 18: make
+signoff from a clean checkout, release 1.0, and the flat reference") gave ``SIGNOFF PASS`` on the partition, the base top
+and the outline-change revision, and ``signoff run --release`` passed on each. Run 18's final layouts are, netlist and DEF
+alike, those of runs 17a and 17c (base) and 17d (outline change), and its partition is run 15's. So the figures below,
+measured on runs 17a and 17d (see the run record "Run 17: the shrunk top's ECO routes again, and the skew step keeps to the
+port window"), hold for the release. Two of the project's own checks still miss by a few picoseconds; see What is open.
 
 Revisions
 ---------
@@ -42,10 +42,10 @@ partitions                 four, as placed above           same GDS in the same 
 register files             lanes 0 and 3 at the outer      lanes 1 and 2 moved to the other end of their
                            ends of their quarters, lanes   quarters (x = 60.912 um mirrored, 169.344 um),
                            1 and 2 beside the spine        all four upright at the same height
-netlist                    run 17a                         same up to buffering and sizing, proved
+netlist                    run 18 (equal to run 17a's)     same up to buffering and sizing, proved
                                                            equivalent
 clock root                 spine and channel crossing      same place
-status                     signed off (run 17a)            signed off (run 17d)
+status                     ``SIGNOFF PASS`` (run 18)       ``SIGNOFF PASS`` (run 18)
 =========================  ==============================  ==============================================
 
 The west and east pins all lie below y = 231.12 um, the foot of the band, which is why the outline change leaves them alone.
@@ -365,22 +365,22 @@ Two parts of the block's timing and power rest on simplified views, and the figu
 What is open
 ------------
 
-The partition (run 15, 28 checks), the base top (run 17a, 29 checks: setup +4.6 ps at SS, hold +11.3 ps at FF, IR 0.91%,
-port skew 44.5 ps) and the outline-change revision (run 17d, 30 checks: setup +2.0 ps, hold +8.5 ps, IR 1.07%, port skew
-54.4 ps) pass sign-off, each on a copy of an earlier build folder with the present flow's final stage run by hand. Each
-open item is listed in ``signoff/pending`` with its figure:
+The partition, the base top (setup +4.6 ps at SS, hold +11.3 ps at FF, IR 0.91%, port skew 44.5 ps) and the
+outline-change revision (setup +2.0 ps, hold +8.5 ps, IR 1.07%, port skew 54.4 ps) pass sign-off from a clean checkout
+(run 18) and under the release bars. Each open item is listed in ``signoff/pending`` with its figure:
 
 ===================  ==================================================================================================
 item                 figure and cause
 ===================  ==================================================================================================
 flat timing          the base misses by 2.3 ps at SS on the configuration input link (``cfg_in_data[6]``) and by 0.9 ps
-                     from ``dm1_ready`` into ``u_sc1``'s FIFO, where the partition's view reads 7 ps better than flat
-                     timing (run 17a); the outline change passes (run 17d)
+                     from ``dm1_ready`` into ``u_sc1``'s FIFO (run 18). The flat session's port-budget reference, the
+                     register nearest the mean of all registers, lies in a partition and its clock arrives 6.9 ps later
+                     at SS late than sign-off's reference at the top, which moves every input budget 6.9 ps later; the
+                     outline change passes
 flat clock levels    the outline change's nine latest configuration input registers, delayed by skew buffers, stand
                      57.6 ps from the flat mean of all registers at SS (limit 55.6 ps); sign-off's port skew against
-                     the top's registers reads 54.4 ps (run 17d)
-clean build          ``make signoff`` has not run end to end from a clean checkout on the present commit, so no
-                     release was cut
+                     the top's registers reads 54.4 ps (run 18); the flat mean lies 3.1 ps before the top's own,
+                     because the routed clock reaches ``u_sc0`` and ``u_sc3`` 13.6 ps earlier than in the base
 ===================  ==================================================================================================
 
 The configuration input link's registers take their clock from skew buffers after the ECO (``flow/scripts/skew.tcl``):

@@ -52,4 +52,12 @@ run    level                  J         stage         WNS (ps)  TNS (ps)  hold (
 17c    ``sarnen_cpr``         7         skew step     +5.5      0         +11.3                0                ``15-shrunk-eco-and-port-window.rst``
 17c    ``sarnen_cpr``         7         sign-off      +4.6      0         +11.3      0         0    51,831      ``15-shrunk-eco-and-port-window.rst``
 17d    ``sarnen_cpr_shrunk``  7         sign-off      +2.0      0         +8.5       0         0    51,847      ``15-shrunk-eco-and-port-window.rst``
+18     ``cpr_subcarrier``     7         ECO           +3.6      0         +6.5       0         0                ``16-clean-signoff.rst``
+18     ``sarnen_cpr``         7         skew step     +5.5      0         +11.3      0         0                ``16-clean-signoff.rst``
+18     ``sarnen_cpr_shrunk``  7         skew step     +10.7     0         +8.5                 0                ``16-clean-signoff.rst``
+18     ``cpr_subcarrier``     8         sign-off      +3.6      0         +6.5       0         0    5,405       ``16-clean-signoff.rst``
+18     ``sarnen_cpr``         8         sign-off      +4.6      0         +11.3      0         0    51,831      ``16-clean-signoff.rst``
+18     ``sarnen_cpr_shrunk``  8         sign-off      +2.0      0         +8.5       0         0    51,847      ``16-clean-signoff.rst``
+18x    ``sarnen_cpr``         4         skew step     +8.1      0         +11.3                0                ``16-clean-signoff.rst``
+18x    ``sarnen_cpr``         4         sign-off      +5.6                +11.3                                 ``16-clean-signoff.rst``
 =====  =====================  ========  ============  ========  ========  =========  ========  ===  ==========  ===============================
