@@ -158,3 +158,34 @@ So grading the cells clears the configuration link in flat timing and leaves the
 register lies inside the partition where the top cannot skew it. The trial ran sign-off's timing group only, and the flat
 check in the functional mode only; shift mode, clock levels, DRC and the rest were not run on it. It is not in the flow:
 it changes the final stage of both tops, and the clean run of this record was already under way on the committed flow.
+
+Run 18y: the outline change's partition clocks moved back to the base's
+-----------------------------------------------------------------------
+
+The outline change's flat clock levels miss because the flat mean lies 3.1 ps before the top's own: its routed clock
+reaches ``u_sc0`` and ``u_sc3`` 13.6 ps earlier than the base's (flat clock levels of runs 17a and 17d, SS). A trial on a
+copy of run 18's shrunk final stage (``build/top/x4``, 8 threads) put one BUFx6f in front of each of those two clk pins,
+legalized it with every other cell locked, routed the touched nets again (0 markers) and extracted the layout
+(``runs/patches/18y-shrunk-partition-clock-buffers.tcl``, run as the skew step is run). The two pins came 14.8 and 14.0
+ps later at SS, about where the base has them.
+
+==========================================  =========================  ==========================
+figure                                      run 18 (outline change)    run 18y
+==========================================  =========================  ==========================
+flat mean of all registers at SS            674.8 ps                   677.7 ps
+flat clock levels, port registers, SS       57.6 ps, fail              55.2 ps, pass (limit 55.6)
+flat clock levels, port registers, FF       47.2 ps                    45.3 ps
+flat timing, functional, SS                 +3.6 ps                    -1.0 ps at ``cfg_in_data[7]``
+flat timing, functional, FF hold            +6.5 ps                    +6.5 ps
+flat timing, shift, SS and FF               pass                       pass
+sign-off ``--only timing``: setup at SS     +2.0 ps                    +4.1 ps
+sign-off: hold                              +8.5 ps                    +8.5 ps
+sign-off: port skew at SS                   54.4 ps                    55.0 ps (limit 55.6 ps)
+==========================================  =========================  ==========================
+
+So the flat clock levels pass once the partitions' clocks are back where the base has them, and flat timing then misses
+on the same configuration input link: the later flat mean takes a later reference register, so the link's input budget
+starts later. In the flat measures the outline change's link has no room left between its port window and its setup,
+and sign-off's port skew comes within 0.6 ps of its limit. The next step is on the link's data path (the wire from the
+west pins and the hold buffers on it), not on its clock. Only sign-off's timing group and the flat checks ran on this
+trial; it is not in the flow.

@@ -60,4 +60,5 @@ run    level                  J         stage         WNS (ps)  TNS (ps)  hold (
 18     ``sarnen_cpr_shrunk``  8         sign-off      +2.0      0         +8.5       0         0    51,847      ``16-clean-signoff.rst``
 18x    ``sarnen_cpr``         4         skew step     +8.1      0         +11.3                0                ``16-clean-signoff.rst``
 18x    ``sarnen_cpr``         4         sign-off      +5.6                +11.3                                 ``16-clean-signoff.rst``
+18y    ``sarnen_cpr_shrunk``  8         sign-off      +4.1                +8.5                 0                ``16-clean-signoff.rst``
 =====  =====================  ========  ============  ========  ========  =========  ========  ===  ==========  ===============================

@@ -96,8 +96,10 @@ Every open item stands in `signoff/pending` with its figure. The main ones:
   step delayed, stand 57.6 ps from the flat mean of all registers at SS (limit 55.6 ps); sign-off's port skew, against
   the top's own registers, reads 54.4 ps and passes. The flat mean lies 3.1 ps before the top's own: the outline
   change's routed clock reaches `u_sc0` and `u_sc3` 13.6 ps earlier than the base's, and `u_sc2` 20.0 ps later, although
-  the root stays where it was (review finding B4). The next step is to balance the partitions' clk pins of the shrunk
-  top to the base's arrivals after routing; less skew on the link would cost the 2.0 ps of setup that it has.
+  the root stays where it was (review finding B4). Run 18y (a trial, not in the flow) put a buffer in front of those two
+  clk pins: the flat clock levels then pass at 55.2 ps and sign-off's setup reads +4.1 ps, but flat timing misses by
+  1.0 ps on the same link, since the later flat mean takes a later reference register. The link has no room left in
+  the flat measures; the next step is its data path (the wire from the west pins and its hold buffers).
 - Commit 1f2bccc (every ORFS call runs its targets in order) has not had a clean `make signoff` of its own; its stage
   inputs are those of release 1.0.
 - The flow's SDC names its port-budget reference register after the clock tree, and sign-off chooses its own on the
