@@ -79,12 +79,15 @@ ECO_CORNERS = slow typical fast
 ECO_HOLD_MARGIN_sarnen_cpr = 25
 ECO_HOLD_MARGIN_cpr_subcarrier = 15
 
-# After the ECO, registers within 12 ps of a setup miss at SS that have hold
-# slack to spare take a later clock from a buffer of their own
-# (flow/scripts/skew.tcl), port registers only while they stay inside the
-# port clock window. The top's configuration input link missed by 18.0 ps in
-# run 15 with 27 to 35 ps of hold slack at FF, and flat timing read its input
-# paths 9.4 ps worse than the flow in run 16.
+# After the ECO, the last setup misses at SS are mended on the routed
+# database (flow/scripts/skew.tcl): the gates and buffers on the worst paths
+# of endpoints within 12 ps of a miss take SLVT cells of the same footprint
+# where hold keeps 10 ps, registers that still miss take a later clock from a
+# buffer of their own inside the port clock window, and a south crossing into
+# a north partition gets a repeater in the spine channel. The top's
+# configuration input link missed by 18.0 ps in run 15, flat timing read its
+# input paths 9.4 ps worse than the flow in run 16, and skew buffers alone left
+# the outline change's link registers over the flat port window in run 18.
 SKEW_sarnen_cpr = flow/scripts/skew.tcl
 
 # The ECO runs in one session unless the detailed router stops with DRT-1231:
