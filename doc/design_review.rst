@@ -57,17 +57,18 @@ B4     moderate  a clock root at the die center is off the           root at the
                                                                                                                        303 to 333 ps at SS in run 12a,
                                                                                                                        partitions' registers -23.2 to +6.6 ps
                                                                                                                        from the flat mean (limit 55.6 ps);
-                                                                                                                       shrunk revision (run 17d): clk pins
-                                                                                                                       371.9 to 402.2 ps at SS, partitions'
-                                                                                                                       registers -12.9 to +17.0 ps from the
-                                                                                                                       flat mean; its skewed link registers
-                                                                                                                       57.6 ps, over the limit in the flat
-                                                                                                                       check (sign-off's port skew 54.4 ps);
-                                                                                                                       the root stays, but the routed clock
-                                                                                                                       reaches the clk pins -13.6, -5.6,
-                                                                                                                       +20.0 and -13.5 ps from the base's
-                                                                                                                       (u_sc0 to u_sc3, SS; run 18 repeats
-                                                                                                                       both layouts): open
+                                                                                                                       run 19: base clk pins 391.3 to
+                                                                                                                       406.7 ps at SS, partitions'
+                                                                                                                       registers -5.2 to +10.2 ps from the
+                                                                                                                       flat mean; shrunk revision: clk
+                                                                                                                       pins 380.4 to 410.3 ps, registers
+                                                                                                                       -12.9 to +17.0 ps, port registers
+                                                                                                                       45.1 ps (SS, limit 55.6 ps): both
+                                                                                                                       pass. The root stays, but the
+                                                                                                                       shrunk's routed clock reaches the
+                                                                                                                       clk pins -14.2, -6.1, +19.0 and
+                                                                                                                       -14.0 ps from the base's (u_sc0 to
+                                                                                                                       u_sc3, SS): passes, left as it is
 =====  ========  ==================================================  ================================================  ==============================
 
 Second review

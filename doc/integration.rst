@@ -15,12 +15,13 @@ instance       quadrant      origin (um)          orientation
 ``u_sc3``      south-east    125.376, 5.04        MY
 =============  ============  ===================  ===========
 
-Release 1.0 is commit 18e0fe5. ``make signoff`` from a clean checkout of it (run 18, see the run record "Run 18: make
-signoff from a clean checkout, release 1.0, and the flat reference") gave ``SIGNOFF PASS`` on the partition, the base top
-and the outline-change revision, and ``signoff run --release`` passed on each. Run 18's final layouts are, netlist and DEF
-alike, those of runs 17a and 17c (base) and 17d (outline change), and its partition is run 15's. So the figures below,
-measured on runs 17a and 17d (see the run record "Run 17: the shrunk top's ECO routes again, and the skew step keeps to the
-port window"), hold for the release. Two of the project's own checks still miss by a few picoseconds; see What is open.
+Commit 359dfb2 is signed off: ``make signoff`` in a clean clone (run 19, see the run record "Run 19: faster cells on the
+last paths, a crossing repeater, and the clean run") gave ``SIGNOFF PASS`` on the partition, the base top and the
+outline-change revision, and every own check of the project passes on both revisions. The clone built the partition and
+both tops up to routing at commit e34ce38, whose inputs to those stages are the same, and the final stages, views,
+sign-off and own checks at 359dfb2. ``signoff run --release`` then passed on all three from a checkout of 359dfb2, which is release 1.1. The figures below are run 19's. Release 1.0 (commit 18e0fe5, run
+18) has the same partition and the same tops up to routing; its final step delayed the configuration input link's
+clocks, and two own checks missed by a few picoseconds there.
 
 Revisions
 ---------
@@ -42,10 +43,10 @@ partitions                 four, as placed above           same GDS in the same 
 register files             lanes 0 and 3 at the outer      lanes 1 and 2 moved to the other end of their
                            ends of their quarters, lanes   quarters (x = 60.912 um mirrored, 169.344 um),
                            1 and 2 beside the spine        all four upright at the same height
-netlist                    run 18 (equal to run 17a's)     same up to buffering and sizing, proved
+netlist                    run 19                          same up to buffering and sizing, proved
                                                            equivalent
 clock root                 spine and channel crossing      same place
-status                     ``SIGNOFF PASS`` (run 18)       ``SIGNOFF PASS`` (run 18)
+status                     ``SIGNOFF PASS`` (run 19)       ``SIGNOFF PASS`` (run 19)
 =========================  ==============================  ==============================================
 
 The west and east pins all lie below y = 231.12 um, the foot of the band, which is why the outline change leaves them alone.
@@ -153,48 +154,51 @@ The ``clk`` port net is 26.8 fF of wire plus the mux pin, about 27 fF in all. Th
 ``BUFx2_ASAP7_75t_R`` driving the port, whose own delay (97.1 to 107.5 ps at SS) is left out, so they count from the port.
 Each register's arrival is the rising edge midway between its early and late arrival, which takes out the 5% OCV derates.
 
-Base, run 17a:
+Base, run 19:
 
 =======  ======================  ==============  ===============================  ========================
 corner   top's registers (1624)  register files  partition ``clk`` pins           partitions' registers
          min, mean, max (ps)     (ps)            u_sc0, u_sc1, u_sc2, u_sc3 (ps)  (ps, estimate)
 =======  ======================  ==============  ===============================  ========================
-SS       646.9, 668.9, 713.4     630.3 to 679.9  385.6, 397.6, 382.2, 385.4       625.0 to 746.6
-TT       474.9, 494.4, 533.3     473.0 to 517.5  283.3, 288.9, 279.7, 283.1       459.7 to 562.3
-FF       373.5, 393.7, 428.8     382.3 to 422.8  224.6, 227.3, 221.3, 224.5       364.4 to 454.2
+SS       646.7, 668.2, 700.4     630.3 to 679.6  385.6, 397.6, 382.2, 385.4       625.0 to 746.6
+TT       474.9, 493.9, 524.1     473.0 to 517.2  283.3, 288.9, 279.7, 283.1       459.7 to 562.3
+FF       373.5, 393.4, 421.5     382.3 to 422.6  224.6, 227.3, 221.3, 224.5       364.4 to 454.2
 =======  ======================  ==============  ===============================  ========================
 
-Outline change, run 17d:
+Outline change, run 19:
 
 =======  ======================  ==============  ===============================  ========================
 corner   top's registers (1624)  register files  partition ``clk`` pins           partitions' registers
          min, mean, max (ps)     (ps)            u_sc0, u_sc1, u_sc2, u_sc3 (ps)  (ps, estimate)
 =======  ======================  ==============  ===============================  ========================
-SS       622.9, 670.6, 725.0     624.6 to 678.2  372.0, 392.0, 402.2, 371.9       614.7 to 751.2
-TT       469.4, 492.8, 537.6     467.9 to 510.6  270.8, 283.8, 291.4, 270.7       450.6 to 564.7
-FF       371.2, 390.3, 429.2     377.0 to 413.0  213.1, 222.4, 228.2, 213.0       356.1 to 455.2
+SS       623.4, 670.1, 696.8     625.1 to 678.7  371.4, 391.5, 401.6, 371.3       614.1 to 750.6
+TT       469.8, 492.4, 518.5     468.3 to 511.1  270.2, 283.3, 290.9, 270.1       450.1 to 564.2
+FF       370.5, 390.0, 415.7     377.4 to 413.5  212.6, 221.8, 227.7, 212.5       355.5 to 454.6
 =======  ======================  ==============  ===============================  ========================
 
 SS is 0.63 V and 100 C, TT 0.7 V and 25 C, FF 0.77 V and 0 C. The partitions' registers are the ``clk`` pin's arrival plus the
 partition view's clock tree path (242.8 to 349.0 ps at SS, 180.0 to 273.3 ps at TT, 143.1 to 226.9 ps at FF), the view's early
 and late figures, so they rest on the abstract and are estimates. The port budgets count from the mean arrival at the top's
 registers. The SDC's own measure in the same session, which also counts the eight macro clock pins, lies within 1 ps of the
-mean in the table (668.2 ps at SS on the base, 669.8 ps on the outline change). The chip should balance the flops that
-talk to the block's ports against that mean, about 669 ps at SS in both revisions. The port registers sit within 43.3 ps
-(SS) and 41.7 ps (FF) of the flat mean on the base (own check ``check-clock-levels``, run 17a), and sign-off's port skew
-is 44.5 ps on the base and 54.4 ps on the outline change, inside the specification's 55.6 ps. The outline change's
-figure is the nearer to the limit because its configuration input link takes a later clock from four skew buffers.
+mean in the table (667.5 ps at SS on the base, 669.4 ps on the outline change). The chip should balance the flops that
+talk to the block's ports against that mean, about 668 ps at SS on the base and 670 ps on the outline change. The port
+registers sit within 38.3 ps (SS) and 34.4 ps (FF) of the flat mean on the base and within 45.1 ps (SS) and 34.2 ps (FF) on the outline change
+(own check ``check-clock-levels``, run 19), and sign-off's port skew is 32.2 ps on the base and 46.7 ps on the outline
+change, inside the specification's 55.6 ps. No register takes a skew buffer in run 19. The outline change's figure is
+the larger because its top's registers spread wider (623.4 to 696.8 ps at SS, against 646.7 to 700.4 ps).
 
-The table was measured on the routed tops of runs 17a (``FLOW=build/top/y``) and 17d (``FLOW=build/top/x3``,
-``TOP_LEVEL=sarnen_cpr_shrunk``) in one single-threaded sta session per corner, reading ``6_final.v``, ``6_final.spef``, the
-corner's Liberty, the register file's view, the partition's views and the functional SDC::
+The table was measured on the routed tops of run 19 (the clean run's build folder, ``FLOW=`` that folder, and
+``TOP_LEVEL=sarnen_cpr_shrunk`` for the outline change) in one single-threaded sta session per corner, reading
+``6_final.v``, ``6_final.spef``, the corner's Liberty, the register file's view, the partition's views and the
+functional SDC::
 
     CORNER=slow sta -no_splash -threads 1 -exit scripts/clock_insertion.tcl
 
 with ``CORNER=typical`` and ``CORNER=fast`` for the other corners, ``FLOW=`` for another build folder than
 ``build/flow`` and ``TOP_LEVEL=sarnen_cpr_shrunk`` for the outline change. The flat analysis of both netlists
-(``make -f checks.mk check-clock-levels``) put the partitions' clk pins at 391.3 to 406.7 ps at SS with the port driver
-included, and their registers within 10.1 ps of the flat mean, on the base (run 17a).
+(``make -f checks.mk check-clock-levels``, run 19) put the partitions' clk pins at 391.3 to 406.7 ps at SS with the port
+driver included and their registers -5.2 to +10.2 ps from the flat mean on the base, and at 380.4 to 410.3 ps and -12.9
+to +17.0 ps on the outline change.
 
 Reset
 -----
@@ -365,27 +369,26 @@ Two parts of the block's timing and power rest on simplified views, and the figu
 What is open
 ------------
 
-The partition, the base top (setup +4.6 ps at SS, hold +11.3 ps at FF, IR 0.91%, port skew 44.5 ps) and the
-outline-change revision (setup +2.0 ps, hold +8.5 ps, IR 1.07%, port skew 54.4 ps) pass sign-off from a clean checkout
-(run 18) and under the release bars. Each open item is listed in ``signoff/pending`` with its figure:
+The partition, the base top (setup +12.0 ps at SS, hold +7.0 ps at FF, IR 0.91%, port skew 32.2 ps) and the
+outline-change revision (setup +6.9 ps, hold +15.8 ps, IR 1.07%, port skew 46.7 ps) pass sign-off (run 19), and every
+own check passes on both revisions. ``signoff/pending`` holds one item, and two weaknesses stand beside it:
 
-===================  ==================================================================================================
-item                 figure and cause
-===================  ==================================================================================================
-flat timing          the base misses by 2.3 ps at SS on the configuration input link (``cfg_in_data[6]``) and by 0.9 ps
-                     from ``dm1_ready`` into ``u_sc1``'s FIFO (run 18). The flat session's port-budget reference, the
-                     register nearest the mean of all registers, lies in a partition and its clock arrives 6.9 ps later
-                     at SS late than sign-off's reference at the top, which moves every input budget 6.9 ps later; the
-                     outline change passes
-flat clock levels    the outline change's nine latest configuration input registers, delayed by skew buffers, stand
-                     57.6 ps from the flat mean of all registers at SS (limit 55.6 ps); sign-off's port skew against
-                     the top's registers reads 54.4 ps (run 18); the flat mean lies 3.1 ps before the top's own,
-                     because the routed clock reaches ``u_sc0`` and ``u_sc3`` 13.6 ps earlier than in the base
-===================  ==================================================================================================
+====================  =================================================================================================
+item                  figure and cause
+====================  =================================================================================================
+clean run             run 19's clone built the stages up to routing at commit e34ce38 and the rest at 359dfb2, whose
+                      inputs to the earlier stages are the same; ``make signoff`` from an empty clone of 359dfb2 alone
+                      has not run end to end
+flat hold on the      +0.1 ps at FF from ``cfg_id[2]`` into ``u_config.u_input.down_data[32]`` (+0.3 ps in shift),
+base                  against +7.0 ps in sign-off: the flat session's port-budget reference clocks earlier than the
+                      flow's and sign-off's. The chip's own timing of ``cfg_id`` sees the flat figure, so its hold
+                      at that input has no margin left on the block's side
+port-budget           the flow's SDC fixes its reference register after the clock tree, sign-off picks its own on the
+references            final layout, and flat timing a partition register nearest the mean of all registers
+====================  =================================================================================================
 
-The configuration input link's registers take their clock from skew buffers after the ECO (``flow/scripts/skew.tcl``):
-30 registers on nine buffers in the base (the input and output links and six of the combiner's), 12 of the input
-link on four in the outline change. They count among the port registers that the chip balances against; see the clock section for their
-spread. The port budgets and the pin positions are not expected to change. The chip connections every 10 um stand. The
-insertion delays move with any change to the clock tree, so they should be measured again on the final layout of each
-revision with ``scripts/clock_insertion.tcl``.
+No register of either revision takes a skew buffer in run 19. The final step instead gives SLVT cells of the same
+footprint to the gates and buffers on the worst paths (118 cells on the base, 48 on the outline change) and a repeater
+to the ``dm1_ready`` crossing on the base (``flow/scripts/skew.tcl``). The port budgets and the pin positions are not
+expected to change. The chip connections every 10 um stand. The insertion delays move with any change to the clock
+tree, so they should be measured again on the final layout of each revision with ``scripts/clock_insertion.tcl``.

@@ -31,19 +31,19 @@ sarnen_cpr,bench_steady_start_ns,920.2
 sarnen_cpr,bench_symbols_per_cycle,8
 sarnen_cpr,bench_tracking_decision_errors,0
 sarnen_cpr,bench_workload_decision_errors,0
-sarnen_cpr,cell_area_um2,3585.03
+sarnen_cpr,cell_area_um2,3583.87
 sarnen_cpr,core_area_um2,65919
 sarnen_cpr,die_area_um2,67048.3
 sarnen_cpr,excepted_endpoints,8
 sarnen_cpr,exceptions,7
-sarnen_cpr,hold_slack_ns,0.011286
+sarnen_cpr,hold_slack_ns,0.006968
 sarnen_cpr,max_delays_ns,1.111
 sarnen_cpr,period_ns,1.111
-sarnen_cpr,power_mw,175.171
-sarnen_cpr,setup_slack_ns,0.004629
+sarnen_cpr,power_mw,175.144
+sarnen_cpr,setup_slack_ns,0.011998
 sarnen_cpr,synth_cells,21981
 sarnen_cpr,timed_endpoints,10670
-sarnen_cpr,wire_length_um,284159
+sarnen_cpr,wire_length_um,284122
 sarnen_cpr_shrunk,bench_c6_saturated_high,2846
 sarnen_cpr_shrunk,bench_c6_saturated_low,3365
 sarnen_cpr_shrunk,bench_cycles,3141
@@ -54,16 +54,16 @@ sarnen_cpr_shrunk,bench_steady_start_ns,920.2
 sarnen_cpr_shrunk,bench_symbols_per_cycle,8
 sarnen_cpr_shrunk,bench_tracking_decision_errors,0
 sarnen_cpr_shrunk,bench_workload_decision_errors,0
-sarnen_cpr_shrunk,cell_area_um2,3600.5
+sarnen_cpr_shrunk,cell_area_um2,3599.92
 sarnen_cpr_shrunk,core_area_um2,62597.5
 sarnen_cpr_shrunk,die_area_um2,63695.9
 sarnen_cpr_shrunk,excepted_endpoints,8
 sarnen_cpr_shrunk,exceptions,7
-sarnen_cpr_shrunk,hold_slack_ns,0.008509
+sarnen_cpr_shrunk,hold_slack_ns,0.015789
 sarnen_cpr_shrunk,max_delays_ns,1.111
 sarnen_cpr_shrunk,period_ns,1.111
-sarnen_cpr_shrunk,power_mw,174.927
-sarnen_cpr_shrunk,setup_slack_ns,0.002048
+sarnen_cpr_shrunk,power_mw,174.915
+sarnen_cpr_shrunk,setup_slack_ns,0.006909
 sarnen_cpr_shrunk,synth_cells,21981
 sarnen_cpr_shrunk,timed_endpoints,10670
-sarnen_cpr_shrunk,wire_length_um,290193
+sarnen_cpr_shrunk,wire_length_um,290180

@@ -61,4 +61,16 @@ run    level                  J         stage         WNS (ps)  TNS (ps)  hold (
 18x    ``sarnen_cpr``         4         skew step     +8.1      0         +11.3                0                ``16-clean-signoff.rst``
 18x    ``sarnen_cpr``         4         sign-off      +5.6                +11.3                                 ``16-clean-signoff.rst``
 18y    ``sarnen_cpr_shrunk``  8         sign-off      +4.1                +8.5                 0                ``16-clean-signoff.rst``
+19a    ``sarnen_cpr``         7         final step    +10.8     0         +11.3                0                ``17-slvt-swaps-and-crossing.rst``
+19b    ``sarnen_cpr_shrunk``  7         final step    +14.1     0         +9.3                 0                ``17-slvt-swaps-and-crossing.rst``
+19b    ``sarnen_cpr_shrunk``  4         sign-off      +6.9                +14.3                                 ``17-slvt-swaps-and-crossing.rst``
+19c    ``sarnen_cpr``         7         final step    +13.9     0         +7.9                 0                ``17-slvt-swaps-and-crossing.rst``
+19c    ``sarnen_cpr``         4         sign-off      +12.0               +7.0                                  ``17-slvt-swaps-and-crossing.rst``
+19d    ``sarnen_cpr_shrunk``  7         final step    +14.1     0         +9.3                 0                ``17-slvt-swaps-and-crossing.rst``
+19d    ``sarnen_cpr_shrunk``  4         sign-off      +6.9                +15.8                                 ``17-slvt-swaps-and-crossing.rst``
+19e    ``sarnen_cpr``         7         final step    +13.9     0         +7.9                 0                ``17-slvt-swaps-and-crossing.rst``
+19e    ``sarnen_cpr``         4         sign-off      +12.0               +7.0                                  ``17-slvt-swaps-and-crossing.rst``
+19     ``cpr_subcarrier``     14        sign-off      +3.6      0         +6.5       0         0    5,405       ``17-slvt-swaps-and-crossing.rst``
+19     ``sarnen_cpr``         14        sign-off      +12.0     0         +7.0       0         0    51,830      ``17-slvt-swaps-and-crossing.rst``
+19     ``sarnen_cpr_shrunk``  14        sign-off      +6.9      0         +15.8      0         0    51,846      ``17-slvt-swaps-and-crossing.rst``
 =====  =====================  ========  ============  ========  ========  =========  ========  ===  ==========  ===============================
