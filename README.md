@@ -15,6 +15,8 @@ routing at 7 threads; it was then brought to 359dfb2, whose inputs to those stag
 found every stage up to routing up to date by its content hashes and ran the rest (both tops' final stages, the views,
 `signoff` with `--record` on all three configurations, and the own checks). `signoff` gave `SIGNOFF PASS` on the
 partition (28 checks), the base top (29) and the outline change (30), and every own check passes on both revisions.
+Two items stay open (see What is open): `make signoff` has not run from an empty clone of 359dfb2 alone, and the base's
+flat hold at FF passes with no margin (+0.1 ps at `cfg_id[2]`).
 **Release 1.1 is commit 359dfb2** (tag `release-1.1`): `signoff run --release` on run 19's build folder, from a checkout
 of that commit, gave `SIGNOFF PASS` on the partition (29 checks), the base top (30) and the outline change (31);
 key lines in runs/release_*.txt.
