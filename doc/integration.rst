@@ -15,13 +15,15 @@ instance       quadrant      origin (um)          orientation
 ``u_sc3``      south-east    125.376, 5.04        MY
 =============  ============  ===================  ===========
 
-Commit 359dfb2 is signed off: ``make signoff`` in a clean clone (run 19, see the run record "Run 19: faster cells on the
-last paths, a crossing repeater, and the clean run") gave ``SIGNOFF PASS`` on the partition, the base top and the
-outline-change revision, and every own check of the project passes on both revisions. The clone built the partition and
-both tops up to routing at commit e34ce38, whose inputs to those stages are the same, and the final stages, views,
-sign-off and own checks at 359dfb2. ``signoff run --release`` then passed on all three from a checkout of 359dfb2, which is release 1.1. The figures below are run 19's. Release 1.0 (commit 18e0fe5, run
-18) has the same partition and the same tops up to routing; its final step delayed the configuration input link's
-clocks, and two own checks missed by a few picoseconds there.
+Both revisions are signed off from an empty clone of one commit: ``make signoff`` in an empty clone of commit 81c019a
+(run 20, see the run record "Run 20: make signoff from an empty clone of one commit") built everything from the RTL and
+gave ``SIGNOFF PASS`` on the partition, the base top and the outline-change revision, and every own check of the
+project passes on both revisions. Its final layouts are byte for byte those of run 19 (the run record "Run 19: faster
+cells on the last paths, a crossing repeater, and the clean run"), so the figures below, measured on run 19, hold for
+commit 81c019a. Commit 81c019a differs from release 1.1 (commit 359dfb2, on which ``signoff run --release`` passed on
+all three) only in the README. Release 1.0 (commit 18e0fe5, run 18) has the same partition and the same tops up to
+routing; its final step delayed the configuration input link's clocks, and two own checks missed by a few picoseconds
+there.
 
 Revisions
 ---------
@@ -371,14 +373,12 @@ What is open
 
 The partition, the base top (setup +12.0 ps at SS, hold +7.0 ps at FF, IR 0.91%, port skew 32.2 ps) and the
 outline-change revision (setup +6.9 ps, hold +15.8 ps, IR 1.07%, port skew 46.7 ps) pass sign-off (run 19), and every
-own check passes on both revisions. ``signoff/pending`` holds one item, and two weaknesses stand beside it:
+own check passes on both revisions; run 20 repeated these figures from an empty clone of commit 81c019a.
+``signoff/pending`` is empty, and two weaknesses stand open:
 
 ====================  =================================================================================================
 item                  figure and cause
 ====================  =================================================================================================
-clean run             run 19's clone built the stages up to routing at commit e34ce38 and the rest at 359dfb2, whose
-                      inputs to the earlier stages are the same; ``make signoff`` from an empty clone of 359dfb2 alone
-                      has not run end to end
 flat hold on the      +0.1 ps at FF from ``cfg_id[2]`` into ``u_config.u_input.down_data[32]`` (+0.3 ps in shift),
 base                  against +7.0 ps in sign-off: the flat session's port-budget reference clocks earlier than the
                       flow's and sign-off's. The chip's own timing of ``cfg_id`` sees the flat figure, so its hold

@@ -7,9 +7,9 @@ placed views and are estimates. Overflow is the global router's total. DRC is th
 (sign-off's own DRC is in the run records). Runs 07a and 07b are sign-off's figures on the routed, extracted partition; their
 hold column is the worst of both modes.
 
-=====  =====================  ========  ============  ========  ========  =========  ========  ===  ==========  ===============================
+=====  =====================  ========  ============  ========  ========  =========  ========  ===  ==========  ====================================
 run    level                  J         stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)  record
-=====  =====================  ========  ============  ========  ========  =========  ========  ===  ==========  ===============================
+=====  =====================  ========  ============  ========  ========  =========  ========  ===  ==========  ====================================
 01     ``cpr_subcarrier``     8, 9, 10  synthesis                                                   5,443       ``01-jones-width.rst``
 02a    ``cpr_subcarrier``     9         placed        +2.0      0                                   5,958       ``02-threshold-voltages.rst``
 02b    ``cpr_subcarrier``     9         placed        -0.8      -1.1                                5,976       ``02-threshold-voltages.rst``
@@ -73,4 +73,10 @@ run    level                  J         stage         WNS (ps)  TNS (ps)  hold (
 19     ``cpr_subcarrier``     14        sign-off      +3.6      0         +6.5       0         0    5,405       ``17-slvt-swaps-and-crossing.rst``
 19     ``sarnen_cpr``         14        sign-off      +12.0     0         +7.0       0         0    51,830      ``17-slvt-swaps-and-crossing.rst``
 19     ``sarnen_cpr_shrunk``  14        sign-off      +6.9      0         +15.8      0         0    51,846      ``17-slvt-swaps-and-crossing.rst``
-=====  =====================  ========  ============  ========  ========  =========  ========  ===  ==========  ===============================
+20     ``cpr_subcarrier``     7         ECO           +3.6      0         +6.5                 0                ``18-clean-signoff-one-commit.rst``
+20     ``sarnen_cpr``         7         ECO           -15.3     -27.7     +7.9                 0                ``18-clean-signoff-one-commit.rst``
+20     ``sarnen_cpr_shrunk``  7         ECO           -4.0      -4.2      +9.3                 0                ``18-clean-signoff-one-commit.rst``
+20     ``cpr_subcarrier``     14        sign-off      +3.6      0         +6.5       0         0    5,405       ``18-clean-signoff-one-commit.rst``
+20     ``sarnen_cpr``         14        sign-off      +12.0     0         +7.0       0         0    51,830      ``18-clean-signoff-one-commit.rst``
+20     ``sarnen_cpr_shrunk``  14        sign-off      +6.9      0         +15.8      0         0    51,846      ``18-clean-signoff-one-commit.rst``
+=====  =====================  ========  ============  ========  ========  =========  ========  ===  ==========  ====================================

@@ -7,16 +7,14 @@ decision-directed products, and removes it before the demapper. It moves eight d
 `u_sc3`) and twelve 128 x 64 register files. It comes in two revisions: the base, and the outline change
 (`sarnen_cpr_shrunk`), whose north edge lies 14.04 um lower for the FEC decoder beside it.
 
-**Run 19 signs off both revisions against sign-off and against every own check.** Commit 359dfb2 changes only the last
-step of the final stage (`flow/scripts/skew.tcl`: the worst paths' gates and buffers take SLVT cells of the same footprint,
-and a repeater goes on the `dm1_ready` crossing; runs/17-slvt-swaps-and-crossing.rst). Run 19 is `make signoff
-NUM_CORES=7` in a clean clone: the clone was made at commit e34ce38 and built the partition, its views and both tops up to
-routing at 7 threads; it was then brought to 359dfb2, whose inputs to those stages are the same, and `make signoff`
-found every stage up to routing up to date by its content hashes and ran the rest (both tops' final stages, the views,
-`signoff` with `--record` on all three configurations, and the own checks). `signoff` gave `SIGNOFF PASS` on the
-partition (28 checks), the base top (29) and the outline change (30), and every own check passes on both revisions.
-Two items stay open (see What is open): `make signoff` has not run from an empty clone of 359dfb2 alone, and the base's
-flat hold at FF passes with no margin (+0.1 ps at `cfg_id[2]`).
+**Both revisions are signed off, from an empty clone of one commit.** Run 20 is `SIGNOFF_JOBS=14 make signoff
+NUM_CORES=7` in an empty clone of commit 81c019a with an empty `HOME`, end to end with no step run by hand (02:27 to
+06:37 UTC, runs/18-clean-signoff-one-commit.rst): it built the partition, its views, both tops and both revisions'
+hand-off views, and `signoff` with `--record` gave `SIGNOFF PASS` on the partition (28 checks), the base top (29) and
+the outline change (30); every own check passes on both revisions. Its final layouts are byte for byte those of run 19
+(runs/17-slvt-swaps-and-crossing.rst), so run 19's figures below are also commit 81c019a's. Commit 81c019a differs from
+359dfb2 (release 1.1) only in this README. One weakness is worth naming here: the base's flat hold at FF passes with no
+margin (+0.1 ps at `cfg_id[2]`; see What is open).
 **Release 1.1 is commit 359dfb2** (tag `release-1.1`): `signoff run --release` on run 19's build folder, from a checkout
 of that commit, gave `SIGNOFF PASS` on the partition (29 checks), the base top (30) and the outline change (31);
 key lines in runs/release_*.txt.
@@ -44,7 +42,8 @@ FIFO's count compare, so the FIFO now forms its next count and almost-full flag 
 
 Figures of both revisions, from the run and commit named in the last column. Run 19 is the clean-clone `make signoff`
 of commit 359dfb2 (runs/17-slvt-swaps-and-crossing.rst); its final layouts equal those of the trial copies 19e (base) and
-19d (outline change). Run 18 is release 1.0's (commit 18e0fe5), whose partition and tops up to routing run 19 repeats.
+19d (outline change), and run 20, `make signoff` from an empty clone of commit 81c019a, rebuilt them byte for byte and
+gave the same sign-off figures (runs/18-clean-signoff-one-commit.rst). Run 18 is release 1.0's (commit 18e0fe5).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -86,11 +85,8 @@ typical-only model and are estimates.
 
 ## What is open
 
-`signoff/pending` lists what is not met (the first item). The others are weaknesses seen and left open:
+`signoff/pending` is empty: nothing that sign-off judges is unmet. These weaknesses are seen and left open:
 
-- Run 19's clean clone built the stages up to routing at commit e34ce38 and the rest at 359dfb2, whose inputs to the
-  earlier stages are the same (the stage hashes found them up to date). `make signoff` from an empty clone of one commit
-  has not run end to end on 359dfb2; it takes about four hours at 7 threads.
 - The base's flat hold at FF passes with no margin: +0.1 ps from `cfg_id[2]` into `u_config.u_input.down_data[32]`
   (+0.3 ps in shift), where sign-off reads +7.0 ps. Its data path is that of run 18 (+4.5 ps there); the register's clock
   came 3.0 ps later once no skew buffer took registers off its leaf. The ECO's 25 ps of hold margin is judged against
