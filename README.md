@@ -155,6 +155,6 @@ the partitions where they stand) and `--only lock,design,bench` on the partition
 with its checks (unconstrained endpoints, constraints that match nothing, supplies, floorplan targets, a pin on the wrong
 edge that the floorplan check must catch) and `signoff run --early` on both levels; then the four-state reset check, the
 loop latency, the partition's scan shift simulation, and each own check on its bad input. It ends with a line
-`N passed, N failed`. On a clean clone with an empty `HOME` it took about 12 minutes (8 passed, 0 failed, commit 359dfb2), most of it the
+`N passed, N failed`. On a clean clone with an empty `HOME` it took about 12 minutes (8 passed, 0 failed, commit 0413b77), most of it the
 partition's synthesis and placement on 8 threads beside the mutant runs on 6. The views' M7 check runs on its two bad
 abstracts there too (`make views-selftest`).
