@@ -228,7 +228,7 @@ ci:
 ci-flow:
 	scripts/ci_flow.sh
 
-# whole sign-off of both levels from final layouts
+# whole sign-off of both levels and the three top revisions from final layouts
 # The command's reports go to build/signoff/ and their key lines to runs/. The
 # base and the shrunk top are built side by side from the base's placement,
 # each on NUM_CORES threads (7 on this machine's 15 cores), by one make so that
@@ -239,6 +239,7 @@ signoff:
 	$(MAKE) place-sarnen_cpr ABSTRACT_SOURCE=6_final BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 	$(MAKE) -j 2 $(BUILD)/sarnen_cpr/stamps/final.done $(BUILD)/sarnen_cpr_shrunk/stamps/final.done \
 	  ABSTRACT_SOURCE=6_final BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
+	$(MAKE) snapshot ABSTRACT_SOURCE=6_final BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 	$(MAKE) views BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 	scripts/signoff_all.sh $(BUILD)
 
@@ -248,6 +249,10 @@ clean-flow:
 FORCE:
 
 include eco/shrink.mk
+
+# tapeout revision, the snapshot ECO on the outline change
+include eco/snapshot.mk
+include eco/snapshot_eco.mk
 
 # hand-off views of both revisions
 include views.mk

@@ -21,11 +21,18 @@ level_folder_sarnen_cpr = $(TOP_LEVEL)
 
 checks: check-reset-x check-loop $(addprefix check-scan-,$(CHECK_LEVELS))
 
+# RTL checks read design.json, or with CHECK_DESIGN=eco/snapshot/design.json
+# the tapeout revision's patched RTL (after make snapshot-src).
+CHECK_DESIGN ?= design.json
+CHECK_WORK_SUFFIX = $(if $(filter design.json,$(CHECK_DESIGN)),,_$(basename $(notdir $(patsubst %/design.json,%,$(CHECK_DESIGN)))))
+
 check-reset-x:
-	$(PYTHON) scripts/check_reset_x.py --flow-home $(FLOW_HOME)
+	$(PYTHON) scripts/check_reset_x.py --flow-home $(FLOW_HOME) --design $(CHECK_DESIGN) \
+	  --work build/checks/reset_x$(CHECK_WORK_SUFFIX)
 
 check-loop:
-	$(PYTHON) scripts/check_loop_latency.py --flow-home $(FLOW_HOME)
+	$(PYTHON) scripts/check_loop_latency.py --flow-home $(FLOW_HOME) --design $(CHECK_DESIGN) \
+	  --work build/checks/loop$(CHECK_WORK_SUFFIX)
 
 # The same count on the placed netlists of both levels, or on the final ones
 # with SCAN_STAGE=6_final.

@@ -27,6 +27,7 @@ check-ir-sum:
 # and M7 straps: scripts/power_sources.py rewrites them.
 top_settings_sarnen_cpr = flow/sarnen_cpr.mk
 top_settings_sarnen_cpr_shrunk = eco/sarnen_cpr_shrunk.mk
+top_settings_sarnen_cpr_snapshot = eco/sarnen_cpr_shrunk.mk
 
 check-power-sources:
 	$(PYTHON) scripts/power_sources.py --mk $(top_settings_$(TOP_LEVEL)) --config signoff/$(TOP_LEVEL).toml --check
@@ -95,3 +96,21 @@ check-pins-shrunk-selftest:
 	  grep -E '^ERROR  ' $(PINS_SELFTEST)/absent.log; \
 	  if [ $$status -ne 2 ]; then echo "check-pins-shrunk-selftest: exit $$status, not 2, without a database"; exit 1; fi
 	@echo "check-pins-shrunk-selftest: the pin comparison missed every bad input"
+
+# The tapeout revision keeps every pin of the outline change exactly.
+snapshot_odb = $(FINAL_FLOW)/sarnen_cpr_snapshot/results/asap7/sarnen_cpr/base/6_final.odb
+
+.PHONY: check-pins-snapshot check-pins-snapshot-selftest
+check-pins-snapshot:
+	BASE_INPUT=$(shrunk_odb) SHRUNK_INPUT=$(snapshot_odb) NORTH_SHIFT=0 $(openroad_run) scripts/check_pins_shrunk.tcl
+
+# Judged against the base, whose north edge lies 14.04 um higher, the same
+# comparison must miss.
+check-pins-snapshot-selftest:
+	@mkdir -p $(PINS_SELFTEST)
+	@status=0; BASE_INPUT=$(call final_odb,sarnen_cpr) SHRUNK_INPUT=$(snapshot_odb) NORTH_SHIFT=0 \
+	  $(openroad_run) scripts/check_pins_shrunk.tcl > $(PINS_SELFTEST)/snapshot_on_base.log 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|ERROR)  ' $(PINS_SELFTEST)/snapshot_on_base.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL  north edge 0 um lower' $(PINS_SELFTEST)/snapshot_on_base.log; then \
+	    echo "check-pins-snapshot-selftest: exit $$status without a miss of the north edge"; exit 1; fi
+	@echo "check-pins-snapshot-selftest: the exact comparison missed the base's outline"

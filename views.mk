@@ -7,8 +7,10 @@ VIEWS_CORES ?= 1
 VIEWS_RUN ?=
 VIEWS_LEVEL_base = sarnen_cpr
 VIEWS_LEVEL_shrunk = sarnen_cpr_shrunk
+VIEWS_LEVEL_tapeout = sarnen_cpr_snapshot
 VIEWS_CONFIG_base ?= flow/sarnen_cpr.mk
 VIEWS_CONFIG_shrunk ?= eco/sarnen_cpr_shrunk.mk
+VIEWS_CONFIG_tapeout ?= eco/sarnen_cpr_shrunk.mk
 views_results = $(BUILD)/$(VIEWS_LEVEL_$(1))/results/asap7/sarnen_cpr/base
 
 # One OpenROAD session on a revision's final layout in the top's flow
@@ -20,12 +22,14 @@ views_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(abspath $(VIEWS_OUT)/$(1)/logs) VIEWS_DIR=$(abspath $(VIEWS_OUT)/$(1)) \
   RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=$(2) $(3) run
 
-.PHONY: views views-base views-shrunk views-selftest
-views: views-base views-shrunk
+# The tapeout set is the snapshot ECO's layout, on the outline change's
+# outline and pins.
+.PHONY: views views-base views-shrunk views-tapeout views-selftest
+views: views-base views-shrunk views-tapeout
 
 # The three Liberty corners each take a session of their own: with several
 # corners loaded, every model gets the slow clock-to-output.
-views-base views-shrunk: views-%:
+views-base views-shrunk views-tapeout: views-%:
 	@test -n "$(VIEWS_OUT)"
 	@test -f $(call views_results,$*)/6_final.odb || \
 	  { echo "views-$*: no final layout in $(call views_results,$*)"; exit 1; }

@@ -123,6 +123,10 @@ nothing.
 * A claimed write stores its data words in ADDR, ADDR+1 and so on, in order. The address wraps at 255.
 * A claimed read request is answered on ``cfg_out`` by a reply packet with ``ID`` = ``cfg_id``, TYPE 2, the request's COUNT and
   ADDR, followed by the COUNT register values.
+* A reply word carries the register's value from just before the edge at which the word enters the block's output buffer. With
+  the link free, the first word takes it at the second clock edge after the request's header was transferred on ``cfg_in``, and
+  each later word one edge after the one before. A written data word is stored at the first edge after its transfer on a free
+  link.
 * Packets leave ``cfg_out`` whole and in the order of the requests that caused them: a reply leaves before any packet that arrives
   after its read request, and after every packet that arrived before it. A read reply and a forwarded packet are never interleaved.
   While the block sends a reply, it holds ``cfg_in_ready`` at 0.
@@ -134,25 +138,34 @@ nothing.
 Registers
 ---------
 
-=======  ===============  ====  ========  ============================================================================
-address  name             type  reset     fields
-=======  ===============  ====  ========  ============================================================================
-0x00     ``CTRL``         RW    0         [0] ``ENABLE`` deskew enable; [1] ``RESTART`` write 1 to request a restart,
-                                          reads 0
-0x01     ``WINDOW``       RW    3         [2:0] window code k, window W = 16(k+1) symbols
-0x02     ``SLICER``       RW    64        [7:0] slicer level L on the output scale
-0x03     ``GAIN_STEP``    RW    4         [7:0] gain step
-0x04     ``DISCARD0``     RW    0         [6:0] words dropped from lane 0 after ``ENABLE`` rises
-0x05     ``DISCARD1``     RW    0         [6:0] the same for lane 1
-0x06     ``DISCARD2``     RW    0         [6:0] the same for lane 2
-0x07     ``DISCARD3``     RW    0         [6:0] the same for lane 3
-0x08     ``STATUS``       RO    0         [0] deskew enabled; [1] restart pending; [2] estimate live
-0x09     ``ACTIVE``       RO    see text  [2:0] window code in use; [15:8] slicer level in use; [23:16] gain step in use
-0x0A     ``GAIN``         RO    G0(3)     [11:0] gain G
-0x0B     ``ADV_COUNT``    RO    0         [31:0] advances since reset, wrapping
-0x0C     ``RESTART_ADV``  RO    0         [31:0] the number of the advance that applied the last restart
-0x0D     ``WIDTH``        RO    8         [3:0] ``JONES_WIDTH``
-=======  ===============  ====  ========  ============================================================================
+=======  =================  ====  ========  ============================================================================
+address  name               type  reset     fields
+=======  =================  ====  ========  ============================================================================
+0x00     ``CTRL``           RW    0         [0] ``ENABLE`` deskew enable; [1] ``RESTART`` write 1 to request a restart,
+                                            reads 0
+0x01     ``WINDOW``         RW    3         [2:0] window code k, window W = 16(k+1) symbols
+0x02     ``SLICER``         RW    64        [7:0] slicer level L on the output scale
+0x03     ``GAIN_STEP``      RW    4         [7:0] gain step
+0x04     ``DISCARD0``       RW    0         [6:0] words dropped from lane 0 after ``ENABLE`` rises
+0x05     ``DISCARD1``       RW    0         [6:0] the same for lane 1
+0x06     ``DISCARD2``       RW    0         [6:0] the same for lane 2
+0x07     ``DISCARD3``       RW    0         [6:0] the same for lane 3
+0x08     ``STATUS``         RO    0         [0] deskew enabled; [1] restart pending; [2] estimate live;
+                                            [3] ``SNAPSHOT_VALID`` (tapeout revision)
+0x09     ``ACTIVE``         RO    see text  [2:0] window code in use; [15:8] slicer level in use; [23:16] gain step in use
+0x0A     ``GAIN``           RO    G0(3)     [11:0] gain G
+0x0B     ``ADV_COUNT``      RO    0         [31:0] advances since reset, wrapping
+0x0C     ``RESTART_ADV``    RO    0         [31:0] the number of the advance that applied the last restart
+0x0D     ``WIDTH``          RO    8         [3:0] ``JONES_WIDTH``
+0x0E     ``SNAPSHOT``       WO    0         [0] write 1 to take a snapshot of E and ``ADV_COUNT``, reads 0 (tapeout
+                                            revision)
+0x10     ``ESTIMATE11``     RO    0         [15:0] E11 re, [31:16] E11 im of the snapshot (tapeout revision)
+0x11     ``ESTIMATE12``     RO    0         the same for E12 (tapeout revision)
+0x12     ``ESTIMATE21``     RO    0         the same for E21 (tapeout revision)
+0x13     ``ESTIMATE22``     RO    0         the same for E22 (tapeout revision)
+0x14     ``ESTIMATE_ADV``   RO    0         [31:0] the advance n whose estimate E(n) the snapshot holds (tapeout
+                                            revision)
+=======  =================  ====  ========  ============================================================================
 
 Unused bits read 0. Other addresses read 0 and ignore writes. ``ACTIVE`` reads 0x00044003 after reset.
 
@@ -160,6 +173,26 @@ Unused bits read 0. Other addresses read 0 and ignore writes. ``ACTIVE`` reads 0
 into the lane's discard counter while ``ENABLE`` is 0 and counts down from the rising edge of ``ENABLE``. Clearing ``ENABLE`` empties
 the deskew at once and holds every ``eqK_ready`` at 0; words already inside the pipeline stay where they are, since no advance takes
 place without deskew words. Software sets ``ENABLE`` and ``RESTART`` together in one write when it starts traffic.
+
+Estimate snapshot
+~~~~~~~~~~~~~~~~~
+
+The rows marked as the tapeout revision's exist from release 1.2 on, in the revision built as an ECO of the outline change
+(``sarnen_cpr_snapshot``). In the base revision and in release 1.1 a write to 0x0E does nothing, and ``STATUS[3]`` and 0x10 to 0x14
+read 0.
+
+A link monitor reads the polarization state through a snapshot. A write of ``SNAPSHOT`` with bit 0 set copies the eight coefficients
+of the estimate register E and ``ADV_COUNT`` into ``ESTIMATE11`` to ``ESTIMATE22`` and ``ESTIMATE_ADV``. The copy is taken on the
+clock edge at which the block stores the write's data word, which is the edge at which a write of ``CTRL`` would take effect. With
+the input buffer empty, that is the first edge after the word's transfer on ``cfg_in``. The copy holds the values that E and
+``ADV_COUNT`` had just before that edge, so an advance on the same edge is not included. Since E only changes at advances, the
+snapshot is always one advance's estimate: with n read from ``ESTIMATE_ADV``, ``ESTIMATE11`` to ``ESTIMATE22`` hold E(n) exactly
+(see Numbering). Each coefficient is sign-extended from ``JONES_WIDTH`` bits to 16 bits.
+
+``STATUS[3]`` is set by the first snapshot after reset and stays set until the next reset. A restart changes neither the copy nor
+``STATUS[3]``, and a snapshot never disturbs the deskew, the restart or any other register, so a monitor never writes ``CTRL``.
+Software that needs consecutive snapshots reads 0x10 to 0x14 in one read packet: ``cfg_in_ready`` is 0 while the reply leaves, so
+no snapshot can land between the words of one reply.
 
 Advances and restart
 --------------------
@@ -330,4 +363,14 @@ restart while the core is stalled                      pending until the next ad
 two restart requests before one is applied             they merge into one restart
 ``ENABLE`` cleared while words are in flight           the deskew empties, the pipeline holds; set ``ENABLE`` and
                                                        ``RESTART`` together to start again
+a snapshot and a restart in the same cycle or in one   the snapshot holds the estimate before the restart is applied, and
+packet (tapeout revision)                              keeps it, ``ESTIMATE_ADV`` and ``STATUS[3]`` afterwards
+a snapshot while the core is stalled (tapeout          E and ``ADV_COUNT`` are held, so the snapshot equals them
+revision)
+a snapshot before the estimate is live (tapeout        the snapshot holds the seed and its advance number
+revision)
+two snapshots back to back (tapeout revision)          each is taken on its own edge; the later one is read
+a read of 0x10 to 0x14 in one packet (tapeout          every word comes from one snapshot
+revision)
+reset during any of these (tapeout revision)           the snapshot, ``ESTIMATE_ADV`` and ``STATUS[3]`` read 0
 =====================================================  ====================================================================

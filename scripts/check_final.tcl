@@ -6,11 +6,13 @@ set project [file normalize [file dirname [info script]]/..]
 
 # design and outline of each level folder
 # The shrunk revision of the top keeps the design sarnen_cpr, and its north
-# edge lies 14.04 um (5% of the base's height) further south.
+# edge lies 14.04 um (5% of the base's height) further south. The tapeout
+# revision is an ECO on the shrunk one's layout.
 set levels {
   cpr_subcarrier {design cpr_subcarrier}
   sarnen_cpr {design sarnen_cpr die {238.776 280.8}}
   sarnen_cpr_shrunk {design sarnen_cpr die {238.776 266.76}}
+  sarnen_cpr_snapshot {design sarnen_cpr die {238.776 266.76}}
 }
 
 if {[catch {

@@ -217,6 +217,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("files", nargs="*", help="RTL files; default: design.json's")
     parser.add_argument("--top", help="default: design.json's")
+    parser.add_argument("--design", default="design.json", help="design description naming the RTL")
     parser.add_argument("--netlist", action="append", help="gate netlist instead of RTL; repeat for each level")
     parser.add_argument("--estimate", default=ESTIMATE, help="regex naming the estimate register E")
     parser.add_argument("--through", default=STAGE_ONE, help="regex naming a register the loop must pass")
@@ -227,7 +228,7 @@ def main():
     arguments = parser.parse_args()
 
     if not arguments.files and not arguments.netlist:
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads((ROOT / arguments.design).read_text())
         arguments.files = [str(ROOT / name) for name in design["files"]]
         arguments.top = arguments.top or design["top"]
     if not arguments.top:

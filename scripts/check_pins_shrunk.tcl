@@ -70,6 +70,10 @@ if {[catch {
     [format "base %.3f %.3f %.3f, shrunk %.3f %.3f %.3f um" {*}[lmap value \
       [list $base_left $base_bottom $base_right $shrunk_left $shrunk_bottom $shrunk_right] {expr {$value * $um}}]]
   puts [format "info  north edge %.3f um lower" [expr {$shift * $um}]]
+  if {[info exists ::env(NORTH_SHIFT)]} {
+    verdict [expr {abs($shift * $um - $::env(NORTH_SHIFT)) < 0.0005}] "north edge $::env(NORTH_SHIFT) um lower" \
+      [format "%.3f um lower" [expr {$shift * $um}]]
+  }
 
   # names
   set missing [lmap name [dict keys $base_pins] {if {[dict exists $shrunk_pins $name]} continue; set name}]

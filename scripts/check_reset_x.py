@@ -113,8 +113,8 @@ def kit_models(flow_home):
     return sorted(set(found.values()))
 
 
-def rtl_sources(work, patch):
-    design = json.loads((ROOT / "design.json").read_text())
+def rtl_sources(work, patch, design_file):
+    design = json.loads((ROOT / design_file).read_text())
     files = list(design["files"]) + ["rtl/macros/fakeregfile_128x64.sv"]
     if patch is None:
         return design, [ROOT / name for name in files]
@@ -214,6 +214,7 @@ def run(command, timeout, what):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patch", help="apply this patch to a scratch copy of the RTL first")
+    parser.add_argument("--design", default="design.json", help="design description naming the RTL")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--work", default=str(ROOT / "build/checks/reset_x"))
     parser.add_argument("--timeout", type=int, default=300)
@@ -221,7 +222,7 @@ def main():
 
     work = Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    design, sources = rtl_sources(work, arguments.patch)
+    design, sources = rtl_sources(work, arguments.patch, arguments.design)
     models = kit_models(arguments.flow_home)
     clock = next((entry for entry in design["clocks"] if entry["port"] == "clk"), None)
     if clock is None:

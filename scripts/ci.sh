@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# The test command: model tests, sign-off's function checks, the partition's flow through placement and the own checks
+# The test command: model tests, sign-off's function checks of the top, the partition and the tapeout revision, the
+# partition's flow through placement and the own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -25,15 +26,26 @@ step() {
 }
 
 # The function checks run beside the partition's placement, on their own cores.
+# The tapeout revision's run on its patched copy, which make writes, takes the
+# placement's cores once that has ended.
 function_checks() {
   signoff run signoff/sarnen_cpr.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_top &&
     signoff run signoff/cpr_subcarrier.toml --only lock,design,bench -j 6 --out build/ci/signoff_partition
 }
 
+snapshot_checks() {
+  make --no-print-directory snapshot-src &&
+    signoff run signoff/sarnen_cpr_snapshot.toml --only lock,design,bench,coverage,mutants -j 8 \
+      --out build/ci/signoff_snapshot
+}
+
 step model python3 -m unittest discover -s model -p 'test_*.py'
+step snapshot-model make --no-print-directory snapshot-model-test
 function_checks > build/ci/function.log 2>&1 &
 function_pid=$!
 step flow env NUM_CORES=8 scripts/ci_flow.sh
+step snapshot-function snapshot_checks
+grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|fail |error ' build/ci/snapshot-function.log
 status=0
 wait $function_pid || status=$?
 if [ $status -eq 0 ]; then
@@ -47,6 +59,8 @@ grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|fail |error ' build/ci/function.log
 
 step reset-x make -f checks.mk check-reset-x
 step loop make -f checks.mk check-loop
+step snapshot-reset-x make -f checks.mk check-reset-x CHECK_DESIGN=eco/snapshot/design.json
+step snapshot-loop make -f checks.mk check-loop CHECK_DESIGN=eco/snapshot/design.json
 step scan-partition make -f checks.mk check-scan-cpr_subcarrier
 step checks-selftest make -f checks.mk check-selftest
 step views-selftest make views-selftest

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of the partition and both revisions of the top, and the own checks on the final layouts of one build folder
+# Sign-off of the partition and the three revisions of the top, and the own checks on the final layouts of one build folder
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,7 +12,7 @@ failures=()
 # The partition runs first and into the command's default folder, because the
 # top's levels check looks for its run in build/signoff/cpr_subcarrier. Only
 # SIGNOFF PASS counts: OPEN means that items on the pending list still fail.
-for config in cpr_subcarrier sarnen_cpr sarnen_cpr_shrunk; do
+for config in cpr_subcarrier sarnen_cpr sarnen_cpr_shrunk sarnen_cpr_snapshot; do
   out=build/signoff/$config
   log=build/signoff/$config.log
   status=0
@@ -30,14 +30,17 @@ done
 
 # own checks
 # Each entry is a revision, then a target of checks.mk with its settings.
-# The partition's checks and those on the RTL hold for both revisions.
+# The partition's checks and those on the RTL hold for the base and the outline
+# change. The tapeout revision's RTL checks read its patched RTL.
 checks=(
   "both check-reset-x"
   "both check-loop"
+  "sarnen_cpr_snapshot check-reset-x CHECK_DESIGN=eco/snapshot/design.json"
+  "sarnen_cpr_snapshot check-loop CHECK_DESIGN=eco/snapshot/design.json"
   "both check-scan-cpr_subcarrier SCAN_STAGE=6_final SCAN_FLOW=$flow"
   "both check-final-cpr_subcarrier FINAL_FLOW=$flow"
 )
-for level in sarnen_cpr sarnen_cpr_shrunk; do
+for level in sarnen_cpr sarnen_cpr_shrunk sarnen_cpr_snapshot; do
   checks+=(
     "$level check-loop-netlist SCAN_STAGE=6_final SCAN_FLOW=$flow TOP_LEVEL=$level"
     "$level check-scan-sarnen_cpr SCAN_STAGE=6_final SCAN_FLOW=$flow TOP_LEVEL=$level"
@@ -51,6 +54,8 @@ done
 checks+=(
   "sarnen_cpr_shrunk check-pins-shrunk FINAL_FLOW=$flow"
   "sarnen_cpr_shrunk check-pins-shrunk-selftest FINAL_FLOW=$flow"
+  "sarnen_cpr_snapshot check-pins-snapshot FINAL_FLOW=$flow"
+  "sarnen_cpr_snapshot check-pins-snapshot-selftest FINAL_FLOW=$flow"
 )
 
 : > runs/own_checks.txt
@@ -78,4 +83,4 @@ if [ ${#failures[@]} -ne 0 ]; then
   printf '  %s\n' "${failures[@]}"
   exit 1
 fi
-echo "signoff_all: PASS, every sign-off run and own check of both revisions passed"
+echo "signoff_all: PASS, every sign-off run and own check of the three revisions passed"
