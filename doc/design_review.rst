@@ -105,3 +105,32 @@ R6     moderate  a restart or reset with the channel rotated by      the acquisi
                  more than about 19 degrees locks the loop to a      stated in the interface document; software        bench ``test=acquire`` stays
                  rotated constellation                               restarts only within it                           within the range
 =====  ========  ==================================================  ================================================  ==============================
+
+Snapshot change
+---------------
+
+The functional change of the tapeout revision (the estimate snapshot, see the interface document, section Estimate snapshot)
+was read against the requirements before it was built. Bench runs are those of the patched bench (eco/snapshot/tb.patch), and
+the faults are those of the revision's sign-off configuration.
+
+=====  ========  ==================================================  ================================================  ==============================
+item   severity  failing case                                        fix                                               covered by
+=====  ========  ==================================================  ================================================  ==============================
+S1     serious   "E as it stands when the write is accepted" allows  ADV_COUNT is copied on the same edge as E, and    every snapshot of every run
+                 E(a-1) or E(a), and in traffic neighbouring         the interface states the edge; the copy is        compared with the reference's
+                 estimates differ, so a late copy passes a bench     exactly E(n) with n from ESTIMATE_ADV             E(n); fault
+                                                                                                                       snapshot_fault_late_copy
+S2     serious   a snapshot bit in CTRL makes a monitor write        SNAPSHOT has an address of its own (0x0E)         bench test=skew: a snapshot
+                 ENABLE, which can set it while the equalizers                                                         between a clear and a set of
+                 retrain and restart the deskew's pairing                                                              ENABLE leaves every eqK_ready
+                                                                                                                       at 0
+S3     moderate  at 100% coverage and 29 of 30 mutants, the 90% and  the revision's configuration raises the line and  sign-off coverage, mutants and
+                 85% bars pass with the new logic untested           branch bars to 100% and lists four faults that    faults (four of four caught)
+                                                                     the bench must catch
+S4     moderate  the closure's whole-design repair would resize and  the ECO repairs only its own cone and holds       sign-off frozen and the ECO
+                 buffer the signed-off configuration link for no     every other cell and net with dont_touch; the     stage's own comparison outside
+                 new cause                                           stage fails if anything outside changes           the cone
+S5     moderate  a register map kept as a patch would leave the      the interface document is edited in place, the    base bench on the base design,
+                 committed document describing the base only         new rows marked as the tapeout revision's         patched bench on the tapeout
+                                                                                                                       revision
+=====  ========  ==================================================  ================================================  ==============================

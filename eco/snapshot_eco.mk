@@ -9,7 +9,6 @@ TAPEOUT_STAMPS = $(TAPEOUT)/stamps
 TAPEOUT_RESULTS = $(TAPEOUT)/results/asap7/sarnen_cpr/base
 TAPEOUT_PATCH = $(TAPEOUT)/patch
 TAPEOUT_DESIGN = eco/snapshot/design.json
-TAPEOUT_CORES ?= $(NUM_CORES)
 
 orfs_snapshot = $(call orfs,sarnen_cpr) DESIGN_CONFIG=$(CURDIR)/eco/sarnen_cpr_shrunk.mk \
   WORK_HOME=$(CURDIR)/$(TAPEOUT) DESIGN_JSON=$(TAPEOUT_DESIGN)
@@ -19,7 +18,7 @@ orfs_patch = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 tapeout_settings = $(1) $(addprefix print-,$(2)) | sed 's|$(CURDIR)/||g; /: *$$/d' > $(TAPEOUT_STAMPS)/$(3).settings
 
 .PHONY: snapshot snapshot-synth snapshot-patch
-snapshot: $(TAPEOUT_STAMPS)/final.done
+snapshot: $(TAPEOUT_STAMPS)/final.done $(TAPEOUT_STAMPS)/synth.done
 snapshot-synth: $(TAPEOUT_STAMPS)/synth.done
 snapshot-patch: $(TAPEOUT_STAMPS)/patch.done
 
@@ -54,11 +53,31 @@ $(TAPEOUT_STAMPS)/patch.done: $(TAPEOUT_STAMPS)/patch.hash
 
 # ECO stage
 # It starts from the outline change's final database and changes nothing of
-# the base's or the outline change's folders.
+# the base's or the outline change's folders. The layout session adds, places
+# and routes the patch, the next one repairs the ECO's cone on extracted
+# parasitics with every other cell and net held, and the last one checks what
+# was kept and writes the results. The patch cells are held to the north band
+# between x = 60 and 180 um, above y = 243 um.
+TAPEOUT_SCRIPTS = eco/snapshot/eco_snapshot.tcl eco/snapshot/eco_snapshot_procs.tcl \
+  eco/snapshot/eco_snapshot_timing.tcl eco/snapshot/eco_snapshot_route.tcl flow/scripts/eco_procs.tcl
+TAPEOUT_BAND = SNAPSHOT_BAND_X_LOW=60 SNAPSHOT_BAND_X_HIGH=180 SNAPSHOT_BAND_Y_LOW=243
+TAPEOUT_TIMING = $(orfs_snapshot) 'CORNERS=slow typical fast' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_sarnen_cpr) \
+  RUN_SCRIPT=$(CURDIR)/eco/snapshot/eco_snapshot_timing.tcl
+define TAPEOUT_RECIPE
+	for suffix in odb sdc spef v; do cp $(SHRUNK_RESULTS)/6_final.$$suffix $(TAPEOUT_RESULTS)/6_snapshot_start.$$suffix; done
+	cp $(SHRUNK_RESULTS)/6_final.sdc $(TAPEOUT_RESULTS)/6_1_fill.sdc
+	$(TAPEOUT_TIMING) SNAPSHOT_STEP=start RUN_LOG_NAME_STEM=6_snapshot_timing_start run
+	$(orfs_snapshot) $(TAPEOUT_BAND) SNAPSHOT_PATCH=$(CURDIR)/$(TAPEOUT_PATCH)/patch.v \
+	  SNAPSHOT_TAPS=$(CURDIR)/eco/snapshot/taps.tsv RUN_SCRIPT=$(CURDIR)/eco/snapshot/eco_snapshot.tcl \
+	  RUN_LOG_NAME_STEM=6_snapshot run
+	$(TAPEOUT_TIMING) SNAPSHOT_STEP=eco RUN_LOG_NAME_STEM=6_snapshot_eco run
+	$(TAPEOUT_TIMING) SNAPSHOT_STEP=final RUN_LOG_NAME_STEM=6_snapshot_final run
+	$(orfs_snapshot) do-6_report elapsed
+endef
 $(TAPEOUT_STAMPS)/final.hash: FORCE $(SHRUNK_STAMPS)/final.hash $(TAPEOUT_STAMPS)/patch.hash
 	@$(call tapeout_settings,$(orfs_snapshot),$(FINAL_VARS),final)
 	@$(stamp) $(TAPEOUT_STAMPS)/final.settings $(SHRUNK_STAMPS)/final.hash $(TAPEOUT_STAMPS)/patch.hash \
-	  eco/snapshot/taps.tsv $(TAPEOUT_SCRIPTS) 'setting:TAPEOUT_CORES=$(TAPEOUT_CORES)'
+	  eco/snapshot/taps.tsv $(TAPEOUT_SCRIPTS) 'setting:$(TAPEOUT_BAND)' 'setting:ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_sarnen_cpr)'
 
 $(TAPEOUT_STAMPS)/final.done: $(TAPEOUT_STAMPS)/final.hash $(SHRUNK_STAMPS)/final.done $(TAPEOUT_STAMPS)/patch.done
 	mkdir -p $(TAPEOUT_RESULTS)

@@ -1,6 +1,8 @@
 # Layout picture of a database for the README and run records
 #   DB=build/.../6_final.odb OUT=$PWD/runs/layout_top.png QT_QPA_PLATFORM=offscreen \
 #     openroad -no_init -exit scripts/layout_picture.tcl
+# PIXELS sets the die's height in the picture (700), and HIGHLIGHT a pattern
+# of instance names drawn in the highlight colour.
 # The picture is drawn in a hidden window, as the flow draws its own.
 if {![info exists ::layout_picture_shown]} {
   read_db $::env(DB)
@@ -25,7 +27,14 @@ if {![info exists ::layout_picture_shown]} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
 
-  # about 700 pixels across the die's height
+  if {[info exists ::env(HIGHLIGHT)]} {
+    select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+  }
+
+  set pixels 700
+  if {[info exists ::env(PIXELS)]} {
+    set pixels $::env(PIXELS)
+  }
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr {$height / 700.0}] $::env(OUT)
+  save_image -resolution [expr {$height / double($pixels)}] $::env(OUT)
 }
