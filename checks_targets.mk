@@ -114,3 +114,17 @@ check-pins-snapshot-selftest:
 	  if [ $$status -ne 1 ] || ! grep -q '^FAIL  north edge 0 um lower' $(PINS_SELFTEST)/snapshot_on_base.log; then \
 	    echo "check-pins-snapshot-selftest: exit $$status without a miss of the north edge"; exit 1; fi
 	@echo "check-pins-snapshot-selftest: the exact comparison missed the base's outline"
+
+# Nothing of the outline change outside the snapshot ECO's cone may change.
+# A report with one start net routed again must miss.
+snapshot_keep_report = $(FINAL_FLOW)/sarnen_cpr_snapshot/reports/asap7/sarnen_cpr/base/snapshot_keep.txt
+
+.PHONY: check-snapshot-keep check-snapshot-keep-selftest
+check-snapshot-keep:
+	$(PYTHON) scripts/check_snapshot_keep.py $(snapshot_keep_report)
+
+check-snapshot-keep-selftest:
+	@$(call expect_status,1,$(PYTHON) scripts/check_snapshot_keep.py tests/cases/snapshot_keep_net_rerouted.txt)
+	@$(call expect_status,2,$(PYTHON) scripts/check_snapshot_keep.py tests/cases/absent_report.txt)
+	@echo "check-snapshot-keep-selftest: the keep check missed its bad inputs"
+

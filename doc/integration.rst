@@ -28,9 +28,14 @@ there.
 Revisions
 ---------
 
-We deliver two revisions. The base revision serves the chip's current trial floorplan, and the outline-change revision is the
-one for tapeout. In the second one the north edge moves south by 14.04 um (52 rows of 0.27 um), which is 5% of the die height,
-and all of it comes out of the north band. The band keeps 35.64 um, enough for the upright register files (33.6 um high).
+We deliver three revisions. The base revision serves the chip's current trial floorplan. In the outline-change revision the
+north edge moves south by 14.04 um (52 rows of 0.27 um), which is 5% of the die height, and all of it comes out of the north
+band. The band keeps 35.64 um, enough for the upright register files (33.6 um high). The tapeout revision
+(``sarnen_cpr_snapshot``) is the outline change with one functional ECO, the estimate snapshot: ``SNAPSHOT`` at 0x0E,
+``ESTIMATE11`` to ``ESTIMATE_ADV`` at 0x10 to 0x14 and ``STATUS[3]`` (interface document, section Estimate snapshot). Only the
+tapeout revision has them. In the base and the outline change, as in release 1.1, a write to 0x0E does nothing and those
+registers read 0. The tapeout revision keeps the outline change's die, pins, partitions and power grid exactly, so its
+views drop into the same place in the chip.
 
 =========================  ==============================  ==============================================
 item                       base                            outline change

@@ -63,6 +63,7 @@ step snapshot-reset-x make -f checks.mk check-reset-x CHECK_DESIGN=eco/snapshot/
 step snapshot-loop make -f checks.mk check-loop CHECK_DESIGN=eco/snapshot/design.json
 step scan-partition make -f checks.mk check-scan-cpr_subcarrier
 step checks-selftest make -f checks.mk check-selftest
+step snapshot-keep-selftest make -f checks.mk check-snapshot-keep-selftest
 step views-selftest make views-selftest
 
 echo "$passed passed, $failed failed"

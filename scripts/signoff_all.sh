@@ -56,6 +56,8 @@ checks+=(
   "sarnen_cpr_shrunk check-pins-shrunk-selftest FINAL_FLOW=$flow"
   "sarnen_cpr_snapshot check-pins-snapshot FINAL_FLOW=$flow"
   "sarnen_cpr_snapshot check-pins-snapshot-selftest FINAL_FLOW=$flow"
+  "sarnen_cpr_snapshot check-snapshot-keep FINAL_FLOW=$flow"
+  "sarnen_cpr_snapshot check-snapshot-keep-selftest"
 )
 
 : > runs/own_checks.txt

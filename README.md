@@ -114,7 +114,7 @@ typical-only model and are estimates.
 | `model/` | the Python reference model, its stimulus and vector generators, and the model's unit tests |
 | `tb/` | the self-checking top-level testbench and its SystemVerilog reference |
 | `flow/` | ORFS settings per level, the project's Tcl hooks (floorplan, pins, macros, power grid, scan, clock root, fences, repair) and the constraints by level and mode |
-| `eco/` | the outline-change revision: the shrink script on the base's placed database, its flow settings and make stages |
+| `eco/` | the outline-change revision (the shrink script on the base's placed database, its flow settings and make stages) and, in `eco/snapshot/`, the tapeout revision's snapshot ECO: the new module, the RTL, model and bench patches, the gate-level patch module with its tap map, and the ECO stage's scripts |
 | `signoff/` | the sign-off configuration per level and for the shrunk top, the locked limits and the pending list |
 | `scripts/` | the project's own checks and small flow scripts |
 | `tests/cases/` | inputs that the project writes (model vectors, bad inputs for the own checks) |
@@ -135,12 +135,17 @@ KLayout, GNU make and Python 3 with NumPy. `.ci/run` installs the Debian and Pyt
 | `make final-cpr_subcarrier`, `make final-sarnen_cpr` | a level to GDS |
 | `make abstract ABSTRACT_SOURCE=6_final` | the partition's LEF and one Liberty view per corner, each in its own session |
 | `make shrunk` | the outline-change revision: an ECO from the base's placed database to its own GDS in `build/flow/sarnen_cpr_shrunk` |
-| `make views` | the hand-off views of both revisions (GDS, LEF with the chip's M7 tracks open, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) in `build/flow/views/base` and `build/flow/views/shrunk`; `make views-base` or `make views-shrunk` builds one |
-| `make signoff` | partition, base top and shrunk top to GDS, the views, `signoff run --record` on all three configurations, the own checks of both revisions and the pin comparison, key lines into `runs/`; it fails unless every level says `SIGNOFF PASS` and every own check passes |
+| `make snapshot-src` | the tapeout revision's sources: `rtl/`, `model/`, `tb/` and `tests/cases/` copied to `build/snapshot/src` with the patches of `eco/snapshot/` applied; `make snapshot-model-test` runs the model's tests there |
+| `make snapshot` | the tapeout revision: the patched RTL synthesized as the equivalence reference, the patch module synthesized, and the ECO stage on the outline change's final database, to its own GDS in `build/flow/sarnen_cpr_snapshot` |
+| `make views` | the hand-off views of the three revisions (GDS, LEF with the chip's M7 tracks open, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) in `build/flow/views/base`, `build/flow/views/shrunk` and `build/flow/views/tapeout`; `make views-base`, `make views-shrunk` or `make views-tapeout` builds one |
+| `make signoff` | partition, base top, shrunk top and the tapeout revision to GDS, the views, `signoff run --record` on all four configurations, the own checks of the three revisions and the pin comparisons, key lines into `runs/`; it fails unless every level says `SIGNOFF PASS` and every own check passes |
 | `make checks` | the own checks: four-state reset, loop latency, scan shift on both levels |
 | `make -f checks.mk check-flat-timing check-clock-levels FLAT_FLOW=PATH` | flat timing of both final netlists with each copy's SPEF, both modes at SS and FF; clock arrivals across the levels; `TOP_LEVEL=sarnen_cpr_shrunk` judges the shrunk revision, here and in the other final-layout checks |
 | `make -f checks.mk flat-reference-func-slow FLAT_FLOW=PATH FLAT_PINS='PIN ...'` | a diagnosis, no check: the register that the SDC takes as the port budgets' reference in the flat session, with its early and late clock arrival beside the named pins (also the other modes and corners) |
 | `make -f checks.mk check-pins-shrunk FINAL_FLOW=PATH` | the shrunk top's pins against the base's (west, east and south exactly, north in order and x) |
+| `make -f checks.mk check-pins-snapshot FINAL_FLOW=PATH` | the tapeout revision's pins against the outline change's, every pin and edge exactly |
+| `make -f checks.mk check-snapshot-keep FINAL_FLOW=PATH` | the ECO stage's report of start cells and nets outside the ECO's cone that changed; it fails on any |
+| `make -f checks.mk check-reset-x check-loop CHECK_DESIGN=eco/snapshot/design.json` | the RTL checks on the tapeout revision's patched RTL |
 | `make -f checks.mk check-final-sarnen_cpr FINAL_FLOW=PATH` | utilization, SLVT share, pins and free M7 tracks on a final layout (also `check-final-cpr_subcarrier`) |
 | `make -f checks.mk check-ir-sum` | both levels' drops from their sign-off reports, added per rail |
 | `python3 -m unittest discover -s model -p 'test_*.py'` | the model's tests |
