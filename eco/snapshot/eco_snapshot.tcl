@@ -258,29 +258,62 @@ for {set pass 0} {$pass < 20} {incr pass} {
   }
   set places $next
 }
-# The patch cells stay in the north band beside cpr_config. Where the spine
-# meets the band, the combiner's coefficient registers and the spine's wires
-# leave no room: with the cells drawn there by the estimate taps, 305 of the
-# router's 492 markers lay in one 10 um square (x 120 to 130 um, y 230 to
-# 240 um), and detailed routing did not converge.
-set band [list [ord::microns_to_dbu $::env(SNAPSHOT_BAND_X_LOW)] [ord::microns_to_dbu $::env(SNAPSHOT_BAND_Y_LOW)] \
-  [ord::microns_to_dbu $::env(SNAPSHOT_BAND_X_HIGH)]]
+# The patch cells stay in the north band beside cpr_config, spread over its
+# whitespace. Where the spine meets the band, the combiner's coefficient
+# registers and the spine's wires leave no room: with the cells drawn there by
+# the estimate taps, 305 of the router's 492 markers lay in one 10 um square
+# (x 120 to 130 um, y 230 to 240 um), and detailed routing did not converge.
+# Packed at their centroids in the band above it, they left the same knot.
+# So each cell takes the nearest 4 um bin of the band whose fill, the free
+# space of the finished layout, still has room for it in a quarter of its width.
+lassign [list [ord::microns_to_dbu $::env(SNAPSHOT_BAND_X_LOW)] [ord::microns_to_dbu $::env(SNAPSHOT_BAND_Y_LOW)] \
+  [ord::microns_to_dbu $::env(SNAPSHOT_BAND_X_HIGH)]] band_x_low band_y_low band_x_high
 set core [$block getCoreArea]
-foreach inst $patch_cells {
+set bin [ord::microns_to_dbu 4.0]
+set room [dict create]
+foreach inst [$block getInsts] {
+  if {![is_fill $inst]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x >= $band_x_low && $x < $band_x_high && $y >= $band_y_low} {
+    dict incr room [list [expr {$x / $bin}] [expr {$y / $bin}]] [expr {[[$inst getMaster] getWidth] / 4}]
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $patch_cells] {
   set name [$inst getName]
   set place $middle
   if {[dict exists $places [string map {\\[ [ \\] ]} $name]]} {
     set place [dict get $places [string map {\\[ [ \\] ]} $name]]
   }
-  lassign $band band_x_low band_y_low band_x_high
-  set x [expr {min(max([lindex $place 0], $band_x_low), $band_x_high - [[$inst getMaster] getWidth])}]
-  set y [expr {min(max([lindex $place 1], $band_y_low), [$core yMax] - [[$inst getMaster] getHeight])}]
+  lassign $place target_x target_y
+  set width [expr {[[$inst getMaster] getWidth] + 4 * $site_width}]
+  set best ""
+  set best_distance 1e18
+  dict for {key free} $room {
+    if {$free < $width} {
+      continue
+    }
+    lassign $key bin_x bin_y
+    set distance [expr {abs(($bin_x + 0.5) * $bin - $target_x) + abs(($bin_y + 0.5) * $bin - $target_y)}]
+    if {$distance < $best_distance} {
+      set best $key
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1128 "snapshot: no room left in the band for $name"
+  }
+  dict incr room $best [expr {-$width}]
+  lassign $best bin_x bin_y
+  set x [expr {min($bin_x * $bin + $bin / 2, $band_x_high - [[$inst getMaster] getWidth])}]
+  set y [expr {min($bin_y * $bin + $bin / 2, [$core yMax] - [[$inst getMaster] getHeight])}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
 
-# scan enable
-# Each new flop takes the scan-enable net of the nearest scan flop of the top.
+# top flops, for the scan enable
 set new_names [dict create]
 foreach inst [concat $patch_cells $tap_buffers] {
   dict set new_names [$inst getName] 1
@@ -291,23 +324,6 @@ foreach inst [$block getInsts] {
     lappend top_flops $inst
   }
 }
-foreach flop $flops {
-  lassign [$flop getLocation] x y
-  set best ""
-  set best_distance 1e18
-  foreach other $top_flops {
-    lassign [$other getLocation] other_x other_y
-    set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-    if {$distance < $best_distance} {
-      set best $other
-      set best_distance $distance
-    }
-  }
-  set enable [[$best findITerm SE] getNet]
-  [$flop findITerm SE] connect $enable
-  dict set joined [$enable getName] 1
-}
-
 # scan chains of the top
 # Each chain is traced from its scan_in port through buffers and inverters,
 # as the scan shift check traces it.
@@ -455,51 +471,90 @@ close $report
 utl::info FLW 1118 "snapshot: [llength $order] flops stitched into scan chain $chain ([llength $links] flops before,\
   [expr {[llength $links] + [llength $order]}] after), between $predecessor and [pin_name $successor]"
 
-# clock
-# Each new flop joins the nearest ungated leaf of the core clock. A leaf takes
-# at most eight new flops and never more sinks than the fullest ungated leaf
-# of the start layout.
-set leaves [ungated_leaves $block]
-set candidates {}
-set most_sinks 0
-dict for {name ungated} $leaves {
-  if {!$ungated} {
-    continue
+# clock and scan enable
+# The new flops go in groups of twelve along their scan order. Each group has
+# a clock buffer of its own, a copy of the nearest ungated leaf's buffer on
+# that buffer's input net, and a scan-enable buffer on the enable net of the
+# nearest top flop. So every clock and enable net of the start layout takes
+# one new load at most, where whole groups on existing leaves left eight
+# clock pins over the 60 ps slew limit at the typical corner.
+set leaf_drivers {}
+dict for {name ungated} [ungated_leaves $block] {
+  if {$ungated} {
+    lappend leaf_drivers [[net_driver [$block findNet $name]] getInst]
   }
-  set net [$block findNet $name]
-  set sinks [expr {[llength [$net getITerms]] - 1}]
-  set most_sinks [expr {max($most_sinks, $sinks)}]
-  lassign [[[net_driver $net] getInst] getLocation] x y
-  lappend candidates [list $net $x $y $sinks]
 }
-utl::info FLW 1119 "snapshot: [llength $candidates] ungated clock leaves of [dict size $leaves], at most $most_sinks sinks"
-set taken [dict create]
-foreach flop $flops {
-  lassign [$flop getLocation] x y
-  set best ""
+utl::info FLW 1119 "snapshot: [llength $leaf_drivers] ungated clock leaves"
+set enable_master [$db findMaster BUFx2_ASAP7_75t_R]
+set group 0
+for {set first 0} {$first < [llength $order]} {incr first 12} {
+  set members [lrange $order $first [expr {$first + 11}]]
+  set sum_x 0
+  set sum_y 0
+  foreach flop $members {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+
+  set leaf_driver ""
   set best_distance 1e18
-  foreach candidate $candidates {
-    lassign $candidate net leaf_x leaf_y sinks
-    set name [$net getName]
-    set added [expr {[dict exists $taken $name] ? [dict get $taken $name] : 0}]
-    if {$added >= 8 || $sinks + $added >= $most_sinks} {
-      continue
-    }
-    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+  foreach driver $leaf_drivers {
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set leaf_driver $driver
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 1120 "snapshot: no ungated clock leaf has room for [$flop getName]"
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "snapshot_clock_buffer_$group"]
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set parent [$iterm getNet]
+      [$buffer findITerm [[$iterm getMTerm] getName]] connect $parent
+    } elseif {[$iterm isOutputSignal]} {
+      set output [[$iterm getMTerm] getName]
+    }
   }
-  [$flop findITerm CLK] connect $best
-  dict incr taken [$best getName]
-  dict set joined [$best getName] 1
-}
-foreach {name added} $taken {
-  utl::info FLW 1121 "snapshot: clock leaf $name takes $added new flops"
+  set leaf [odb::dbNet_create $block "snapshot_clock_leaf_$group"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm $output] connect $leaf
+  foreach flop $members {
+    [$flop findITerm CLK] connect $leaf
+  }
+  dict set joined [$parent getName] 1
+
+  set nearest ""
+  set best_distance 1e18
+  foreach other $top_flops {
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+    if {$distance < $best_distance} {
+      set nearest $other
+      set best_distance $distance
+    }
+  }
+  set enable [[$nearest findITerm SE] getNet]
+  set enable_buffer [odb::dbInst_create $block $enable_master "snapshot_scan_enable_buffer_$group"]
+  set enable_net [odb::dbNet_create $block "snapshot_scan_enable_$group"]
+  [$enable_buffer findITerm A] connect $enable
+  [$enable_buffer findITerm Y] connect $enable_net
+  foreach flop $members {
+    [$flop findITerm SE] connect $enable_net
+  }
+  dict set joined [$enable getName] 1
+
+  foreach inst [list $buffer $enable_buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend tap_buffers $inst
+    dict set new_names [$inst getName] 1
+  }
+  utl::info FLW 1121 "snapshot: group $group of [llength $members] flops on [$buffer getName] from [$parent getName],\
+    scan enable from [$enable getName]"
+  incr group
 }
 
 # legalization and routing

@@ -448,7 +448,7 @@ proc legalize_new_cells {block new_names fill} {
   }
   set prefix "SNAPSHOT_FILL_[clock seconds]_"
   set added [fill_rows $block [dict keys $new_rows] $::env(FILL_CELLS) $prefix]
-  global_connect
+  connect_supplies
   check_placement -verbose
   list $moved [ord::dbu_to_microns $moved_most] [expr {[llength $fill] - $restored}] $added
 }
@@ -584,3 +584,12 @@ proc kept_failures {block state_file cone exempt_nets} {
   close $stream
   list $failures $rerouted
 }
+
+# The outline change's database keeps no global connection rules, so cells
+# created here reach the rails only with the top's own rules given again.
+proc connect_supplies {} {
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+}
+

@@ -193,6 +193,7 @@ if {$step eq "eco"} {
   # Pin swaps, cloning and buffer removal would move pins of the dont_touch
   # nets (ODB-0372 on a patch gate's input from cfg_out_ready), so repair
   # sizes and buffers only.
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
