@@ -15,7 +15,7 @@ instance       quadrant      origin (um)          orientation
 ``u_sc3``      south-east    125.376, 5.04        MY
 =============  ============  ===================  ===========
 
-Both revisions are signed off from an empty clone of one commit: ``make signoff`` in an empty clone of commit 81c019a
+The base and the outline-change revision are signed off from an empty clone of one commit: ``make signoff`` in an empty clone of commit 81c019a
 (run 20, see the run record "Run 20: make signoff from an empty clone of one commit") built everything from the RTL and
 gave ``SIGNOFF PASS`` on the partition, the base top and the outline-change revision, and every own check of the
 project passes on both revisions. Its final layouts are byte for byte those of run 19 (the run record "Run 19: faster
@@ -55,6 +55,14 @@ netlist                    run 19                          same up to buffering 
 clock root                 spine and channel crossing      same place
 status                     ``SIGNOFF PASS`` (run 19)       ``SIGNOFF PASS`` (run 19)
 =========================  ==============================  ==============================================
+
+The tapeout revision is built by ``make snapshot`` as an ECO of the outline change's final database (run record "Run 21:
+the estimate snapshot as an ECO of the tapeout revision"). It adds 97 scan flops (stitched into one of the top's chains,
+which grows to 299 or 300 flops), about 1,000 cells in the north band beside ``cpr_config``, and buffers that tap the
+estimate E beside its registers, so the estimate's nets to the partitions keep their load. Its netlist is proved equal
+to the patched RTL by sign-off's ``equiv`` check. It is not signed off yet: the latest judged layout (run 21c) misses
+five sign-off checks, among them setup by 0.3 ps on ``cfg_in_data[7]`` (What is open), so it has no release and its
+views are those of an unreleased layout.
 
 The west and east pins all lie below y = 231.12 um, the foot of the band, which is why the outline change leaves them alone.
 The outline-change revision is built by ``make shrunk`` from the base's placed database. In the shorter band the two
@@ -379,7 +387,9 @@ What is open
 The partition, the base top (setup +12.0 ps at SS, hold +7.0 ps at FF, IR 0.91%, port skew 32.2 ps) and the
 outline-change revision (setup +6.9 ps, hold +15.8 ps, IR 1.07%, port skew 46.7 ps) pass sign-off (run 19), and every
 own check passes on both revisions; run 20 repeated these figures from an empty clone of commit 81c019a.
-``signoff/pending`` is empty, and two weaknesses stand open:
+For these two revisions nothing that sign-off judges is unmet, and two weaknesses stand open. The tapeout revision's
+open items stand in ``signoff/pending``: the five sign-off checks that run 21c missed, and 402 start nets outside the
+ECO's cone that the detailed router took up again beside the new cells (the own check ``check-snapshot-keep``).
 
 ====================  =================================================================================================
 item                  figure and cause

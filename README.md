@@ -4,30 +4,43 @@ Sarnen-CPR is the cross-phase-modulation (XPM) phase and polarization tracker of
 subcarriers of one wavelength from their equalizers, estimates the Jones matrix that they share from sliding-window sums of
 decision-directed products, and removes it before the demapper. It moves eight dual-polarization 16QAM symbols per cycle at
 900 MHz in ASAP7, as a top level (`sarnen_cpr`) with four hardened subcarrier partitions (`cpr_subcarrier`, `u_sc0` to
-`u_sc3`) and twelve 128 x 64 register files. It comes in two revisions: the base, and the outline change
-(`sarnen_cpr_shrunk`), whose north edge lies 14.04 um lower for the FEC decoder beside it.
+`u_sc3`) and twelve 128 x 64 register files. It comes in three revisions: the base, the outline change
+(`sarnen_cpr_shrunk`), whose north edge lies 14.04 um lower for the FEC decoder beside it, and the tapeout revision
+(`sarnen_cpr_snapshot`), the outline change with a functional ECO that lets a link monitor read the Jones estimate.
 
-**Both revisions are signed off, from an empty clone of one commit.** Run 20 is `SIGNOFF_JOBS=14 make signoff
-NUM_CORES=7` in an empty clone of commit 81c019a with an empty `HOME`, end to end with no step run by hand (02:27 to
-06:37 UTC, runs/18-clean-signoff-one-commit.rst): it built the partition, its views, both tops and both revisions'
-hand-off views, and `signoff` with `--record` gave `SIGNOFF PASS` on the partition (28 checks), the base top (29) and
-the outline change (30); every own check passes on both revisions. Its final layouts are byte for byte those of run 19
-(runs/17-slvt-swaps-and-crossing.rst), so run 19's figures below are also commit 81c019a's. Commit 81c019a differs from
-359dfb2 (release 1.1) only in this README. One weakness is worth naming here: the base's flat hold at FF passes with no
-margin (+0.1 ps at `cfg_id[2]`; see What is open).
+The tapeout revision's ECO is the estimate snapshot (`SNAPSHOT` at 0x0E, `ESTIMATE11` to `ESTIMATE_ADV` at 0x10 to
+0x14, `STATUS[3]`; doc/interface.rst, section Estimate snapshot), made on the outline change's routed, signed-off
+database (runs/19-snapshot-eco.rst).
+
+**The tapeout revision is built but not signed off, and there is no release 1.2.** Its function passes sign-off: the
+patched bench, 100% of 498 lines and 196 branches, 29 of 30 and 19 of 20 mutants, and all four listed faults caught, on
+the patched RTL. Run 21c, `make snapshot` of commit b0e80fa (with the keep check of 0b85b13) in run 20's clean build
+folder at 12 threads, routed the ECO to 0 markers, and its sign-off proved the netlist equivalent to the patched RTL
+(`equiv`, `rtl`, `gatesim`, `lvs` and `drc` pass) but failed five checks: `grid` and `ir` (the refill's supply pins on no
+net), `electrical` (patch slews, the new flops' scan enables, `cfg_out_ready` without a buffer), `clocks` (eight new
+clock pins at 64.8 ps against 60 ps at TT) and `slack` (-0.3 ps at SS on `cfg_in_data[7]`, a start path outside the
+ECO's cone, signed off at +6.9 ps). Commit 26e77ad carries a fix for the first four; its run 21d had not
+ended when this was written and has not been judged. The items
+stand in signoff/pending, and What is open gives their causes.
+
+![tapeout revision, run 21c, the snapshot ECO's flops highlighted](runs/layout_tapeout.png)
+
+The tapeout revision of run 21c: four partitions in a 2x2 array, the deskew register files upright in the north band,
+the combiner's cells in the spine and the horizontal channel. The snapshot ECO's 97 flops are highlighted in the band
+above the spine. Drawn by `scripts/layout_picture.tcl` from the revision's `6_final.odb`; the base's and the outline
+change's pictures of run 19 are runs/layout_top.png and runs/layout_top_shrunk.png.
+
+**The base and the outline change are signed off, from an empty clone of one commit.** Run 20 is `SIGNOFF_JOBS=14 make
+signoff NUM_CORES=7` in an empty clone of commit 81c019a with an empty `HOME`, end to end with no step run by hand (02:27
+to 06:37 UTC, runs/18-clean-signoff-one-commit.rst): `signoff` with `--record` gave `SIGNOFF PASS` on the partition (28
+checks), the base top (29) and the outline change (30), and every own check passes on both revisions. Its final layouts
+are byte for byte those of run 19 (runs/17-slvt-swaps-and-crossing.rst), so run 19's figures below are also commit
+81c019a's. Nothing that those stages read has changed since, so `make signoff` rebuilds them unchanged. One weakness is
+worth naming here: the base's flat hold at FF passes with no margin (+0.1 ps at `cfg_id[2]`; see What is open).
 **Release 1.1 is commit 359dfb2** (tag `release-1.1`): `signoff run --release` on run 19's build folder, from a checkout
 of that commit, gave `SIGNOFF PASS` on the partition (29 checks), the base top (30) and the outline change (31);
-key lines in runs/release_*.txt.
-
-![base top after routing, run 19](runs/layout_top.png) ![outline-change revision, run 19](runs/layout_top_shrunk.png)
-
-The layouts of run 19. Left, the base top: four partitions in a 2x2 array, the deskew register files upright in
-the north band, the combiner's cells in the spine and the horizontal channel. Right, the outline-change revision, 14.04
-um lower, with the band cut to 35.64 um. Drawn by `scripts/layout_picture.tcl` from each revision's `6_final.odb`.
-
-Release 1.0 is commit 18e0fe5 (run 18, runs/16-clean-signoff.rst): it passed sign-off and `signoff run --release` on all
-three configurations, but missed two own checks by a few ps (flat timing of the base, -2.3 ps; the outline change's flat
-clock levels, 57.6 ps against 55.6 ps), which run 19 closes.
+key lines in runs/release_*.txt. Release 1.0 is commit 18e0fe5 (run 18, runs/16-clean-signoff.rst), which missed two own
+checks by a few ps that run 19 closes.
 
 ## RTL freeze and outline
 
@@ -83,9 +96,46 @@ Power from the bench's workload on the routed partition is 34.2 mW (run 19), abo
 routed top with its four partitions draws 175.1 mW, the outline change 174.9 mW (run 19). They rest on the register file's
 typical-only model and are estimates.
 
+### Tapeout revision
+
+Figures of the tapeout revision (the snapshot ECO on the outline change), from run 21c (commit b0e80fa with the keep
+check of 0b85b13) unless named otherwise. Those resting on the register file's typical-only model are estimates.
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| function | the patched bench, 100% of lines and branches | bench 16 of 16, 100% of 498 lines and 196 branches, mutants 29 of 30 and 19 of 20, the four faults caught | sign-off, 21c; CI |
+| equivalence | final netlist equal to the patched RTL | `equiv` and `rtl` pass, `gatesim` 24 of 24 | 21c |
+| estimation loop | at most 10 cycles | 9 register stages on the patched RTL and the routed netlist | own check, 21c |
+| setup at SS | slack at least 0 | **-0.3 ps** (`cfg_in_data[7]`, outside the ECO's cone; +6.9 ps on the outline change) | 21c |
+| hold | slack at least 0 | +11.9 ps | 21c |
+| slew, capacitance, clock slew | Liberty, SDC, 60 ps at TT | **missed**: 114 slews at SS, one capacitance, eight clock pins at 64.8 ps | 21c |
+| supply connections, IR | every supply pin on its net | **missed**: the refill's and new cells' pins on no net, so IR was not judged | 21c |
+| die, pins | the outline change's, exactly | die 63,696 um2, `frozen` pins, pin order and outline pass | 21c |
+| ECO size | cells added at most 1,300, none removed, at most 100 resized, 60 moved, 2,500 nets rerouted | 1,073 added, 0 removed, 13 resized, 12 moved, 1,729 nets rerouted | 21c |
+| start design kept | no start cell or net outside the cone changed | cells: 0 changed; nets: **402** routed again by the detailed router | stage, 21c |
+| sign-off | `SIGNOFF PASS` | **`SIGNOFF FAIL`**, 26 checks passed, 5 failed | 21c |
+
 ## What is open
 
-`signoff/pending` is empty: nothing that sign-off judges is unmet. These weaknesses are seen and left open:
+The tapeout revision is not signed off. Its items stand in `signoff/pending`:
+
+- Run 21c misses five sign-off checks (table above). Commit 26e77ad carries a fix for four of them: the top's supply
+  rules given again before `global_connect`, a clock buffer and a scan-enable buffer for each group of twelve new flops,
+  `cfg_out_ready` tapped behind its input buffer, and `repair_design` on the ECO's cone. Run 21d, `make snapshot` of
+  that commit in the same folder, routed its layout to 0 markers (38.4 min) and was still routing the repair when
+  this was written; it has not been judged.
+- Setup at `cfg_in_data[7]`: the path lies outside the ECO's cone, and its port budget counts from the register nearest
+  the mean clock arrival, which lies 8.6 ps later than on the outline change. The fix lies in where the new flops take
+  their clock, or in a port-budget reference that an ECO's registers do not move.
+- The detailed router takes up start nets beside the new cells again (402 in run 21c), and OpenROAD's router has no
+  way to hold a net's wires, so the stage's keep check cannot pass as asked. The stage lists them and fails only on a
+  changed start cell; `check-snapshot-keep` fails on the list.
+- `make signoff` has not run end to end from an empty clone since the tapeout revision was added. Run 21c ran in run
+  20's clean build folder, whose stamps let it rebuild nothing of the partition, the base or the outline change.
+- The tapeout revision's hand-off views (`make views-tapeout`) have not been built from a signed-off layout.
+
+For the base and the outline change, `signoff/pending` holds nothing: nothing that sign-off judges is unmet. These
+weaknesses are seen and left open:
 
 - The base's flat hold at FF passes with no margin: +0.1 ps from `cfg_id[2]` into `u_config.u_input.down_data[32]`
   (+0.3 ps in shift), where sign-off reads +7.0 ps. Its data path is that of run 18 (+4.5 ps there); the register's clock
@@ -155,11 +205,13 @@ KLayout, GNU make and Python 3 with NumPy. `.ci/run` installs the Debian and Pyt
 restarts from the stage whose inputs changed. `signoff run signoff/cpr_subcarrier.toml -D flow=PATH` judges a flow run kept
 in another build folder.
 
-`make ci` runs the model's tests; `signoff run --only lock,design,bench,coverage,mutants` on the top (whose bench also tests
-the partitions where they stand) and `--only lock,design,bench` on the partition; the partition's flow through placement
+`make ci` runs the model's tests (also on the tapeout revision's patched model); `signoff run --only
+lock,design,bench,coverage,mutants` on the top (whose bench also tests the partitions where they stand) and on the tapeout
+revision's patched copy, and `--only lock,design,bench` on the partition; the partition's flow through placement
 with its checks (unconstrained endpoints, constraints that match nothing, supplies, floorplan targets, a pin on the wrong
 edge that the floorplan check must catch) and `signoff run --early` on both levels; then the four-state reset check, the
-loop latency, the partition's scan shift simulation, and each own check on its bad input. It ends with a line
-`N passed, N failed`. On a clean clone with an empty `HOME` it took about 12 minutes (8 passed, 0 failed, commit 0413b77), most of it the
-partition's synthesis and placement on 8 threads beside the mutant runs on 6. The views' M7 check runs on its two bad
-abstracts there too (`make views-selftest`).
+loop latency (both on the base's and the tapeout revision's RTL), the partition's scan shift simulation, and each own
+check on its bad input. It ends with a line `N passed, N failed`. On a clean clone of commit 26e77ad with an empty `HOME`
+it gave 13 passed, 0 failed in about 19 minutes, on a machine that was also running the ECO stage: the partition's
+synthesis and placement on 8 threads beside the top's mutant runs on 6, then the tapeout revision's function checks on
+8 threads. The views' M7 check runs on its two bad abstracts there too (`make views-selftest`).
