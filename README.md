@@ -13,7 +13,7 @@ The tapeout revision's ECO is the estimate snapshot (`SNAPSHOT` at 0x0E, `ESTIMA
 database (runs/19-snapshot-eco.rst).
 
 **The tapeout revision is built but not signed off, and there is no release 1.2.** Its function passes sign-off: the
-patched bench, 100% of 498 lines and 196 branches, 29 of 30 and 19 of 20 mutants, and all four listed faults caught, on
+patched bench, 100% of 498 lines and 196 branches, 29 of 30 mutants and 18 of 20 in control logic (the survivors listed below), and all four faults caught, on
 the patched RTL. Run 21c, `make snapshot` of commit b0e80fa (with the keep check of 0b85b13) in run 20's clean build
 folder at 12 threads, routed the ECO to 0 markers, and its sign-off proved the netlist equivalent to the patched RTL
 (`equiv`, `rtl`, `gatesim`, `lvs` and `drc` pass) but failed five checks: `grid` and `ir` (the refill's supply pins on no
@@ -103,7 +103,7 @@ check of 0b85b13) unless named otherwise. Those resting on the register file's t
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| function | the patched bench, 100% of lines and branches | bench 16 of 16, 100% of 498 lines and 196 branches, mutants 29 of 30 and 19 of 20, the four faults caught | sign-off, 21c; CI |
+| function | the patched bench, 100% of lines and branches | bench 16 of 16, 100% of 498 lines and 196 branches, mutants 29 of 30 and 18 of 20 in control (the survivors listed below), the four faults caught | sign-off, 21c; CI |
 | equivalence | final netlist equal to the patched RTL | `equiv` and `rtl` pass, `gatesim` 24 of 24 | 21c |
 | estimation loop | at most 10 cycles | 9 register stages on the patched RTL and the routed netlist | own check, 21c |
 | setup at SS | slack at least 0 | **-0.3 ps** (`cfg_in_data[7]`, outside the ECO's cone; +6.9 ps on the outline change) | 21c |
@@ -127,8 +127,8 @@ The tapeout revision is not signed off. Its items stand in `signoff/pending`:
 - Setup at `cfg_in_data[7]`: the path lies outside the ECO's cone, and its port budget counts from the register nearest
   the mean clock arrival, which lies 8.6 ps later than on the outline change. The fix lies in where the new flops take
   their clock, or in a port-budget reference that an ECO's registers do not move.
-- The detailed router takes up start nets beside the new cells again (402 in run 21c), and OpenROAD's router has no
-  way to hold a net's wires, so the stage's keep check cannot pass as asked. The stage lists them and fails only on a
+- The detailed router takes up start nets beside the new cells again (402 in run 21c), and `detailed_route` has no option
+  to route chosen nets only or to hold others (its options were read), so the stage's keep check cannot pass as asked. The stage lists them and fails only on a
   changed start cell; `check-snapshot-keep` fails on the list.
 - `make signoff` has not run end to end from an empty clone since the tapeout revision was added. Run 21c ran in run
   20's clean build folder, whose stamps let it rebuild nothing of the partition, the base or the outline change.
