@@ -587,7 +587,12 @@ proc kept_failures {block state_file cone exempt_nets} {
 
 # The outline change's database keeps no global connection rules, so cells
 # created here reach the rails only with the top's own rules given again.
+# The cone's repair holds every other net with dont_touch, the rails too, and
+# global_connect skips such nets.
 proc connect_supplies {} {
+  foreach name {VDD VSS} {
+    [[ord::get_db_block] findNet $name] setDoNotTouch 0
+  }
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
   global_connect

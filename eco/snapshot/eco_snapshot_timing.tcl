@@ -308,6 +308,17 @@ foreach net [$block getNets] {
     incr new_nets
   }
 }
+# The repair session held every cell and net outside the cone with
+# dont_touch, the rails too, so its refill stayed off them (run 21d: 95,272
+# supply pins on no net). The flags go before the rails are tied again and
+# the results are written.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+connect_supplies
 orfs_write_db $results/6_final.odb
 file copy -force $results/6_final.odb $results/6_1_fill.odb
 write_sdc -no_timestamp $results/6_final.sdc
