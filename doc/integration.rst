@@ -60,9 +60,9 @@ The tapeout revision is built by ``make snapshot`` as an ECO of the outline chan
 the estimate snapshot as an ECO of the tapeout revision"). It adds 97 scan flops (stitched into one of the top's chains,
 which grows to 299 or 300 flops), about 1,000 cells in the north band beside ``cpr_config``, and buffers that tap the
 estimate E beside its registers, so the estimate's nets to the partitions keep their load. Its netlist is proved equal
-to the patched RTL by sign-off's ``equiv`` check. It is not signed off yet: the latest judged layout (run 21c) misses
-five sign-off checks, among them setup by 0.3 ps on ``cfg_in_data[7]`` (What is open), so it has no release and its
-views are those of an unreleased layout.
+to the patched RTL by sign-off's ``equiv`` check, and run 21d passes sign-off (setup +1.5 ps at SS, hold +16.3 ps).
+It has no release yet: the ECO's keep check misses (What is open), and its hand-off views (``make views-tapeout``) have
+not been built.
 
 The west and east pins all lie below y = 231.12 um, the foot of the band, which is why the outline change leaves them alone.
 The outline-change revision is built by ``make shrunk`` from the base's placed database. In the shorter band the two
@@ -387,9 +387,11 @@ What is open
 The partition, the base top (setup +12.0 ps at SS, hold +7.0 ps at FF, IR 0.91%, port skew 32.2 ps) and the
 outline-change revision (setup +6.9 ps, hold +15.8 ps, IR 1.07%, port skew 46.7 ps) pass sign-off (run 19), and every
 own check passes on both revisions; run 20 repeated these figures from an empty clone of commit 81c019a.
-For these two revisions nothing that sign-off judges is unmet, and two weaknesses stand open. The tapeout revision's
-open items stand in ``signoff/pending``: the five sign-off checks that run 21c missed, and 402 start nets outside the
-ECO's cone that the detailed router took up again beside the new cells (the own check ``check-snapshot-keep``).
+For these two revisions nothing that sign-off judges is unmet, and two weaknesses stand open. On the tapeout revision
+the own check ``check-snapshot-keep`` misses: the detailed router took up 595 start nets outside the ECO's cone again
+beside the new cells (run 21d), which ``signoff/pending`` lists. Sign-off's timing checks pass on the result, but the
+``cfg_in_data`` input keeps little setup margin there, since its port budget counts from the register nearest the mean
+clock arrival, which an ECO's registers move.
 
 ====================  =================================================================================================
 item                  figure and cause

@@ -119,22 +119,85 @@ much of the 8.6 ps comes from the new flops' own arrivals and how much from the 
 Run 21d
 -------
 
-``make snapshot`` of commit 26e77ad in the same folder, 12 threads, from 14:36 UTC. The layout session put the 97
-flops into chain 5 (203 to 300 flops), gave each group of twelve a clock buffer beside the nearest ungated leaf's buffer
-and a scan-enable buffer (nine groups, the last of one flop), spread the patch over the band's fill (966 fill cells
-removed, 2,094 added back in the gaps) and routed 1,148 nets to 0 markers in 38.4 min. Spread out, the read path into
-``cpr_config``'s output buffer was longer: setup before repair -93.3 ps at the ECO's endpoints, hold +2.2 ps at FF. The
-repair added 38 cells (32 buffers on 30 nets over the slew limit, 6 hold buffers) and resized 60, and its setup pass
-ended at +0.4 ps on estimated parasitics, at ``u_config.u_input.down_data[10]``, a ``cfg_in_data`` path outside the cone. Its
-route was at one to three markers after 20 iterations when this record was written, and the run has not been judged.
+``make snapshot`` of commit 26e77ad in the same folder, 12 threads, from 14:36 UTC; stage log ``6_snapshot*.log`` in
+``build/flow/sarnen_cpr_snapshot``.
+
+==================================  ==========================================================================
+item                                run 21d
+==================================  ==========================================================================
+cells added                         877 patch cells, 64 tap buffers and 18 clock and scan-enable buffers in the
+                                    layout session (959), 38 by repair (32 buffers on 30 nets over the slew
+                                    limit, 6 hold buffers); none removed
+start cells moved or resized        none in the layout session; 28 cone cells moved by at most 2.3 um and 60
+                                    resized by repair
+scan                                97 flops into chain 5 (203 to 300 flops), cut between a combiner register
+                                    and ``u_config.adv_count[11]``
+clock and scan enable               nine groups (the last of one flop), each on its own clock buffer beside the
+                                    nearest ungated leaf's buffer and its own scan-enable buffer
+placement                           spread over the band's fill: 966 fill cells removed, 2,094 added back
+routing                             1,148 new and touched nets to 0 markers in 17 iterations (38.4 min); the
+                                    repair's route to 0 in 43 iterations (repair session 42.2 min)
+start nets routed again             595 outside the cone and its joined nets (``snapshot_keep.txt``)
+timing in the stage, SS setup       before repair -93.3 ps at the ECO's endpoints (the spread read path);
+                                    after repair -0.7 ps (``cfg_in_data``, outside the cone), ECO endpoints
+                                    +2.6 ps
+timing in the stage, hold           before repair +2.2 ps at FF; after +16.3 ps at FF, +28.3 ps at TT
+==================================  ==========================================================================
+
+The final session wrote its database before the rails were tied: the repair had set dont_touch on every net outside
+the cone, the supply nets too, and ``global_connect`` skips such nets, so 95,272 supply pins of the refill were on no
+net. Sign-off's ``grid`` check found it on a first run, which was stopped. The fix is in commit be7cf6a: the final step
+clears the flags and ties the rails before it writes. On run 21d's result the same steps were run by hand in the clone
+(clear the flags, ``connect_supplies`` on ``6_1_fill.odb``, then ORFS's ``do-6_report`` and ``do-gds``), which leaves
+every supply pin on its net and changes nothing else. A ``make snapshot`` of be7cf6a from the stage's start has not been
+run, and its stamps do not match run 21d's (the stage's scripts changed after it started).
+
+Sign-off of run 21d, ``--record``, 13 threads, from a checkout of commit be7cf6a in the clone (key lines in
+``runs/signoff_sarnen_cpr_snapshot.txt``): ``SIGNOFF PASS``, 31 checks, with ``antenna``, ``rebuilt`` and ``record``
+not applicable. ``runs/signoff.csv`` has the revision's rows from this run.
+
+======================  ========================================================================================
+check or figure         run 21d
+======================  ========================================================================================
+function                bench 16 of 16, coverage 100% of 498 lines and 196 branches, mutants 29 of 30 and 18 of
+                        20 in control, faults 4 of 4
+logic                   ``equiv``, ``rtl``, ``gatesim`` (24 of 24), ``structure``, ``crossings`` pass
+frozen                  pins, pin order and outline kept; ``cells_added`` 997, ``cells_removed`` 0,
+                        ``cells_resized`` 17, ``cells_moved`` 13, ``nets_rerouted`` 1,911, all within the goals
+timing                  setup +1.5 ps at SS (``cfg_in_data``), hold +16.3 ps; ``clocks``, ``electrical``,
+                        ``sdc`` pass
+layout                  ``grid``, ``routing``, ``drc``, ``lvs`` pass; IR 1.07% VDD and 0.93% VSS on the top
+power                   175.2 mW with the partitions (estimate, typical register file model)
+======================  ========================================================================================
+
+The own checks of the revision (``runs/own_checks_tapeout.txt``) pass but one: scan shift through all 40 chains with 0
+wrong bits (the new flops in chain 5, 300 flops), the loop at 9 stages on the patched RTL and on the routed netlist,
+four-state reset, flat timing in both modes at SS and FF (setup +3.6 ps, top to top +4.7 ps; hold +6.5 ps, top to top
++10.4 ps), clock levels 44.9 ps at SS against 55.6 ps, summed IR 1.31% VDD and 1.17% VSS, the final targets, the
+power sources, and every pin equal to the outline change's. ``check-snapshot-keep`` misses on the 595 start nets that
+the router took up again.
+
+Before and after, sign-off's figures:
+
+=======================  ==================  ==================
+figure                   outline change      tapeout revision
+=======================  ==================  ==================
+setup at SS              +6.9 ps             +1.5 ps
+hold                     +15.8 ps            +16.3 ps
+top IR drop, VDD         1.07%               1.07%
+power (estimate)         174.9 mW            175.2 mW
+cells at synthesis       21,981              21,607
+wire length              290,180 um          313,975 um
+=======================  ==================  ==================
+
 
 What was not run
 ----------------
 
-- ``make signoff`` from an empty clone with the tapeout revision: run 21c ran in run 20's clean build folder, whose
-  stamps kept the partition, the base and the outline change as run 20 built them.
-- The own checks of run 21c beyond the RTL checks and the loop count on the routed netlist (reset, loop, loop on the
-  netlist passed): the scan shift simulation, flat timing, clock levels and the pin comparison were stopped when run 21d
-  started, since run 21c's layout was already known to miss sign-off.
-- ``make views-tapeout`` and ``signoff run --release`` on the tapeout revision.
-
+- ``make signoff`` from an empty clone with the tapeout revision: runs 21c and 21d ran in run 20's clean build folder,
+  whose stamps kept the partition, the base and the outline change as run 20 built them.
+- ``make snapshot`` of commit be7cf6a from the stage's start (run 21d ran 26e77ad's stage and was finished by hand with
+  be7cf6a's change, see Run 21d).
+- ``signoff run --release`` and ``make views-tapeout`` on the tapeout revision.
+- Run 21c's scan shift simulation, flat timing, clock levels and pin comparison: stopped when run 21d started, since
+  run 21c's layout was known to miss sign-off.

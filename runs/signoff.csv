@@ -67,3 +67,28 @@ sarnen_cpr_shrunk,setup_slack_ns,0.006909
 sarnen_cpr_shrunk,synth_cells,21981
 sarnen_cpr_shrunk,timed_endpoints,10670
 sarnen_cpr_shrunk,wire_length_um,290180
+sarnen_cpr_snapshot,bench_c6_saturated_high,2846
+sarnen_cpr_snapshot,bench_c6_saturated_low,3365
+sarnen_cpr_snapshot,bench_cycles,3141
+sarnen_cpr_snapshot,bench_reset_decision_errors,0
+sarnen_cpr_snapshot,bench_restart_decision_errors,0
+sarnen_cpr_snapshot,bench_snapshot_copies,6
+sarnen_cpr_snapshot,bench_snapshot_exact,6
+sarnen_cpr_snapshot,bench_steady_end_ns,2588.2
+sarnen_cpr_snapshot,bench_steady_start_ns,920.2
+sarnen_cpr_snapshot,bench_symbols_per_cycle,8
+sarnen_cpr_snapshot,bench_tracking_decision_errors,0
+sarnen_cpr_snapshot,bench_workload_decision_errors,0
+sarnen_cpr_snapshot,cell_area_um2,3716.08
+sarnen_cpr_snapshot,core_area_um2,62597.5
+sarnen_cpr_snapshot,die_area_um2,63695.9
+sarnen_cpr_snapshot,excepted_endpoints,8
+sarnen_cpr_snapshot,exceptions,7
+sarnen_cpr_snapshot,hold_slack_ns,0.016296
+sarnen_cpr_snapshot,max_delays_ns,1.111
+sarnen_cpr_snapshot,period_ns,1.111
+sarnen_cpr_snapshot,power_mw,175.233
+sarnen_cpr_snapshot,setup_slack_ns,0.0015
+sarnen_cpr_snapshot,synth_cells,21607
+sarnen_cpr_snapshot,timed_endpoints,11155
+sarnen_cpr_snapshot,wire_length_um,313975

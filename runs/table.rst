@@ -84,4 +84,6 @@ run    level                    J         threads  stage         WNS (ps)  TNS (
 21b    ``sarnen_cpr_snapshot``  8         8        ECO trial                                              191              ``19-snapshot-eco.rst``
 21c    ``sarnen_cpr_snapshot``  8         12       ECO           -2.1                +11.9                0                ``19-snapshot-eco.rst``
 21c    ``sarnen_cpr_snapshot``  8         10       sign-off      -0.3      -0.3      +11.9      0         0                ``19-snapshot-eco.rst``
+21d    ``sarnen_cpr_snapshot``  8         12       ECO           -0.7                +16.3                0                ``19-snapshot-eco.rst``
+21d    ``sarnen_cpr_snapshot``  8         13       sign-off      +1.5      0         +16.3      0         0                ``19-snapshot-eco.rst``
 =====  =======================  ========  =======  ============  ========  ========  =========  ========  ===  ==========  ====================================

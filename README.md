@@ -12,20 +12,19 @@ The tapeout revision's ECO is the estimate snapshot (`SNAPSHOT` at 0x0E, `ESTIMA
 0x14, `STATUS[3]`; doc/interface.rst, section Estimate snapshot), made on the outline change's routed, signed-off
 database (runs/19-snapshot-eco.rst).
 
-**The tapeout revision is built but not signed off, and there is no release 1.2.** Its function passes sign-off: the
-patched bench, 100% of 498 lines and 196 branches, 29 of 30 mutants and 18 of 20 in control logic (the survivors listed below), and all four faults caught, on
-the patched RTL. Run 21c, `make snapshot` of commit b0e80fa (with the keep check of 0b85b13) in run 20's clean build
-folder at 12 threads, routed the ECO to 0 markers, and its sign-off proved the netlist equivalent to the patched RTL
-(`equiv`, `rtl`, `gatesim`, `lvs` and `drc` pass) but failed five checks: `grid` and `ir` (the refill's supply pins on no
-net), `electrical` (patch slews, the new flops' scan enables, `cfg_out_ready` without a buffer), `clocks` (eight new
-clock pins at 64.8 ps against 60 ps at TT) and `slack` (-0.3 ps at SS on `cfg_in_data[7]`, a start path outside the
-ECO's cone, signed off at +6.9 ps). Commit 26e77ad carries a fix for the first four; its run 21d had not
-ended when this was written and has not been judged. The items
-stand in signoff/pending, and What is open gives their causes.
+**The tapeout revision passes sign-off on run 21d (`SIGNOFF PASS`, 31 checks), but it has no release yet: one own check misses, and
+`make signoff` has not run end to end with it.** Run 21d is `make snapshot` of commit 26e77ad in run 20's clean build
+folder (12 threads), whose stamps kept the partition, the base and the outline change as run 20 built them; its last
+step was finished by hand with the rail tie-up that commit be7cf6a adds to the stage (runs/19-snapshot-eco.rst). On the
+patched RTL the bench passes, with 100% of 498 lines and 196 branches, 29 of 30 mutants and 18 of 20 in control logic
+(the survivors listed below) and all four listed faults caught. The final netlist is proved equal to the patched RTL
+(`equiv`), setup is +1.5 ps at SS and hold +16.3 ps, and every own check passes on the revision but the keep check:
+the detailed router took up 595 start nets outside the ECO's cone again beside the new cells (signoff/pending). The
+first judged layout, run 21c, missed five sign-off checks, which run 21d's fixes close.
 
-![tapeout revision, run 21c, the snapshot ECO's flops highlighted](runs/layout_tapeout.png)
+![tapeout revision, run 21d, the snapshot ECO's flops highlighted](runs/layout_tapeout.png)
 
-The tapeout revision of run 21c: four partitions in a 2x2 array, the deskew register files upright in the north band,
+The tapeout revision of run 21d: four partitions in a 2x2 array, the deskew register files upright in the north band,
 the combiner's cells in the spine and the horizontal channel. The snapshot ECO's 97 flops are highlighted in the band
 above the spine. Drawn by `scripts/layout_picture.tcl` from the revision's `6_final.odb`; the base's and the outline
 change's pictures of run 19 are runs/layout_top.png and runs/layout_top_shrunk.png.
@@ -98,41 +97,44 @@ typical-only model and are estimates.
 
 ### Tapeout revision
 
-Figures of the tapeout revision (the snapshot ECO on the outline change), from run 21c (commit b0e80fa with the keep
-check of 0b85b13) unless named otherwise. Those resting on the register file's typical-only model are estimates.
+Figures of the tapeout revision (the snapshot ECO on the outline change) from run 21d, as `make snapshot` of commit
+26e77ad built it and commit be7cf6a's rail tie-up finished it, and its sign-off and own checks run from a checkout of
+be7cf6a. Those resting on the register file's typical-only model are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| function | the patched bench, 100% of lines and branches | bench 16 of 16, 100% of 498 lines and 196 branches, mutants 29 of 30 and 18 of 20 in control (the survivors listed below), the four faults caught | sign-off, 21c; CI |
-| equivalence | final netlist equal to the patched RTL | `equiv` and `rtl` pass, `gatesim` 24 of 24 | 21c |
-| estimation loop | at most 10 cycles | 9 register stages on the patched RTL and the routed netlist | own check, 21c |
-| setup at SS | slack at least 0 | **-0.3 ps** (`cfg_in_data[7]`, outside the ECO's cone; +6.9 ps on the outline change) | 21c |
-| hold | slack at least 0 | +11.9 ps | 21c |
-| slew, capacitance, clock slew | Liberty, SDC, 60 ps at TT | **missed**: 114 slews at SS, one capacitance, eight clock pins at 64.8 ps | 21c |
-| supply connections, IR | every supply pin on its net | **missed**: the refill's and new cells' pins on no net, so IR was not judged | 21c |
-| die, pins | the outline change's, exactly | die 63,696 um2, `frozen` pins, pin order and outline pass | 21c |
-| ECO size | cells added at most 1,300, none removed, at most 100 resized, 60 moved, 2,500 nets rerouted | 1,073 added, 0 removed, 13 resized, 12 moved, 1,729 nets rerouted | 21c |
-| start design kept | no start cell or net outside the cone changed | cells: 0 changed; nets: **402** routed again by the detailed router | stage, 21c |
-| sign-off | `SIGNOFF PASS` | **`SIGNOFF FAIL`**, 26 checks passed, 5 failed | 21c |
+| function | the patched bench, 100% of lines and branches, the listed faults caught | bench 16 of 16, 100% of 498 lines and 196 branches, mutants 29 of 30 and 18 of 20 in control (the survivors listed below), the four faults caught | sign-off, 21d; CI |
+| equivalence | final netlist equal to the patched RTL | `equiv` and `rtl` pass, `gatesim` 24 of 24 | 21d |
+| estimation loop | at most 10 cycles | 9 register stages on the patched RTL and the routed netlist | own check, 21d |
+| scan shift | every chain shifts, at most 600 flops | 40 chains of 202 to 433 flops, the 97 new flops in chain 5 (300), 0 wrong bits | own check, 21d |
+| top setup at SS | slack at least 0 | +1.5 ps (outline change +6.9 ps) | 21d |
+| top hold | slack at least 0 | +16.3 ps | 21d |
+| flat timing, SS and FF | slack at least 0 | both modes pass: setup +3.6 ps (top to top +4.7 ps), hold +6.5 ps (top to top +10.4 ps) | own check, 21d |
+| port registers' clock | within 55.6 ps of the mean | flat clock levels 44.9 ps at SS; sign-off's `clocks` passes | own check, 21d |
+| slew, capacitance, supplies | Liberty, SDC, every pin on its rail | `electrical` and `grid` pass | 21d |
+| summed IR drop | 2% | 1.31% VDD, 1.17% VSS (top 1.07% and 0.93%, partition 0.24%) | own check, 21d |
+| die, pins | the outline change's, exactly | die 63,696 um2; `frozen` pins, pin order and outline pass; every pin equal (own check) | 21d |
+| ECO size | cells added at most 1,300, none removed, at most 100 resized, 60 moved, 2,500 nets rerouted | 997 added, 0 removed, 17 resized, 13 moved, 1,911 nets rerouted | 21d |
+| start design kept | no start cell or net outside the cone changed | cells: 0 changed; nets: **595** routed again by the detailed router | stage, 21d |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks (`antenna`, `rebuilt`, `record` not applicable), recorded | 21d |
 
 ## What is open
 
-The tapeout revision is not signed off. Its items stand in `signoff/pending`:
+The tapeout revision has no release. What stands open on it:
 
-- Run 21c misses five sign-off checks (table above). Commit 26e77ad carries a fix for four of them: the top's supply
-  rules given again before `global_connect`, a clock buffer and a scan-enable buffer for each group of twelve new flops,
-  `cfg_out_ready` tapped behind its input buffer, and `repair_design` on the ECO's cone. Run 21d, `make snapshot` of
-  that commit in the same folder, routed its layout to 0 markers (38.4 min) and was still routing the repair when
-  this was written; it has not been judged.
-- Setup at `cfg_in_data[7]`: the path lies outside the ECO's cone, and its port budget counts from the register nearest
-  the mean clock arrival, which lies 8.6 ps later than on the outline change. The fix lies in where the new flops take
-  their clock, or in a port-budget reference that an ECO's registers do not move.
-- The detailed router takes up start nets beside the new cells again (402 in run 21c), and `detailed_route` has no option
-  to route chosen nets only or to hold others (its options were read), so the stage's keep check cannot pass as asked. The stage lists them and fails only on a
-  changed start cell; `check-snapshot-keep` fails on the list.
-- `make signoff` has not run end to end from an empty clone since the tapeout revision was added. Run 21c ran in run
-  20's clean build folder, whose stamps let it rebuild nothing of the partition, the base or the outline change.
-- The tapeout revision's hand-off views (`make views-tapeout`) have not been built from a signed-off layout.
+- The detailed router takes up start nets beside the new cells again (595 in run 21d, 402 in run 21c), and
+  `detailed_route` has no option to route chosen nets only or to hold others (its options were read), so the stage's
+  keep check cannot pass as asked. The stage lists them and fails only on a changed start cell; `check-snapshot-keep`
+  fails on the list (signoff/pending, `snapshot_keep`). Sign-off's timing, `frozen` and `electrical` checks pass on
+  the result.
+- `make signoff` has not run end to end from an empty clone since the tapeout revision was added, and `make snapshot`
+  of commit be7cf6a has not run from the stage's start: run 21d ran the stage of 26e77ad, and its last step was
+  finished by hand with the change that be7cf6a makes to it.
+- `signoff run --release` has not run on the tapeout revision, and its hand-off views (`make views-tapeout`) have not
+  been built.
+- The port-budget reference moves with an ECO's registers: on run 21c it lay 8.6 ps later than on the outline change,
+  which cost `cfg_in_data` its margin there (-0.3 ps). Run 21d passes at +1.5 ps, but that input keeps little
+  margin.
 
 For the base and the outline change, `signoff/pending` holds nothing: nothing that sign-off judges is unmet. These
 weaknesses are seen and left open:
