@@ -61,8 +61,8 @@ the estimate snapshot as an ECO of the tapeout revision"). It adds 97 scan flops
 which grows to 299 or 300 flops), about 1,000 cells in the north band beside ``cpr_config``, and buffers that tap the
 estimate E beside its registers, so the estimate's nets to the partitions keep their load. Its netlist is proved equal
 to the patched RTL by sign-off's ``equiv`` check, and run 21d passes sign-off (setup +1.5 ps at SS, hold +16.3 ps).
-It has no release yet: the ECO's keep check misses (What is open), and its hand-off views (``make views-tapeout``) have
-not been built.
+It has no release yet, since the ECO's keep check misses (What is open). Its hand-off views come from ``make
+views-tapeout`` on run 21d's layout.
 
 The west and east pins all lie below y = 231.12 um, the foot of the band, which is why the outline change leaves them alone.
 The outline-change revision is built by ``make shrunk`` from the base's placed database. In the shorter band the two

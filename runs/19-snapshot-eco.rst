@@ -198,6 +198,8 @@ What was not run
   whose stamps kept the partition, the base and the outline change as run 20 built them.
 - ``make snapshot`` of commit be7cf6a from the stage's start (run 21d ran 26e77ad's stage and was finished by hand with
   be7cf6a's change, see Run 21d).
-- ``signoff run --release`` and ``make views-tapeout`` on the tapeout revision.
+- A release: ``signoff run --release`` on run 21d gave ``SIGNOFF PASS`` (32 checks, ``record`` among them), but no
+  release is tagged while the keep check misses and no end-to-end ``make signoff`` has run. ``make views-tapeout``
+  ran on run 21d's layout in the clone (16:26 UTC).
 - Run 21c's scan shift simulation, flat timing, clock levels and pin comparison: stopped when run 21d started, since
   run 21c's layout was known to miss sign-off.

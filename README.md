@@ -130,8 +130,10 @@ The tapeout revision has no release. What stands open on it:
 - `make signoff` has not run end to end from an empty clone since the tapeout revision was added, and `make snapshot`
   of commit be7cf6a has not run from the stage's start: run 21d ran the stage of 26e77ad, and its last step was
   finished by hand with the change that be7cf6a makes to it.
-- `signoff run --release` has not run on the tapeout revision, and its hand-off views (`make views-tapeout`) have not
-  been built.
+- `signoff run --release` on run 21d gave `SIGNOFF PASS` (32 checks, runs/release_sarnen_cpr_snapshot.txt), but no
+  release is tagged while the keep check misses and no end-to-end `make signoff` has run. Its hand-off views were built by `make views-tapeout` from run 21d's layout in that clone
+  (`build/flow/views/tapeout`, index "run 21d"), from a checkout of be7cf6a whose only local change was
+  `runs/signoff.csv` from the recorded run.
 - The port-budget reference moves with an ECO's registers: on run 21c it lay 8.6 ps later than on the outline change,
   which cost `cfg_in_data` its margin there (-0.3 ps). Run 21d passes at +1.5 ps, but that input keeps little
   margin.
