@@ -232,14 +232,15 @@ ci-flow:
 # The command's reports go to build/signoff/ and their key lines to runs/. The
 # base and the shrunk top are built side by side from the base's placement,
 # each on NUM_CORES threads (7 on this machine's 15 cores), by one make so that
-# each stamp is written once.
+# each stamp is written once. The tapeout revision's ECO stage follows alone,
+# on SNAPSHOT_CORES threads (eco/snapshot_eco.mk).
 signoff:
 	$(MAKE) final-cpr_subcarrier BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 	$(MAKE) abstract ABSTRACT_SOURCE=6_final BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 	$(MAKE) place-sarnen_cpr ABSTRACT_SOURCE=6_final BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 	$(MAKE) -j 2 $(BUILD)/sarnen_cpr/stamps/final.done $(BUILD)/sarnen_cpr_shrunk/stamps/final.done \
 	  ABSTRACT_SOURCE=6_final BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
-	$(MAKE) snapshot ABSTRACT_SOURCE=6_final BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
+	$(MAKE) snapshot ABSTRACT_SOURCE=6_final BUILD=$(BUILD) NUM_CORES=$(SNAPSHOT_CORES)
 	$(MAKE) views BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 	scripts/signoff_all.sh $(BUILD)
 

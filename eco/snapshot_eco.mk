@@ -1,9 +1,13 @@
 # Tapeout revision: the snapshot ECO on the outline change's final database
 #   make snapshot BUILD=<folder> NUM_CORES=<n>
+# make signoff runs it on SNAPSHOT_CORES threads, the count of run 21d, since
+# the detailed router's result depends on the thread count and nothing else
+# runs beside the stage there.
 # The outline change's folders stay as they are. The patched RTL is
 # synthesized as the equivalence reference, the patch module on its own, and
 # the ECO stage writes the revision's layout into its own folder.
 
+SNAPSHOT_CORES = 12
 TAPEOUT = $(BUILD)/sarnen_cpr_snapshot
 TAPEOUT_STAMPS = $(TAPEOUT)/stamps
 TAPEOUT_RESULTS = $(TAPEOUT)/results/asap7/sarnen_cpr/base
