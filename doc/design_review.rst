@@ -129,7 +129,8 @@ S3     moderate  at 100% coverage and 29 of 30 mutants, the 90% and  the revisio
                                                                      the bench must catch
 S4     moderate  the closure's whole-design repair would resize and  the ECO repairs only its own cone and holds       sign-off frozen and the ECO
                  buffer the signed-off configuration link for no     every other cell and net with dont_touch; the     stage's own comparison outside
-                 new cause                                           stage fails if anything outside changes           the cone
+                 new cause                                           stage fails if anything outside changes           the cone; its net part misses
+                                                                                                                       (signoff/pending)
 S5     moderate  a register map kept as a patch would leave the      the interface document is edited in place, the    base bench on the base design,
                  committed document describing the base only         new rows marked as the tapeout revision's         patched bench on the tapeout
                                                                                                                        revision

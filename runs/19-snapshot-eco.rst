@@ -191,11 +191,59 @@ wire length              290,180 um          313,975 um
 =======================  ==================  ==================
 
 
+
+The keep check: runs 22a to 22c
+-------------------------------
+
+The stage's keep check compares each start net's wire, op code for op code, with the start database. Of the 595 start
+nets on run 21d's list (outside the cone and its joined nets), 544 have other shapes and 51 the same shapes in another
+encoding (read with a Python session over ``dbWirePathItr`` on the start and final databases). Read on run 21d's
+databases, the layout session's route changed the wires of 643 of its input's routed nets, 504 of them on the final
+list, and the repair's route the other 91. All three attempts below hold start nets in the route session, on a copy of
+run 21d's ``6_snapshot_placed.odb`` (1,148 nets to route, 29,259 routed nets); the trial scripts are in
+``runs/patches/22-keep-hold/``, and none of them is in the flow.
+
+=====  ==============================================================  ===============================================
+run    routed nets held                                                result
+=====  ==============================================================  ===============================================
+22a    all 29,259, as special nets: their wires copied into special    271 markers after 8 iterations (131 M2 shorts,
+       wires, their guides kept aside (the router takes a guide on a   33 M2 end-of-line keep-outs), 274 and 271 in
+       special net for an error, DRT-0218), given back after routing   the last two; stopped. 8 threads
+22b    as 22a, but the 7,619 nets with a wire within 0.5 um of a       0 markers after 20 iterations (27.3 min, 8
+       cell or port that a net to route reaches are left to the        threads); then OpenROAD crashed (signal 11) in
+       router: 21,640 held                                             ``drt::io::Writer::updateDbAccessPoints``
+                                                                       before it wrote the database
+22c    the same 21,640 by the router's own mechanism: their wires      0 markers after 29 iterations (46.4 min, 4
+       encoded again with the FIXED wire type, which the router        threads); every held net came back with its
+       neither rips up nor writes again, and set back to ROUTED        wire op for op; 604 routed nets changed, 420 of
+       after routing                                                   them on run 21d's list
+=====  ==============================================================  ===============================================
+
+What they show:
+
+- Run 22a: with every start wire held, the new cells' pins under start wires cannot be reached; the markers were M2
+  shorts and keep-outs at those pins.
+- Runs 22b and 22c: with the nets near the new pins left to it, the router converges. It still takes up nearly as many
+  of them as without a hold (604 against run 21d's 643; 420 against 504 on the list), since 7,619 routed nets pass
+  within 0.5 um of the cells and ports that the new nets reach.
+- So the start nets that the router takes up are those where the new cells' pins sit under start wires, and holding
+  the others takes about a sixth off the layout route's figure, not all of it. The keep check as asked would need the
+  new cells placed where no start wire passes within reach of their pins. A placement that keeps them clear of start
+  wires was not tried.
+- The hold of 22c is not in the flow: it would change the revision's layout and need a new ECO run and sign-off for a
+  sixth of the figure, and the check would still miss. The keep check stays in ``signoff/pending`` with run 21d's 595
+  nets, the flow's figure.
+- The wire encoder's round trip (22c) was tried first with the same wire type on every routed net of the input: all
+  29,259 came back with the same op codes and data.
+
 What was not run
 ----------------
 
-- ``make signoff`` from an empty clone with the tapeout revision: runs 21c and 21d ran in run 20's clean build folder,
-  whose stamps kept the partition, the base and the outline change as run 20 built them.
+- ``make signoff`` from an empty clone with the tapeout revision, to its end: runs 21c and 21d ran in run 20's clean
+  build folder, whose stamps kept the partition, the base and the outline change as run 20 built them. Run 23,
+  ``SIGNOFF_JOBS=14 make signoff NUM_CORES=7`` in an empty clone of commit 4b4bd7f with an empty ``HOME``
+  (``/var/cache/sarnen-cpr/clean/c12``), started at 17:11 UTC on 2026-12-27; its state when this record was last
+  written is given at its end.
 - ``make snapshot`` of commit be7cf6a from the stage's start (run 21d ran 26e77ad's stage and was finished by hand with
   be7cf6a's change, see Run 21d).
 - A release: ``signoff run --release`` on run 21d gave ``SIGNOFF PASS`` (32 checks, ``record`` among them), but no
@@ -203,3 +251,16 @@ What was not run
   ran on run 21d's layout in the clone (16:26 UTC).
 - Run 21c's scan shift simulation, flat timing, clock levels and pin comparison: stopped when run 21d started, since
   run 21c's layout was known to miss sign-off.
+
+Run 23: make signoff from an empty clone
+----------------------------------------
+
+``git clone`` of the repository at commit 4b4bd7f into an empty folder, then, with an empty ``HOME``::
+
+    SIGNOFF_JOBS=14 make signoff NUM_CORES=7 BUILD=build/flow
+
+from 17:11 UTC on 2026-12-27. Commit 4b4bd7f runs the ECO stage on 12 threads (``SNAPSHOT_CORES``), run 21d's count.
+Stage ends read from the clone's stamps when this record was last written (18:43 UTC): the partition's final stage
+18:02 and its views 18:03; the base top's routing 18:33 and the outline change's 18:41 (run 20: 1 h 24 min and 1 h 33
+min after its start, here 1 h 22 min and 1 h 30 min). The final stages, the ECO stage, the views and sign-off had not
+ended.

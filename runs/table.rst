@@ -6,7 +6,8 @@ clocks are ideal and hold is not judged. Area is that of the cells, taps and mac
 placed views and are estimates. Overflow is the global router's total. DRC is the router's marker count after detailed routing
 (sign-off's own DRC is in the run records). Runs 07a and 07b are sign-off's figures on the routed, extracted partition; their
 hold column is the worst of both modes. J is ``JONES_WIDTH``. Threads is the thread count of the run, given from run 17a on,
-where results were first compared at a fixed count.
+where results were first compared at a fixed count. An ECO route row is the tapeout revision's route session alone
+on a copy of run 21d's placed database, with its DRC where the router stopped or ended.
 
 =====  =======================  ========  =======  ============  ========  ========  =========  ========  ===  ==========  ====================================
 run    level                    J         threads  stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)  record
@@ -86,4 +87,7 @@ run    level                    J         threads  stage         WNS (ps)  TNS (
 21c    ``sarnen_cpr_snapshot``  8         10       sign-off      -0.3      -0.3      +11.9      0         0                ``19-snapshot-eco.rst``
 21d    ``sarnen_cpr_snapshot``  8         12       ECO           -0.7                +16.3                0                ``19-snapshot-eco.rst``
 21d    ``sarnen_cpr_snapshot``  8         13       sign-off      +1.5      0         +16.3      0         0                ``19-snapshot-eco.rst``
+22a    ``sarnen_cpr_snapshot``  8         8        ECO route                                              271              ``19-snapshot-eco.rst``
+22b    ``sarnen_cpr_snapshot``  8         8        ECO route                                              0                ``19-snapshot-eco.rst``
+22c    ``sarnen_cpr_snapshot``  8         4        ECO route                                              0                ``19-snapshot-eco.rst``
 =====  =======================  ========  =======  ============  ========  ========  =========  ========  ===  ==========  ====================================

@@ -13,14 +13,16 @@ The tapeout revision's ECO is the estimate snapshot (`SNAPSHOT` at 0x0E, `ESTIMA
 database (runs/19-snapshot-eco.rst).
 
 **The tapeout revision passes sign-off on run 21d (`SIGNOFF PASS`, 31 checks), but it has no release yet: one own check misses, and
-`make signoff` has not run end to end with it.** Run 21d is `make snapshot` of commit 26e77ad in run 20's clean build
+`make signoff` has not yet run end to end with it.** Run 21d is `make snapshot` of commit 26e77ad in run 20's clean build
 folder (12 threads), whose stamps kept the partition, the base and the outline change as run 20 built them; its last
 step was finished by hand with the rail tie-up that commit be7cf6a adds to the stage (runs/19-snapshot-eco.rst). On the
 patched RTL the bench passes, with 100% of 498 lines and 196 branches, 29 of 30 mutants and 18 of 20 in control logic
 (the survivors listed below) and all four listed faults caught. The final netlist is proved equal to the patched RTL
 (`equiv`), setup is +1.5 ps at SS and hold +16.3 ps, and every own check passes on the revision but the keep check:
-the detailed router took up 595 start nets outside the ECO's cone again beside the new cells (signoff/pending). The
-first judged layout, run 21c, missed five sign-off checks, which run 21d's fixes close.
+the detailed router took up 595 start nets outside the ECO's cone again beside the new cells, and three attempts to hold
+them in the route session (runs 22a to 22c) did not remove it (signoff/pending). The first judged layout, run 21c,
+missed five sign-off checks, which run 21d's fixes close. `make signoff` from an empty clone with the tapeout revision
+(run 23, commit 4b4bd7f) was still running when this README was written.
 
 ![tapeout revision, run 21d, the snapshot ECO's flops highlighted](runs/layout_tapeout.png)
 
@@ -122,14 +124,19 @@ be7cf6a. Those resting on the register file's typical-only model are estimates.
 
 The tapeout revision has no release. What stands open on it:
 
-- The detailed router takes up start nets beside the new cells again (595 in run 21d, 402 in run 21c), and
-  `detailed_route` has no option to route chosen nets only or to hold others (its options were read), so the stage's
-  keep check cannot pass as asked. The stage lists them and fails only on a changed start cell; `check-snapshot-keep`
-  fails on the list (signoff/pending, `snapshot_keep`). Sign-off's timing, `frozen` and `electrical` checks pass on
-  the result.
-- `make signoff` has not run end to end from an empty clone since the tapeout revision was added, and `make snapshot`
-  of commit be7cf6a has not run from the stage's start: run 21d ran the stage of 26e77ad, and its last step was
-  finished by hand with the change that be7cf6a makes to it.
+- The detailed router takes up start nets beside the new cells again (595 in run 21d, 402 in run 21c), so the stage's
+  keep check cannot pass as asked. `detailed_route` has no option to route chosen nets only. Three attempts held the
+  other start nets in the route session (runs 22a to 22c, runs/19-snapshot-eco.rst). With every start wire held, the
+  new pins under start wires were unreachable (271 markers). With the 7,619 nets that pass within 0.5 um of the new
+  pins left to it, the router converged but still took up 420 of the 504 that the layout route takes up without a hold.
+  The stage lists the nets and fails only on a changed start cell; `check-snapshot-keep` fails on the list
+  (signoff/pending, `snapshot_keep`). Sign-off's timing, `frozen` and `electrical` checks pass on the result. A
+  placement that keeps the new cells' pins clear of start wires was not tried.
+- `make signoff` has not yet run end to end with the tapeout revision. Run 23, `SIGNOFF_JOBS=14 make signoff
+  NUM_CORES=7` in an empty clone of commit 4b4bd7f, started at 17:11 UTC on 2026-12-27 and had not ended when this
+  README was written (its state is in runs/19-snapshot-eco.rst). Commit 4b4bd7f runs the ECO stage on 12 threads,
+  run 21d's count. Its ECO stage differs from run 21d's (commit 26e77ad) only in the rail tie-up of commit be7cf6a,
+  which also acts in the repair session; the stages before it are those of run 20.
 - `signoff run --release` on run 21d gave `SIGNOFF PASS` (32 checks, runs/release_sarnen_cpr_snapshot.txt), but no
   release is tagged while the keep check misses and no end-to-end `make signoff` has run. Its hand-off views were built by `make views-tapeout` from run 21d's layout in that clone
   (`build/flow/views/tapeout`, index "run 21d"), from a checkout of be7cf6a whose only local change was
