@@ -117,7 +117,7 @@ be7cf6a. Those resting on the register file's typical-only model are estimates.
 | summed IR drop | 2% | 1.31% VDD, 1.17% VSS (top 1.07% and 0.93%, partition 0.24%) | own check, 21d |
 | die, pins | the outline change's, exactly | die 63,696 um2; `frozen` pins, pin order and outline pass; every pin equal (own check) | 21d |
 | ECO size | cells added at most 1,300, none removed, at most 100 resized, 60 moved, 2,500 nets rerouted | 997 added, 0 removed, 17 resized, 13 moved, 1,911 nets rerouted | 21d |
-| start design kept | no start cell or net outside the cone changed | cells: 0 changed; nets: **595** routed again by the detailed router | stage, 21d |
+| start design kept | no start cell or net outside the cone changed | cells: 0 changed; nets: **595** routed again by the detailed router; holding the others in the route session took 504 to 420 in the layout route at best | stage, 21d; trials 22a to 22c |
 | sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks (`antenna`, `rebuilt`, `record` not applicable), recorded | 21d |
 
 ## What is open
