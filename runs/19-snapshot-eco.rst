@@ -192,15 +192,16 @@ wire length              290,180 um          313,975 um
 
 
 
-The keep check: runs 22a to 22c
+The keep check: runs 22a to 22d
 -------------------------------
 
 The stage's keep check compares each start net's wire, op code for op code, with the start database. Of the 595 start
 nets on run 21d's list (outside the cone and its joined nets), 544 have other shapes and 51 the same shapes in another
 encoding (read with a Python session over ``dbWirePathItr`` on the start and final databases). Read on run 21d's
 databases, the layout session's route changed the wires of 643 of its input's routed nets, 504 of them on the final
-list, and the repair's route the other 91. All three attempts below hold start nets in the route session, on a copy of
-run 21d's ``6_snapshot_placed.odb`` (1,148 nets to route, 29,259 routed nets); the trial scripts are in
+list, and the repair's route the other 91. Runs 22a to 22c hold start nets in the route session, on a copy of run
+21d's ``6_snapshot_placed.odb`` (1,148 nets to route, 29,259 routed nets). Run 22d keeps the patch away from start
+wires instead, in the flow's layout session on a copy of run 21d's start database. The trial scripts are in
 ``runs/patches/22-keep-hold/``, and none of them is in the flow.
 
 =====  ==============================================================  ===============================================
@@ -217,6 +218,12 @@ run    routed nets held                                                result
        encoded again with the FIXED wire type, which the router        threads); every held net came back with its
        neither rips up nor writes again, and set back to ROUTED        wire op for op; 604 routed nets changed, 420 of
        after routing                                                   them on run 21d's list
+22d    none (the flow's route session), but the patch placed in the    0 markers after 29 iterations (45.9 min, 4
+       band only where no start M2 or M3 signal wire passes over it:   threads; layout session 49.5 min); 535 routed
+       the band's fill under such wires stays, locked (7,058 of        nets changed, 301 of them on run 21d's list
+       8,027 band fill cells), in the flow's layout session; the
+       estimate taps stay unrestricted, since 26 of 64 found no such
+       place within the legalizer's reach
 =====  ==============================================================  ===============================================
 
 What they show:
@@ -226,13 +233,14 @@ What they show:
 - Runs 22b and 22c: with the nets near the new pins left to it, the router converges. It still takes up nearly as many
   of them as without a hold (604 against run 21d's 643; 420 against 504 on the list), since 7,619 routed nets pass
   within 0.5 um of the cells and ports that the new nets reach.
-- So the start nets that the router takes up are those where the new cells' pins sit under start wires, and holding
-  the others takes about a sixth off the layout route's figure, not all of it. The keep check as asked would need the
-  new cells placed where no start wire passes within reach of their pins. A placement that keeps them clear of start
-  wires was not tried.
-- The hold of 22c is not in the flow: it would change the revision's layout and need a new ECO run and sign-off for a
-  sixth of the figure, and the check would still miss. The keep check stays in ``signoff/pending`` with run 21d's 595
-  nets, the flow's figure.
+- Run 22d: with the patch placed clear of start wires in the band, the layout route takes up 535 routed nets against
+  run 21d's 643. Where the other 535 lie was not read; the new nets' paths through the band and the spine, and the
+  taps beside the estimate registers, are the likely cause.
+- So holding start nets, or keeping the patch clear of their wires, each takes about a sixth off the layout route's
+  figure, not all of it. Both together were not tried. The keep check as asked is not met by any of the four.
+- None of them is in the flow: each would change the revision's layout and need a new ECO run and sign-off for a
+  sixth of the figure, and the check would still miss. The keep check stays in ``signoff/pending`` with run 21d's
+  595 nets, the flow's figure.
 - The wire encoder's round trip (22c) was tried first with the same wire type on every routed net of the input: all
   29,259 came back with the same op codes and data.
 

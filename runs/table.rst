@@ -7,7 +7,8 @@ placed views and are estimates. Overflow is the global router's total. DRC is th
 (sign-off's own DRC is in the run records). Runs 07a and 07b are sign-off's figures on the routed, extracted partition; their
 hold column is the worst of both modes. J is ``JONES_WIDTH``. Threads is the thread count of the run, given from run 17a on,
 where results were first compared at a fixed count. An ECO route row is the tapeout revision's route session alone
-on a copy of run 21d's placed database, with its DRC where the router stopped or ended.
+on a copy of run 21d's placed database, and an ECO layout row its layout session on a copy of run 21d's start database,
+each with its DRC where the router stopped or ended.
 
 =====  =======================  ========  =======  ============  ========  ========  =========  ========  ===  ==========  ====================================
 run    level                    J         threads  stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)  record
@@ -90,4 +91,5 @@ run    level                    J         threads  stage         WNS (ps)  TNS (
 22a    ``sarnen_cpr_snapshot``  8         8        ECO route                                              271              ``19-snapshot-eco.rst``
 22b    ``sarnen_cpr_snapshot``  8         8        ECO route                                              0                ``19-snapshot-eco.rst``
 22c    ``sarnen_cpr_snapshot``  8         4        ECO route                                              0                ``19-snapshot-eco.rst``
+22d    ``sarnen_cpr_snapshot``  8         4        ECO layout                                             0                ``19-snapshot-eco.rst``
 =====  =======================  ========  =======  ============  ========  ========  =========  ========  ===  ==========  ====================================

@@ -19,8 +19,8 @@ step was finished by hand with the rail tie-up that commit be7cf6a adds to the s
 patched RTL the bench passes, with 100% of 498 lines and 196 branches, 29 of 30 mutants and 18 of 20 in control logic
 (the survivors listed below) and all four listed faults caught. The final netlist is proved equal to the patched RTL
 (`equiv`), setup is +1.5 ps at SS and hold +16.3 ps, and every own check passes on the revision but the keep check:
-the detailed router took up 595 start nets outside the ECO's cone again beside the new cells, and three attempts to hold
-them in the route session (runs 22a to 22c) did not remove it (signoff/pending). The first judged layout, run 21c,
+the detailed router took up 595 start nets outside the ECO's cone again beside the new cells, and four attempts to hold
+them or keep the patch clear of them (runs 22a to 22d) did not remove it (signoff/pending). The first judged layout, run 21c,
 missed five sign-off checks, which run 21d's fixes close. `make signoff` from an empty clone with the tapeout revision
 (run 23, commit 4b4bd7f) was still running when this README was written.
 
@@ -117,7 +117,7 @@ be7cf6a. Those resting on the register file's typical-only model are estimates.
 | summed IR drop | 2% | 1.31% VDD, 1.17% VSS (top 1.07% and 0.93%, partition 0.24%) | own check, 21d |
 | die, pins | the outline change's, exactly | die 63,696 um2; `frozen` pins, pin order and outline pass; every pin equal (own check) | 21d |
 | ECO size | cells added at most 1,300, none removed, at most 100 resized, 60 moved, 2,500 nets rerouted | 997 added, 0 removed, 17 resized, 13 moved, 1,911 nets rerouted | 21d |
-| start design kept | no start cell or net outside the cone changed | cells: 0 changed; nets: **595** routed again by the detailed router; holding the others in the route session took 504 to 420 in the layout route at best | stage, 21d; trials 22a to 22c |
+| start design kept | no start cell or net outside the cone changed | cells: 0 changed; nets: **595** routed again by the detailed router; the trials took the layout route's 643 to 535 at best | stage, 21d; trials 22a to 22d |
 | sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks (`antenna`, `rebuilt`, `record` not applicable), recorded | 21d |
 
 ## What is open
@@ -125,13 +125,13 @@ be7cf6a. Those resting on the register file's typical-only model are estimates.
 The tapeout revision has no release. What stands open on it:
 
 - The detailed router takes up start nets beside the new cells again (595 in run 21d, 402 in run 21c), so the stage's
-  keep check cannot pass as asked. `detailed_route` has no option to route chosen nets only. Three attempts held the
-  other start nets in the route session (runs 22a to 22c, runs/19-snapshot-eco.rst). With every start wire held, the
-  new pins under start wires were unreachable (271 markers). With the 7,619 nets that pass within 0.5 um of the new
-  pins left to it, the router converged but still took up 420 of the 504 that the layout route takes up without a hold.
-  The stage lists the nets and fails only on a changed start cell; `check-snapshot-keep` fails on the list
-  (signoff/pending, `snapshot_keep`). Sign-off's timing, `frozen` and `electrical` checks pass on the result. A
-  placement that keeps the new cells' pins clear of start wires was not tried.
+  keep check cannot pass as asked. `detailed_route` has no option to route chosen nets only. Four attempts were tried
+  on copies of run 21d's databases (runs 22a to 22d, runs/19-snapshot-eco.rst); the layout route without them changes
+  643 routed nets. With every start wire held in the route session, the new pins under start wires were unreachable
+  (271 markers). With the 7,619 nets that pass within 0.5 um of the new pins left to it, the router converged and
+  changed 604. With the patch placed where no start M2 or M3 wire passes over it in the band, 535. The stage lists the
+  nets and fails only on a changed start cell; `check-snapshot-keep` fails on the list (signoff/pending,
+  `snapshot_keep`). Sign-off's timing, `frozen` and `electrical` checks pass on the result.
 - `make signoff` has not yet run end to end with the tapeout revision. Run 23, `SIGNOFF_JOBS=14 make signoff
   NUM_CORES=7` in an empty clone of commit 4b4bd7f, started at 17:11 UTC on 2026-12-27 and had not ended when this
   README was written (its state is in runs/19-snapshot-eco.rst). Commit 4b4bd7f runs the ECO stage on 12 threads,
