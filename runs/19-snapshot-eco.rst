@@ -268,7 +268,16 @@ Run 23: make signoff from an empty clone
     SIGNOFF_JOBS=14 make signoff NUM_CORES=7 BUILD=build/flow
 
 from 17:11 UTC on 2026-12-27. Commit 4b4bd7f runs the ECO stage on 12 threads (``SNAPSHOT_CORES``), run 21d's count.
-Stage ends read from the clone's stamps when this record was last written (18:43 UTC): the partition's final stage
-18:02 and its views 18:03; the base top's routing 18:33 and the outline change's 18:41 (run 20: 1 h 24 min and 1 h 33
-min after its start, here 1 h 22 min and 1 h 30 min). The final stages, the ECO stage, the views and sign-off had not
-ended.
+
+- Stage ends, from the clone's stamps: the partition's final stage 18:02 and its views 18:03; the base top's routing
+  18:33 and the outline change's 18:41 (run 20: 1 h 24 min and 1 h 33 min after its start, here 1 h 22 min and 1 h 30
+  min); the outline change's final stage 19:49.
+- The partition's ``6_final.v`` and the outline change's ``6_final.v`` and ``6_final.def`` equal run 20's (md5).
+- The base's final stage did not end: the kernel's out-of-memory killer ended its ECO session (``openroad``, 16 GB
+  resident) while the outline change's final stage and trial 22d's detailed router (about 12 GB) ran beside it, on a
+  machine of 47 GB without swap. ``make signoff`` ended with exit 2 at 19:49.
+- The same command was started again in the same clone at 19:51, on the same commit and with the same empty
+  ``HOME``. By the stamps' hashes everything up to the outline change's final stage was up to date, and the base's
+  final stage runs again from its start.
+
+Its state when this record was last written is given here; the ECO stage, the views and sign-off had not ended.

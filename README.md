@@ -133,10 +133,12 @@ The tapeout revision has no release. What stands open on it:
   nets and fails only on a changed start cell; `check-snapshot-keep` fails on the list (signoff/pending,
   `snapshot_keep`). Sign-off's timing, `frozen` and `electrical` checks pass on the result.
 - `make signoff` has not yet run end to end with the tapeout revision. Run 23, `SIGNOFF_JOBS=14 make signoff
-  NUM_CORES=7` in an empty clone of commit 4b4bd7f, started at 17:11 UTC on 2026-12-27 and had not ended when this
-  README was written (its state is in runs/19-snapshot-eco.rst). Commit 4b4bd7f runs the ECO stage on 12 threads,
-  run 21d's count. Its ECO stage differs from run 21d's (commit 26e77ad) only in the rail tie-up of commit be7cf6a,
-  which also acts in the repair session; the stages before it are those of run 20.
+  NUM_CORES=7` in an empty clone of commit 4b4bd7f, started at 17:11 UTC on 2026-12-27. Its first start lost the
+  base's final stage to an out-of-memory kill, and the same command was started again in the same clone at 19:51,
+  which kept every stage before it by the stamps. It had not ended when this README was written (its state is in
+  runs/19-snapshot-eco.rst). Commit 4b4bd7f runs the ECO stage on 12 threads, run 21d's count. Its ECO stage differs
+  from run 21d's (commit 26e77ad) only in the rail tie-up of commit be7cf6a, which also acts in the repair session;
+  the stages before it are those of run 20.
 - `signoff run --release` on run 21d gave `SIGNOFF PASS` (32 checks, runs/release_sarnen_cpr_snapshot.txt), but no
   release is tagged while the keep check misses and no end-to-end `make signoff` has run. Its hand-off views were built by `make views-tapeout` from run 21d's layout in that clone
   (`build/flow/views/tapeout`, index "run 21d"), from a checkout of be7cf6a whose only local change was
@@ -213,7 +215,10 @@ KLayout, GNU make and Python 3 with NumPy. `.ci/run` installs the Debian and Pyt
 | `python3 model/gen_cases.py` | regenerates the model vectors in `tests/cases/` |
 
 `build/` holds every result and may be a link to a cache folder. Stages depend on the content of their inputs, so a run
-restarts from the stage whose inputs changed. `signoff run signoff/cpr_subcarrier.toml -D flow=PATH` judges a flow run kept
+restarts from the stage whose inputs changed. Memory: a top's final stage peaks at about 16 GB in its detailed router,
+and `make signoff` runs the base's and the outline change's side by side, so it needs about 32 GB with nothing else
+routing beside it (run 23's first start lost the base's final stage to the kernel's out-of-memory kill on a 47 GB
+machine without swap, with a third router running). `signoff run signoff/cpr_subcarrier.toml -D flow=PATH` judges a flow run kept
 in another build folder.
 
 `make ci` runs the model's tests (also on the tapeout revision's patched model); `signoff run --only
