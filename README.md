@@ -227,7 +227,7 @@ revision's patched copy, and `--only lock,design,bench` on the partition; the pa
 with its checks (unconstrained endpoints, constraints that match nothing, supplies, floorplan targets, a pin on the wrong
 edge that the floorplan check must catch) and `signoff run --early` on both levels; then the four-state reset check, the
 loop latency (both on the base's and the tapeout revision's RTL), the partition's scan shift simulation, and each own
-check on its bad input. It ends with a line `N passed, N failed`. On a clean clone of commit 26e77ad with an empty `HOME`
-it gave 13 passed, 0 failed in about 19 minutes, on a machine that was also running the ECO stage: the partition's
+check on its bad input. It ends with a line `N passed, N failed`. On a clean clone of commit 10a69f2 with an empty `HOME`
+it gave 13 passed, 0 failed in 14.8 minutes, beside the base's final stage on 7 threads: the partition's
 synthesis and placement on 8 threads beside the top's mutant runs on 6, then the tapeout revision's function checks on
 8 threads. The views' M7 check runs on its two bad abstracts there too (`make views-selftest`).
