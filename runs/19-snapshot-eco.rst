@@ -234,8 +234,10 @@ What they show:
   of them as without a hold (604 against run 21d's 643; 420 against 504 on the list), since 7,619 routed nets pass
   within 0.5 um of the cells and ports that the new nets reach.
 - Run 22d: with the patch placed clear of start wires in the band, the layout route takes up 535 routed nets against
-  run 21d's 643. Where the other 535 lie was not read; the new nets' paths through the band and the spine, and the
-  taps beside the estimate registers, are the likely cause.
+  run 21d's 643. By the new cell nearest to any of a changed net's shapes, 153 of the 535 lie by the estimate taps in
+  the spine (80 within 1 um) and 369 by patch cells (60 within 1 um, 189 at 1 to 5 um, 120 at 5 to 15 um); 13 lie
+  farther than 15 um from every new cell. So most of them are not at the new pins; read by distance only, they lie where
+  the new nets run.
 - So holding start nets, or keeping the patch clear of their wires, each takes about a sixth off the layout route's
   figure, not all of it. Both together were not tried. The keep check as asked is not met by any of the four.
 - None of them is in the flow: each would change the revision's layout and need a new ECO run and sign-off for a
