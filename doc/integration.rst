@@ -389,7 +389,9 @@ outline-change revision (setup +6.9 ps, hold +15.8 ps, IR 1.07%, port skew 46.7 
 own check passes on both revisions; run 20 repeated these figures from an empty clone of commit 81c019a.
 For these two revisions nothing that sign-off judges is unmet, and two weaknesses stand open. On the tapeout revision
 the own check ``check-snapshot-keep`` misses: the detailed router took up 595 start nets outside the ECO's cone again
-beside the new cells (run 21d), which ``signoff/pending`` lists. Sign-off's timing checks pass on the result, but the
+beside the new cells (run 21d), which ``signoff/pending`` lists; four trials that held those nets or kept the patch
+clear of them took the layout route's 643 changed nets to 535 at best (runs 22a to 22d, in the run records). Sign-off's
+timing checks pass on the result, but the
 ``cfg_in_data`` input keeps little setup margin there, since its port budget counts from the register nearest the mean
 clock arrival, which an ECO's registers move.
 
