@@ -254,8 +254,8 @@ What was not run
   ``SIGNOFF_JOBS=14 make signoff NUM_CORES=7`` in an empty clone of commit 4b4bd7f with an empty ``HOME``
   (``/var/cache/sarnen-cpr/clean/c12``), started at 17:11 UTC on 2026-12-27; its state when this record was last
   written is given at its end.
-- ``make snapshot`` of commit be7cf6a from the stage's start (run 21d ran 26e77ad's stage and was finished by hand with
-  be7cf6a's change, see Run 21d).
+- ``make snapshot`` of commit be7cf6a from the stage's start, before run 23 (run 21d ran 26e77ad's stage and was
+  finished by hand with be7cf6a's change, see Run 21d); run 23 ran it at commit 4b4bd7f, whose stage is be7cf6a's.
 - A release: ``signoff run --release`` on run 21d gave ``SIGNOFF PASS`` (32 checks, ``record`` among them), but no
   release is tagged while the keep check misses and no end-to-end ``make signoff`` has run. ``make views-tapeout``
   ran on run 21d's layout in the clone (16:26 UTC).
@@ -282,4 +282,11 @@ from 17:11 UTC on 2026-12-27. Commit 4b4bd7f runs the ECO stage on 12 threads (`
   ``HOME``. By the stamps' hashes everything up to the outline change's final stage was up to date, and the base's
   final stage runs again from its start.
 
-Its state when this record was last written is given here; the ECO stage, the views and sign-off had not ended.
+- The base's final stage ended at 20:39; its ``6_final.v`` and ``6_final.def`` equal run 20's (md5).
+- The ECO stage ran from 20:40 to 21:46 (12 threads, nothing else beside it): layout session 26.8 min, 0 markers;
+  repair session 36.3 min (38 cells added, 60 resized, 0 markers after 43 iterations of the repair's route, as in run
+  21d); the keep check listed 595 start nets, as in run 21d. Its ``6_final.v`` equals run 21d's, and its
+  ``6_final.def`` and ``6_final.spef`` equal run 21d's but for the names of the refill cells, which carry the
+  session's clock in seconds (``SNAPSHOT_FILL_<seconds>_``). So ``make snapshot`` of commit 4b4bd7f from the stage's
+  start repeats run 21d's layout, with the rail tie-up that run 21d had by hand.
+- The views and sign-off had not ended when this record was last written (21:50 UTC).

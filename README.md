@@ -22,7 +22,8 @@ patched RTL the bench passes, with 100% of 498 lines and 196 branches, 29 of 30 
 the detailed router took up 595 start nets outside the ECO's cone again beside the new cells, and four attempts to hold
 them or keep the patch clear of them (runs 22a to 22d) did not remove it (signoff/pending). The first judged layout, run 21c,
 missed five sign-off checks, which run 21d's fixes close. `make signoff` from an empty clone with the tapeout revision
-(run 23, commit 4b4bd7f) was still running when this README was written.
+(run 23, commit 4b4bd7f) rebuilt run 21d's layout from the ECO stage's start (the same netlist, and the same DEF but
+for the refill cells' names); its sign-off had not ended when this README was written.
 
 ![tapeout revision, run 21d, the snapshot ECO's flops highlighted](runs/layout_tapeout.png)
 
@@ -135,10 +136,10 @@ The tapeout revision has no release. What stands open on it:
 - `make signoff` has not yet run end to end with the tapeout revision. Run 23, `SIGNOFF_JOBS=14 make signoff
   NUM_CORES=7` in an empty clone of commit 4b4bd7f, started at 17:11 UTC on 2026-12-27. Its first start lost the
   base's final stage to an out-of-memory kill, and the same command was started again in the same clone at 19:51,
-  which kept every stage before it by the stamps. It had not ended when this README was written (its state is in
-  runs/19-snapshot-eco.rst). Commit 4b4bd7f runs the ECO stage on 12 threads, run 21d's count. Its ECO stage differs
-  from run 21d's (commit 26e77ad) only in the rail tie-up of commit be7cf6a, which also acts in the repair session;
-  the stages before it are those of run 20.
+  which kept every stage before it by the stamps. By 21:50 it had built every layout: the partition's, the base's and
+  the outline change's final netlists and DEFs equal run 20's, and the tapeout revision's ECO stage (20:40 to 21:46,
+  12 threads) gave run 21d's netlist, and run 21d's DEF and SPEF but for the refill cells' names. Its views and
+  sign-off had not ended when this README was written (runs/19-snapshot-eco.rst, section Run 23).
 - `signoff run --release` on run 21d gave `SIGNOFF PASS` (32 checks, runs/release_sarnen_cpr_snapshot.txt), but no
   release is tagged while the keep check misses and no end-to-end `make signoff` has run. Its hand-off views were built by `make views-tapeout` from run 21d's layout in that clone
   (`build/flow/views/tapeout`, index "run 21d"), from a checkout of be7cf6a whose only local change was
