@@ -144,6 +144,9 @@ The tapeout revision has no release. What stands open on it:
   release is tagged while the keep check misses and no end-to-end `make signoff` has run. Its hand-off views were built by `make views-tapeout` from run 21d's layout in that clone
   (`build/flow/views/tapeout`, index "run 21d"), from a checkout of be7cf6a whose only local change was
   `runs/signoff.csv` from the recorded run.
+- The ECO stage names its refill cells after the session's clock in seconds (`SNAPSHOT_FILL_<seconds>_`), so two runs
+  of the stage give the same netlist and wires but DEF, SPEF and GDS that differ in those names (run 23 against run
+  21d). Fixed names would change the stage's inputs, and so its stamp.
 - The port-budget reference moves with an ECO's registers: on run 21c it lay 8.6 ps later than on the outline change,
   which cost `cfg_in_data` its margin there (-0.3 ps). Run 21d passes at +1.5 ps, but that input keeps little
   margin.
