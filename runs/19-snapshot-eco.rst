@@ -289,4 +289,11 @@ from 17:11 UTC on 2026-12-27. Commit 4b4bd7f runs the ECO stage on 12 threads (`
   ``6_final.def`` and ``6_final.spef`` equal run 21d's but for the names of the refill cells, which carry the
   session's clock in seconds (``SNAPSHOT_FILL_<seconds>_``). So ``make snapshot`` of commit 4b4bd7f from the stage's
   start repeats run 21d's layout, with the rail tie-up that run 21d had by hand.
-- The views and sign-off had not ended when this record was last written (21:50 UTC).
+- The views were built by 21:59. Sign-off with ``--record`` (14 threads) gave ``SIGNOFF PASS`` on all four
+  configurations: the partition at 21:59 (28 checks), the base top at 22:11 (29), the outline change at 22:23 (30) and
+  the tapeout revision at 22:39 (31; ``frozen``, ``goals``, ``faults``, ``equiv``, ``gatesim``, ``lvs``, ``drc`` and
+  ``slack`` among them). ``runs/signoff.csv`` came out unchanged, so every recorded figure (run 20's for the three
+  released configurations, run 21d's for the tapeout revision) is also run 23's.
+- The own checks started after that. Seven had passed and none failed (four-state reset and loop on both RTLs, the
+  partition's scan shift and final targets, the base's netlist loop) when the session stopped at about 22:45 UTC,
+  which ended the run; the rest of ``scripts/signoff_all.sh`` had not run.

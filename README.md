@@ -23,7 +23,8 @@ the detailed router took up 595 start nets outside the ECO's cone again beside t
 them or keep the patch clear of them (runs 22a to 22d) did not remove it (signoff/pending). The first judged layout, run 21c,
 missed five sign-off checks, which run 21d's fixes close. `make signoff` from an empty clone with the tapeout revision
 (run 23, commit 4b4bd7f) rebuilt run 21d's layout from the ECO stage's start (the same netlist, and the same DEF but
-for the refill cells' names); its sign-off had not ended when this README was written.
+for the refill cells' names) and gave `SIGNOFF PASS` on all four configurations; its own checks had not finished when
+the run ended.
 
 ![tapeout revision, run 21d, the snapshot ECO's flops highlighted](runs/layout_tapeout.png)
 
@@ -138,8 +139,11 @@ The tapeout revision has no release. What stands open on it:
   base's final stage to an out-of-memory kill, and the same command was started again in the same clone at 19:51,
   which kept every stage before it by the stamps. By 21:50 it had built every layout: the partition's, the base's and
   the outline change's final netlists and DEFs equal run 20's, and the tapeout revision's ECO stage (20:40 to 21:46,
-  12 threads) gave run 21d's netlist, and run 21d's DEF and SPEF but for the refill cells' names. Its views and
-  sign-off had not ended when this README was written (runs/19-snapshot-eco.rst, section Run 23).
+  12 threads) gave run 21d's netlist, and run 21d's DEF and SPEF but for the refill cells' names. Sign-off with
+  `--record` then gave `SIGNOFF PASS` on all four configurations (28, 29, 30 and 31 checks) with every recorded
+  figure unchanged. Its own checks had begun (seven passed, none failed) when the session's stop ended the run, so the
+  own checks of the three revisions from this clone, and the release, are still to come (runs/19-snapshot-eco.rst,
+  section Run 23).
 - `signoff run --release` on run 21d gave `SIGNOFF PASS` (32 checks, runs/release_sarnen_cpr_snapshot.txt), but no
   release is tagged while the keep check misses and no end-to-end `make signoff` has run. Its hand-off views were built by `make views-tapeout` from run 21d's layout in that clone
   (`build/flow/views/tapeout`, index "run 21d"), from a checkout of be7cf6a whose only local change was
