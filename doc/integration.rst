@@ -61,8 +61,10 @@ the estimate snapshot as an ECO of the tapeout revision"). It adds 97 scan flops
 which grows to 299 or 300 flops), about 1,000 cells in the north band beside ``cpr_config``, and buffers that tap the
 estimate E beside its registers, so the estimate's nets to the partitions keep their load. Its netlist is proved equal
 to the patched RTL by sign-off's ``equiv`` check, and run 21d passes sign-off (setup +1.5 ps at SS, hold +16.3 ps).
-It has no release yet, since the ECO's keep check misses (What is open). Its hand-off views come from ``make
-views-tapeout`` on run 21d's layout.
+Run 23, ``make signoff`` in an empty clone of commit 4b4bd7f, rebuilt the same netlist and wires from the ECO stage's
+start and gave ``SIGNOFF PASS`` on all four configurations with the same figures; every own check of the three
+revisions passes there but the ECO's keep check (What is open). Its hand-off views are built by ``make
+views-tapeout`` (in run 23 by ``make signoff``).
 
 The west and east pins all lie below y = 231.12 um, the foot of the band, which is why the outline change leaves them alone.
 The outline-change revision is built by ``make shrunk`` from the base's placed database. In the shorter band the two
@@ -389,7 +391,7 @@ outline-change revision (setup +6.9 ps, hold +15.8 ps, IR 1.07%, port skew 46.7 
 own check passes on both revisions; run 20 repeated these figures from an empty clone of commit 81c019a.
 For these two revisions nothing that sign-off judges is unmet, and two weaknesses stand open. On the tapeout revision
 the own check ``check-snapshot-keep`` misses: the detailed router took up 595 start nets outside the ECO's cone again
-beside the new cells (run 21d), which ``signoff/pending`` lists; four trials that held those nets or kept the patch
+beside the new cells (runs 21d and 23), which ``signoff/pending`` lists; four trials that held those nets or kept the patch
 clear of them took the layout route's 643 changed nets to 535 at best (runs 22a to 22d, in the run records). Sign-off's
 timing checks pass on the result, but the
 ``cfg_in_data`` input keeps little setup margin there, since its port budget counts from the register nearest the mean

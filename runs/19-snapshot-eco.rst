@@ -297,3 +297,26 @@ from 17:11 UTC on 2026-12-27. Commit 4b4bd7f runs the ECO stage on 12 threads (`
 - The own checks started after that. Seven had passed and none failed (four-state reset and loop on both RTLs, the
   partition's scan shift and final targets, the base's netlist loop) when the session stopped at about 22:45 UTC,
   which ended the run; the rest of ``scripts/signoff_all.sh`` had not run.
+- The same command was started a third time in the same clone at 22:59 UTC, on the same commit and with the same empty
+  ``HOME`` (``make signoff`` exit 2 at 00:33 UTC on 2026-12-28). Every layout stage was up to date by its stamps, so
+  it built the views of all three revisions again (23:02 to 23:07; their index says "with local changes", the
+  previous start's rewritten files under runs/), then ``scripts/signoff_all.sh`` in full:
+
+  - Sign-off with ``--record`` (14 threads) gave ``SIGNOFF PASS`` again on all four configurations: the partition
+    (28 checks), the base top (29), the outline change (30) and the tapeout revision (31), the last at 23:48.
+    ``runs/signoff.csv`` came out unchanged again.
+  - Own checks: 33 of 34 pass; ``check-snapshot-keep`` fails, on the 595 start nets that the router took up again
+    (0 start cells changed), as in run 21d. ``runs/own_checks.txt`` is this run's list, with the key lines of each
+    check.
+  - On the tapeout revision the figures equal run 21d's: scan shift through 40 chains of 202 to 433 flops with 0 wrong
+    bits (15,547 scan flops); the loop at 9 stages on the patched RTL and on the routed netlist; four-state reset;
+    flat timing passes in both modes at SS and FF (setup +3.6 ps inside the partitions, top to top +4.7 ps; hold
+    +6.5 ps, top to top +10.4 ps at FF); clock levels at SS 44.9 ps worst (``dm2``) against 55.6 ps, partition clock
+    pins within 30.1 ps; summed IR 1.307% VDD and 1.168% VSS; SLVT 1.7% (485 of 29,035); every pin equal to the
+    outline change's; the power sources.
+  - On the base and the outline change every own check passes with run 20's figures.
+
+So ``make signoff`` from an empty clone of commit 4b4bd7f gives ``SIGNOFF PASS`` on the partition, the base, the
+outline change and the tapeout revision, and every own check of the three revisions passes but the keep check, which
+stays in ``signoff/pending`` (``snapshot_keep``) after the four attempts above. The ``make`` exit status is 2 for that
+one check, as the target is written to fail on it.

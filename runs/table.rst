@@ -92,4 +92,9 @@ run    level                    J         threads  stage         WNS (ps)  TNS (
 22b    ``sarnen_cpr_snapshot``  8         8        ECO route                                              0                ``19-snapshot-eco.rst``
 22c    ``sarnen_cpr_snapshot``  8         4        ECO route                                              0                ``19-snapshot-eco.rst``
 22d    ``sarnen_cpr_snapshot``  8         4        ECO layout                                             0                ``19-snapshot-eco.rst``
+23     ``sarnen_cpr_snapshot``  8         12       ECO           -0.7                +16.3                0                ``19-snapshot-eco.rst``
+23     ``cpr_subcarrier``       8         14       sign-off      +3.6      0         +6.5       0         0    5,405       ``19-snapshot-eco.rst``
+23     ``sarnen_cpr``           8         14       sign-off      +12.0     0         +7.0       0         0    51,830      ``19-snapshot-eco.rst``
+23     ``sarnen_cpr_shrunk``    8         14       sign-off      +6.9      0         +15.8      0         0    51,846      ``19-snapshot-eco.rst``
+23     ``sarnen_cpr_snapshot``  8         14       sign-off      +1.5      0         +16.3      0         0                ``19-snapshot-eco.rst``
 =====  =======================  ========  =======  ============  ========  ========  =========  ========  ===  ==========  ====================================

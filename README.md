@@ -12,19 +12,22 @@ The tapeout revision's ECO is the estimate snapshot (`SNAPSHOT` at 0x0E, `ESTIMA
 0x14, `STATUS[3]`; doc/interface.rst, section Estimate snapshot), made on the outline change's routed, signed-off
 database (runs/19-snapshot-eco.rst).
 
-**The tapeout revision passes sign-off on run 21d (`SIGNOFF PASS`, 31 checks), but it has no release yet: one own check misses, and
-`make signoff` has not yet run end to end with it.** Run 21d is `make snapshot` of commit 26e77ad in run 20's clean build
-folder (12 threads), whose stamps kept the partition, the base and the outline change as run 20 built them; its last
-step was finished by hand with the rail tie-up that commit be7cf6a adds to the stage (runs/19-snapshot-eco.rst). On the
-patched RTL the bench passes, with 100% of 498 lines and 196 branches, 29 of 30 mutants and 18 of 20 in control logic
-(the survivors listed below) and all four listed faults caught. The final netlist is proved equal to the patched RTL
-(`equiv`), setup is +1.5 ps at SS and hold +16.3 ps, and every own check passes on the revision but the keep check:
-the detailed router took up 595 start nets outside the ECO's cone again beside the new cells, and four attempts to hold
-them or keep the patch clear of them (runs 22a to 22d) did not remove it (signoff/pending). The first judged layout, run 21c,
-missed five sign-off checks, which run 21d's fixes close. `make signoff` from an empty clone with the tapeout revision
-(run 23, commit 4b4bd7f) rebuilt run 21d's layout from the ECO stage's start (the same netlist, and the same DEF but
-for the refill cells' names) and gave `SIGNOFF PASS` on all four configurations; its own checks had not finished when
-the run ended.
+**All four configurations pass sign-off from an empty clone of one commit, the tapeout revision included.** Run 23 is
+`SIGNOFF_JOBS=14 make signoff NUM_CORES=7` in an empty clone of commit 4b4bd7f with an empty `HOME`
+(runs/19-snapshot-eco.rst, section Run 23). It built the partition, the base, the outline change and the tapeout
+revision's ECO stage (12 threads), the views of all three revisions, and gave `SIGNOFF PASS` with `--record` on the
+partition (28 checks), the base top (29), the outline change (30) and the tapeout revision (31). The first three
+layouts are byte for byte run 20's; the tapeout revision's netlist is run 21d's, and its DEF and SPEF are run 21d's but
+for the refill cells' names. Of the 34 own checks of the three revisions, 33 pass. The one that misses is the ECO
+stage's keep check: the detailed router took up 595 start nets outside the ECO's cone again beside the new cells (0
+start cells changed), and four attempts to hold them or keep the patch clear of them (runs 22a to 22d) did not remove
+it. It stays in signoff/pending (`snapshot_keep`), and `make signoff` exits 2 on it. On the patched RTL the bench
+passes with 100% of 498 lines and 196 branches, 29 of 30 mutants and 18 of 20 in control logic (the survivors listed
+below) and all four listed faults caught; the final netlist is proved equal to the patched RTL (`equiv`); setup is
++1.5 ps at SS and hold +16.3 ps. The command was started three times in the same clone: the first start lost the
+base's final stage to an out-of-memory kill, a session's stop cut the second in the own checks, and each later start
+kept the stages before by their stamps. `signoff run --release` on the tapeout revision follows from a checkout of the commit that
+carries these records, on run 23's build folder.
 
 ![tapeout revision, run 21d, the snapshot ECO's flops highlighted](runs/layout_tapeout.png)
 
@@ -101,59 +104,48 @@ typical-only model and are estimates.
 
 ### Tapeout revision
 
-Figures of the tapeout revision (the snapshot ECO on the outline change) from run 21d, as `make snapshot` of commit
-26e77ad built it and commit be7cf6a's rail tie-up finished it, and its sign-off and own checks run from a checkout of
-be7cf6a. Those resting on the register file's typical-only model are estimates.
+Figures of the tapeout revision (the snapshot ECO on the outline change) from run 23, `make signoff` in an empty clone
+of commit 4b4bd7f, whose ECO stage repeated run 21d's netlist and wires (runs/19-snapshot-eco.rst); its sign-off and own
+check figures equal run 21d's. Those resting on the register file's typical-only model are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| function | the patched bench, 100% of lines and branches, the listed faults caught | bench 16 of 16, 100% of 498 lines and 196 branches, mutants 29 of 30 and 18 of 20 in control (the survivors listed below), the four faults caught | sign-off, 21d; CI |
-| equivalence | final netlist equal to the patched RTL | `equiv` and `rtl` pass, `gatesim` 24 of 24 | 21d |
-| estimation loop | at most 10 cycles | 9 register stages on the patched RTL and the routed netlist | own check, 21d |
-| scan shift | every chain shifts, at most 600 flops | 40 chains of 202 to 433 flops, the 97 new flops in chain 5 (300), 0 wrong bits | own check, 21d |
-| top setup at SS | slack at least 0 | +1.5 ps (outline change +6.9 ps) | 21d |
-| top hold | slack at least 0 | +16.3 ps | 21d |
-| flat timing, SS and FF | slack at least 0 | both modes pass: setup +3.6 ps (top to top +4.7 ps), hold +6.5 ps (top to top +10.4 ps) | own check, 21d |
-| port registers' clock | within 55.6 ps of the mean | flat clock levels 44.9 ps at SS; sign-off's `clocks` passes | own check, 21d |
-| slew, capacitance, supplies | Liberty, SDC, every pin on its rail | `electrical` and `grid` pass | 21d |
-| summed IR drop | 2% | 1.31% VDD, 1.17% VSS (top 1.07% and 0.93%, partition 0.24%) | own check, 21d |
-| die, pins | the outline change's, exactly | die 63,696 um2; `frozen` pins, pin order and outline pass; every pin equal (own check) | 21d |
-| ECO size | cells added at most 1,300, none removed, at most 100 resized, 60 moved, 2,500 nets rerouted | 997 added, 0 removed, 17 resized, 13 moved, 1,911 nets rerouted | 21d |
-| start design kept | no start cell or net outside the cone changed | cells: 0 changed; nets: **595** routed again by the detailed router; the trials took the layout route's 643 to 535 at best | stage, 21d; trials 22a to 22d |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks (`antenna`, `rebuilt`, `record` not applicable), recorded | 21d |
+| function | the patched bench, 100% of lines and branches, the listed faults caught | bench 16 of 16, 100% of 498 lines and 196 branches, mutants 29 of 30 and 18 of 20 in control (the survivors listed below), the four faults caught | sign-off, 23; CI |
+| equivalence | final netlist equal to the patched RTL | `equiv` and `rtl` pass, `gatesim` 24 of 24 | 23 |
+| estimation loop | at most 10 cycles | 9 register stages on the patched RTL and the routed netlist | own check, 23 |
+| scan shift | every chain shifts, at most 600 flops | 40 chains of 202 to 433 flops, the 97 new flops in chain 5 (300), 0 wrong bits | own check, 23 |
+| top setup at SS | slack at least 0 | +1.5 ps (outline change +6.9 ps) | 23 |
+| top hold | slack at least 0 | +16.3 ps | 23 |
+| flat timing, SS and FF | slack at least 0 | both modes pass: setup +3.6 ps (top to top +4.7 ps), hold +6.5 ps (top to top +10.4 ps) | own check, 23 |
+| port registers' clock | within 55.6 ps of the mean | flat clock levels 44.9 ps at SS; sign-off's `clocks` passes | own check, 23 |
+| slew, capacitance, supplies | Liberty, SDC, every pin on its rail | `electrical` and `grid` pass | 23 |
+| summed IR drop | 2% | 1.31% VDD, 1.17% VSS (top 1.07% and 0.93%, partition 0.24%) | own check, 23 |
+| die, pins | the outline change's, exactly | die 63,696 um2; `frozen` pins, pin order and outline pass; every pin equal (own check) | 23 |
+| ECO size | cells added at most 1,300, none removed, at most 100 resized, 60 moved, 2,500 nets rerouted | 997 added, 0 removed, 17 resized, 13 moved, 1,911 nets rerouted | 23 |
+| start design kept | no start cell or net outside the cone changed | cells: 0 changed; nets: **595** routed again by the detailed router; the trials took the layout route's 643 to 535 at best | stage, 23; trials 22a to 22d |
+| hand-off views | the tapeout set | built by `make signoff` in run 23's clone (`build/flow/views/tapeout`); the base's and the outline change's views are built from their unchanged layouts | 23 |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks (`antenna`, `rebuilt`, `record` not applicable), recorded; the release run follows | 23 |
 
 ## What is open
 
-The tapeout revision has no release. What stands open on it:
+On the tapeout revision:
 
-- The detailed router takes up start nets beside the new cells again (595 in run 21d, 402 in run 21c), so the stage's
-  keep check cannot pass as asked. `detailed_route` has no option to route chosen nets only. Four attempts were tried
-  on copies of run 21d's databases (runs 22a to 22d, runs/19-snapshot-eco.rst); the layout route without them changes
-  643 routed nets. With every start wire held in the route session, the new pins under start wires were unreachable
-  (271 markers). With the 7,619 nets that pass within 0.5 um of the new pins left to it, the router converged and
-  changed 604. With the patch placed where no start M2 or M3 wire passes over it in the band, 535. The stage lists the
-  nets and fails only on a changed start cell; `check-snapshot-keep` fails on the list (signoff/pending,
-  `snapshot_keep`). Sign-off's timing, `frozen` and `electrical` checks pass on the result.
-- `make signoff` has not yet run end to end with the tapeout revision. Run 23, `SIGNOFF_JOBS=14 make signoff
-  NUM_CORES=7` in an empty clone of commit 4b4bd7f, started at 17:11 UTC on 2026-12-27. Its first start lost the
-  base's final stage to an out-of-memory kill, and the same command was started again in the same clone at 19:51,
-  which kept every stage before it by the stamps. By 21:50 it had built every layout: the partition's, the base's and
-  the outline change's final netlists and DEFs equal run 20's, and the tapeout revision's ECO stage (20:40 to 21:46,
-  12 threads) gave run 21d's netlist, and run 21d's DEF and SPEF but for the refill cells' names. Sign-off with
-  `--record` then gave `SIGNOFF PASS` on all four configurations (28, 29, 30 and 31 checks) with every recorded
-  figure unchanged. Its own checks had begun (seven passed, none failed) when the session's stop ended the run, so the
-  own checks of the three revisions from this clone, and the release, are still to come (runs/19-snapshot-eco.rst,
-  section Run 23).
-- `signoff run --release` on run 21d gave `SIGNOFF PASS` (32 checks, runs/release_sarnen_cpr_snapshot.txt), but no
-  release is tagged while the keep check misses and no end-to-end `make signoff` has run. Its hand-off views were built by `make views-tapeout` from run 21d's layout in that clone
-  (`build/flow/views/tapeout`, index "run 21d"), from a checkout of be7cf6a whose only local change was
-  `runs/signoff.csv` from the recorded run.
+- The detailed router takes up start nets beside the new cells again (595 in runs 21d and 23, 402 in run 21c), so the
+  stage's keep check cannot pass as asked. `detailed_route` has no option to route chosen nets only. Four attempts were
+  tried on copies of run 21d's databases (runs 22a to 22d, runs/19-snapshot-eco.rst); the layout route without them
+  changes 643 routed nets. With every start wire held in the route session, the new pins under start wires were
+  unreachable (271 markers). With the 7,619 nets that pass within 0.5 um of the new pins left to it, the router
+  converged and changed 604. With the patch placed where no start M2 or M3 wire passes over it in the band, 535.
+  Holding nets and placing the patch clear of wires together was not tried. The stage lists the nets and fails only on
+  a changed start cell; `check-snapshot-keep` fails on the list (signoff/pending, `snapshot_keep`), and so
+  `scripts/signoff_all.sh` and `make signoff` end with a failure on it. Sign-off's timing, `frozen` and `electrical`
+  checks pass on the result.
 - The ECO stage names its refill cells after the session's clock in seconds (`SNAPSHOT_FILL_<seconds>_`), so two runs
   of the stage give the same netlist and wires but DEF, SPEF and GDS that differ in those names (run 23 against run
   21d). Fixed names would change the stage's inputs, and so its stamp.
 - The port-budget reference moves with an ECO's registers: on run 21c it lay 8.6 ps later than on the outline change,
-  which cost `cfg_in_data` its margin there (-0.3 ps). Run 21d passes at +1.5 ps, but that input keeps little
-  margin.
+  which cost `cfg_in_data` its margin there (-0.3 ps). Runs 21d and 23 pass at +1.5 ps, but that input keeps
+  little margin.
 
 For the base and the outline change, `signoff/pending` holds nothing: nothing that sign-off judges is unmet. These
 weaknesses are seen and left open:
@@ -235,7 +227,7 @@ revision's patched copy, and `--only lock,design,bench` on the partition; the pa
 with its checks (unconstrained endpoints, constraints that match nothing, supplies, floorplan targets, a pin on the wrong
 edge that the floorplan check must catch) and `signoff run --early` on both levels; then the four-state reset check, the
 loop latency (both on the base's and the tapeout revision's RTL), the partition's scan shift simulation, and each own
-check on its bad input. It ends with a line `N passed, N failed`. On a clean clone of commit 10a69f2 with an empty `HOME`
-it gave 13 passed, 0 failed in 14.8 minutes, beside the base's final stage on 7 threads: the partition's
-synthesis and placement on 8 threads beside the top's mutant runs on 6, then the tapeout revision's function checks on
-8 threads. The views' M7 check runs on its two bad abstracts there too (`make views-selftest`).
+check on its bad input. It ends with a line `N passed, N failed`. On a clean clone of commit ba1bc50 with an empty `HOME`
+it gave 13 passed, 0 failed in 14.6 minutes, beside run 23's own checks (commit 10a69f2: the same in 14.8 minutes,
+beside the base's final stage on 7 threads): the partition's synthesis and placement on 8 threads beside the top's
+mutant runs on 6, then the tapeout revision's function checks on 8 threads. The views' M7 check runs on its two bad abstracts there too (`make views-selftest`).
