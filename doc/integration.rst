@@ -63,8 +63,9 @@ estimate E beside its registers, so the estimate's nets to the partitions keep t
 to the patched RTL by sign-off's ``equiv`` check, and run 21d passes sign-off (setup +1.5 ps at SS, hold +16.3 ps).
 Run 23, ``make signoff`` in an empty clone of commit 4b4bd7f, rebuilt the same netlist and wires from the ECO stage's
 start and gave ``SIGNOFF PASS`` on all four configurations with the same figures; every own check of the three
-revisions passes there but the ECO's keep check (What is open). Its hand-off views are built by ``make
-views-tapeout`` (in run 23 by ``make signoff``).
+revisions passes there but the ECO's keep check (What is open). Release 1.2 (commit 067129f, whose stage inputs equal
+4b4bd7f's) passed ``signoff run --release`` on all four configurations on run 23's build folder. Its hand-off views are
+built by ``make views-tapeout`` (in run 23 by ``make signoff``).
 
 The west and east pins all lie below y = 231.12 um, the foot of the band, which is why the outline change leaves them alone.
 The outline-change revision is built by ``make shrunk`` from the base's placed database. In the shorter band the two

@@ -320,3 +320,26 @@ So ``make signoff`` from an empty clone of commit 4b4bd7f gives ``SIGNOFF PASS``
 outline change and the tapeout revision, and every own check of the three revisions passes but the keep check, which
 stays in ``signoff/pending`` (``snapshot_keep``) after the four attempts above. The ``make`` exit status is 2 for that
 one check, as the target is written to fail on it.
+
+Release 1.2
+-----------
+
+Commit 067129f carries run 23's records; against 4b4bd7f it changes only the README, the documents, ``runs/`` and the
+pending list's text, so its stage inputs equal run 23's. From a checkout of it in run 23's clone, ``signoff run
+signoff/NAME.toml -D flow=build/flow -j 14 --release`` (the partition into its default folder, the tops into folders
+of their own) gave, from 00:34 to 01:15 UTC on 2026-12-28:
+
+====================  ================================================================================
+configuration         verdict
+====================  ================================================================================
+cpr_subcarrier        ``SIGNOFF PASS``, 29 checks (``frozen``, ``antenna``, ``rebuilt``, ``levels``,
+                      ``faults`` not applicable)
+sarnen_cpr            ``SIGNOFF PASS``, 30 checks
+sarnen_cpr_shrunk     ``SIGNOFF PASS``, 31 checks
+sarnen_cpr_snapshot   ``SIGNOFF PASS``, 32 checks (``antenna`` and ``rebuilt`` not applicable; ``frozen``,
+                      ``goals``, ``faults`` and ``record`` pass)
+====================  ================================================================================
+
+The first three give release 1.1's checks and figures line for line. Commit 067129f is tagged ``release-1.2``. The keep
+check is not one of sign-off's checks; it stays open in ``signoff/pending`` (``snapshot_keep``).
+

@@ -12,7 +12,7 @@ The tapeout revision's ECO is the estimate snapshot (`SNAPSHOT` at 0x0E, `ESTIMA
 0x14, `STATUS[3]`; doc/interface.rst, section Estimate snapshot), made on the outline change's routed, signed-off
 database (runs/19-snapshot-eco.rst).
 
-**All four configurations pass sign-off from an empty clone of one commit, the tapeout revision included.** Run 23 is
+**Release 1.2: all four configurations pass sign-off from an empty clone of one commit, the tapeout revision included.** Run 23 is
 `SIGNOFF_JOBS=14 make signoff NUM_CORES=7` in an empty clone of commit 4b4bd7f with an empty `HOME`
 (runs/19-snapshot-eco.rst, section Run 23). It built the partition, the base, the outline change and the tapeout
 revision's ECO stage (12 threads), the views of all three revisions, and gave `SIGNOFF PASS` with `--record` on the
@@ -26,8 +26,10 @@ passes with 100% of 498 lines and 196 branches, 29 of 30 mutants and 18 of 20 in
 below) and all four listed faults caught; the final netlist is proved equal to the patched RTL (`equiv`); setup is
 +1.5 ps at SS and hold +16.3 ps. The command was started three times in the same clone: the first start lost the
 base's final stage to an out-of-memory kill, a session's stop cut the second in the own checks, and each later start
-kept the stages before by their stamps. `signoff run --release` on the tapeout revision follows from a checkout of the commit that
-carries these records, on run 23's build folder.
+kept the stages before by their stamps. **Release 1.2 is commit 067129f** (tag `release-1.2`), whose stage inputs equal
+4b4bd7f's: `signoff run --release` on run 23's build folder, from a checkout of that commit, gave `SIGNOFF PASS` on the
+partition (29 checks), the base top (30), the outline change (31) and the tapeout revision (32, with `frozen`, `goals`,
+`faults` and `record`); key lines in runs/release_*.txt. The release carries the keep check as its one open item.
 
 ![tapeout revision, run 21d, the snapshot ECO's flops highlighted](runs/layout_tapeout.png)
 
@@ -44,8 +46,8 @@ are byte for byte those of run 19 (runs/17-slvt-swaps-and-crossing.rst), so run 
 81c019a's. Nothing that those stages read has changed since, so `make signoff` rebuilds them unchanged. One weakness is
 worth naming here: the base's flat hold at FF passes with no margin (+0.1 ps at `cfg_id[2]`; see What is open).
 **Release 1.1 is commit 359dfb2** (tag `release-1.1`): `signoff run --release` on run 19's build folder, from a checkout
-of that commit, gave `SIGNOFF PASS` on the partition (29 checks), the base top (30) and the outline change (31);
-key lines in runs/release_*.txt. Release 1.0 is commit 18e0fe5 (run 18, runs/16-clean-signoff.rst), which missed two own
+of that commit, gave `SIGNOFF PASS` on the partition (29 checks), the base top (30) and the outline change (31); release
+1.2 repeats those three with the same figures. Release 1.0 is commit 18e0fe5 (run 18, runs/16-clean-signoff.rst), which missed two own
 checks by a few ps that run 19 closes.
 
 ## RTL freeze and outline
@@ -124,7 +126,7 @@ check figures equal run 21d's. Those resting on the register file's typical-only
 | ECO size | cells added at most 1,300, none removed, at most 100 resized, 60 moved, 2,500 nets rerouted | 997 added, 0 removed, 17 resized, 13 moved, 1,911 nets rerouted | 23 |
 | start design kept | no start cell or net outside the cone changed | cells: 0 changed; nets: **595** routed again by the detailed router; the trials took the layout route's 643 to 535 at best | stage, 23; trials 22a to 22d |
 | hand-off views | the tapeout set | built by `make signoff` in run 23's clone (`build/flow/views/tapeout`); the base's and the outline change's views are built from their unchanged layouts | 23 |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks (`antenna`, `rebuilt`, `record` not applicable), recorded; the release run follows | 23 |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks (`antenna`, `rebuilt`, `record` not applicable), recorded; release bars: `SIGNOFF PASS`, 32 checks | 23, 067129f (release 1.2) |
 
 ## What is open
 
