@@ -229,7 +229,7 @@ revision's patched copy, and `--only lock,design,bench` on the partition; the pa
 with its checks (unconstrained endpoints, constraints that match nothing, supplies, floorplan targets, a pin on the wrong
 edge that the floorplan check must catch) and `signoff run --early` on both levels; then the four-state reset check, the
 loop latency (both on the base's and the tapeout revision's RTL), the partition's scan shift simulation, and each own
-check on its bad input. It ends with a line `N passed, N failed`. On a clean clone of commit ba1bc50 with an empty `HOME`
-it gave 13 passed, 0 failed in 14.6 minutes, beside run 23's own checks (commit 10a69f2: the same in 14.8 minutes,
-beside the base's final stage on 7 threads): the partition's synthesis and placement on 8 threads beside the top's
+check on its bad input. It ends with a line `N passed, N failed`. On a clean clone of commit 7b32386 (release 1.2's records) with an
+empty `HOME` it gave 13 passed, 0 failed in 14.6 minutes with nothing beside it (commit ba1bc50: the same in 14.6
+minutes beside run 23's own checks): the partition's synthesis and placement on 8 threads beside the top's
 mutant runs on 6, then the tapeout revision's function checks on 8 threads. The views' M7 check runs on its two bad abstracts there too (`make views-selftest`).
