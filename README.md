@@ -50,6 +50,17 @@ of that commit, gave `SIGNOFF PASS` on the partition (29 checks), the base top (
 1.2 repeats those three with the same figures. Release 1.0 is commit 18e0fe5 (run 18, runs/16-clean-signoff.rst), which missed two own
 checks by a few ps that run 19 closes.
 
+## Releases
+
+A release is named by its commit; the annotated tags `release-1.0` to `release-1.2` mark them in the repository where
+they were made, but a copy of the repository need not carry tags.
+
+| release | commit | what it holds | release bars (`signoff run --release`) |
+|---|---|---|---|
+| 1.2 | 067129f | partition, base, outline change, tapeout revision (run 23, `make signoff` of 4b4bd7f, same stage inputs) | `SIGNOFF PASS` 29, 30, 31, 32 checks; the ECO's keep check open (signoff/pending) |
+| 1.1 | 359dfb2 | partition, base, outline change (run 19) | `SIGNOFF PASS` 29, 30, 31 checks |
+| 1.0 | 18e0fe5 | partition, base, outline change (run 18); two own checks missed by a few ps | `SIGNOFF PASS` 29, 30, 31 checks (runs/16-clean-signoff.rst) |
+
 ## RTL freeze and outline
 
 The RTL is frozen as it stands in `rtl/` since commit 4a8b607, with the testbench of commit 63e0061. The first full pass
