@@ -32,7 +32,7 @@ $(TAPEOUT_STAMPS)/synth.hash: FORCE build/snapshot/stamps/src.hash $(BUILD)/cpr_
 	@mkdir -p $(TAPEOUT_STAMPS)
 	@$(call tapeout_settings,$(orfs_snapshot) SYNTH_STAGE=1 'DONT_USE_CELLS=$(SYNTH_DONT_USE)',$(SYNTH_VARS),synth)
 	@$(stamp) $(TAPEOUT_STAMPS)/synth.settings build/snapshot/stamps/src.hash $(BUILD)/cpr_subcarrier/stamps/abstract.hash \
-	  $(TAPEOUT_DESIGN) flow/constraints/sarnen_cpr.func.sdc
+	  $(TAPEOUT_DESIGN) $(wildcard eco/snapshot/rtl/*.sv) flow/constraints/sarnen_cpr.func.sdc
 
 $(TAPEOUT_STAMPS)/synth.done: $(TAPEOUT_STAMPS)/synth.hash build/snapshot/stamps/src.done $(BUILD)/cpr_subcarrier/stamps/abstract.done
 	$(orfs_snapshot) SYNTH_STAGE=1 'DONT_USE_CELLS=$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
@@ -46,7 +46,7 @@ $(TAPEOUT_STAMPS)/synth.done: $(TAPEOUT_STAMPS)/synth.hash build/snapshot/stamps
 $(TAPEOUT_STAMPS)/patch.hash: FORCE
 	@mkdir -p $(TAPEOUT_STAMPS)
 	@$(call tapeout_settings,$(orfs_patch),$(SYNTH_VARS),patch)
-	@$(stamp) $(TAPEOUT_STAMPS)/patch.settings rtl/cpr_pkg.sv eco/snapshot/rtl/cpr_snapshot.sv \
+	@$(stamp) $(TAPEOUT_STAMPS)/patch.settings rtl/cpr_pkg.sv eco/snapshot/rtl/cpr_revision.sv eco/snapshot/rtl/cpr_snapshot.sv \
 	  eco/snapshot/patch/cpr_snapshot_eco.sv eco/snapshot/patch/cpr_snapshot_eco.sdc eco/snapshot/patch/patch.mk
 
 $(TAPEOUT_STAMPS)/patch.done: $(TAPEOUT_STAMPS)/patch.hash

@@ -23,6 +23,7 @@
     "rtl/cpr_valid_line.sv",
     "rtl/cpr_window_sums.sv",
     "rtl/cpr_word_delay.sv",
+    "eco/snapshot/rtl/cpr_revision.sv",
     "eco/snapshot/rtl/cpr_snapshot.sv",
     "build/snapshot/src/rtl/sarnen_cpr.sv"
   ],

@@ -6,7 +6,7 @@ export DESIGN_NICKNAME = cpr_snapshot_eco
 export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../..)
 
 SNAPSHOT_MODULE ?= $(PROJECT_ROOT)/eco/snapshot/rtl/cpr_snapshot.sv
-export VERILOG_FILES = $(PROJECT_ROOT)/rtl/cpr_pkg.sv $(SNAPSHOT_MODULE) \
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/cpr_pkg.sv $(PROJECT_ROOT)/eco/snapshot/rtl/cpr_revision.sv $(SNAPSHOT_MODULE) \
   $(PROJECT_ROOT)/eco/snapshot/patch/cpr_snapshot_eco.sv
 export SDC_FILE = $(PROJECT_ROOT)/eco/snapshot/patch/cpr_snapshot_eco.sdc
 

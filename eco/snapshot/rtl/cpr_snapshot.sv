@@ -17,10 +17,16 @@ module cpr_snapshot
   localparam logic [7:0] ADDR_ESTIMATE21   = 8'h12;
   localparam logic [7:0] ADDR_ESTIMATE22   = 8'h13;
   localparam logic [7:0] ADDR_ESTIMATE_ADV = 8'h14;
+  localparam logic [7:0] ADDR_REVISION     = 8'h0F;
 
   logic [COEFFS*JONES_WIDTH-1:0] estimate_copy;
   logic [31:0]                   advance_copy;
   logic [3:0][31:0]              estimate_word;
+  logic [3:0]                    revision;
+
+  cpr_revision #(.VALUE(4'd1)) u_revision (
+    .value (revision)
+  );
 
   // copy
   always_ff @(posedge clk) begin
@@ -61,6 +67,9 @@ module cpr_snapshot
       end
       ADDR_ESTIMATE_ADV: begin
         read_data = advance_copy;
+      end
+      ADDR_REVISION: begin
+        read_data[3:0] = revision;
       end
       default: begin
       end
