@@ -1,13 +1,13 @@
 # Tapeout revision: the snapshot ECO on the outline change's final database
 #   make snapshot BUILD=<folder> NUM_CORES=<n>
-# make signoff runs it on SNAPSHOT_CORES threads, the count of run 21d, since
-# the detailed router's result depends on the thread count and nothing else
-# runs beside the stage there.
+# make signoff runs it on SNAPSHOT_CORES threads, pinned because the detailed
+# router's result depends on the thread count. Eight leave the other seven
+# cores to the sign-off of the levels that are done.
 # The outline change's folders stay as they are. The patched RTL is
 # synthesized as the equivalence reference, the patch module on its own, and
 # the ECO stage writes the revision's layout into its own folder.
 
-SNAPSHOT_CORES = 12
+SNAPSHOT_CORES = 8
 TAPEOUT = $(BUILD)/sarnen_cpr_snapshot
 TAPEOUT_STAMPS = $(TAPEOUT)/stamps
 TAPEOUT_RESULTS = $(TAPEOUT)/results/asap7/sarnen_cpr/base
@@ -61,8 +61,9 @@ $(TAPEOUT_STAMPS)/patch.done: $(TAPEOUT_STAMPS)/patch.hash
 # and routes the patch, the next one repairs the ECO's cone on extracted
 # parasitics with every other cell and net held, and the last one checks what
 # was kept and writes the results. The patch cells are held to the north band
-# between x = 60 and 180 um, above y = 243 um.
-TAPEOUT_SCRIPTS = eco/snapshot/eco_snapshot.tcl eco/snapshot/eco_snapshot_procs.tcl \
+# between x = 60 and 180 um, above y = 243 um. The spare groups of
+# eco/snapshot/spares.tsv are added in the layout session.
+TAPEOUT_SCRIPTS = eco/snapshot/eco_snapshot.tcl eco/snapshot/eco_snapshot_procs.tcl eco/snapshot/eco_spares.tcl \
   eco/snapshot/eco_snapshot_timing.tcl eco/snapshot/eco_snapshot_route.tcl flow/scripts/eco_procs.tcl
 TAPEOUT_BAND = SNAPSHOT_BAND_X_LOW=60 SNAPSHOT_BAND_X_HIGH=180 SNAPSHOT_BAND_Y_LOW=243
 TAPEOUT_TIMING = $(orfs_snapshot) 'CORNERS=slow typical fast' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_sarnen_cpr) \
@@ -72,7 +73,7 @@ define TAPEOUT_RECIPE
 	cp $(SHRUNK_RESULTS)/6_final.sdc $(TAPEOUT_RESULTS)/6_1_fill.sdc
 	$(TAPEOUT_TIMING) SNAPSHOT_STEP=start RUN_LOG_NAME_STEM=6_snapshot_timing_start run
 	$(orfs_snapshot) $(TAPEOUT_BAND) SNAPSHOT_PATCH=$(CURDIR)/$(TAPEOUT_PATCH)/patch.v \
-	  SNAPSHOT_TAPS=$(CURDIR)/eco/snapshot/taps.tsv RUN_SCRIPT=$(CURDIR)/eco/snapshot/eco_snapshot.tcl \
+	  SNAPSHOT_TAPS=$(CURDIR)/eco/snapshot/taps.tsv SNAPSHOT_SPARES=$(CURDIR)/eco/snapshot/spares.tsv RUN_SCRIPT=$(CURDIR)/eco/snapshot/eco_snapshot.tcl \
 	  RUN_LOG_NAME_STEM=6_snapshot run
 	$(TAPEOUT_TIMING) SNAPSHOT_STEP=eco RUN_LOG_NAME_STEM=6_snapshot_eco run
 	$(TAPEOUT_TIMING) SNAPSHOT_STEP=final RUN_LOG_NAME_STEM=6_snapshot_final run
@@ -81,7 +82,7 @@ endef
 $(TAPEOUT_STAMPS)/final.hash: FORCE $(SHRUNK_STAMPS)/final.hash $(TAPEOUT_STAMPS)/patch.hash
 	@$(call tapeout_settings,$(orfs_snapshot),$(FINAL_VARS),final)
 	@$(stamp) $(TAPEOUT_STAMPS)/final.settings $(SHRUNK_STAMPS)/final.hash $(TAPEOUT_STAMPS)/patch.hash \
-	  eco/snapshot/taps.tsv $(TAPEOUT_SCRIPTS) 'setting:$(TAPEOUT_BAND)' 'setting:ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_sarnen_cpr)'
+	  eco/snapshot/taps.tsv eco/snapshot/spares.tsv $(TAPEOUT_SCRIPTS) 'setting:$(TAPEOUT_BAND)' 'setting:ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_sarnen_cpr)'
 
 $(TAPEOUT_STAMPS)/final.done: $(TAPEOUT_STAMPS)/final.hash $(SHRUNK_STAMPS)/final.done $(TAPEOUT_STAMPS)/patch.done
 	mkdir -p $(TAPEOUT_RESULTS)

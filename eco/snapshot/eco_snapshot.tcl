@@ -313,6 +313,24 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   $inst setPlacementStatus PLACED
 }
 
+# revision bits
+# The tie cell of the other value goes beside the one that drives the bit.
+foreach inst $patch_cells {
+  if {![regexp {^(.*u_revision\.g_bit\\\[[0-9]\\\]\.)u_high$} [$inst getName] -> stem]} {
+    continue
+  }
+  set high $inst
+  set low [$block findInst ${stem}u_low]
+  set used $high
+  set unused $low
+  if {[llength [[[$low findITerm L] getNet] getITerms]] > 1} {
+    set used $low
+    set unused $high
+  }
+  lassign [$used getLocation] x y
+  $unused setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+}
+
 # top flops, for the scan enable
 set new_names [dict create]
 foreach inst [concat $patch_cells $tap_buffers] {
@@ -557,13 +575,21 @@ for {set first 0} {$first < [llength $order]} {incr first 12} {
   incr group
 }
 
+source $::env(PROJECT_ROOT)/eco/snapshot/eco_spares.tcl
+
 # legalization and routing
 # Only the new cells move, and only new nets and nets whose pins changed
 # lose their wires, as in eco.tcl.
 set fill [take_out_fill $block]
-lassign [legalize_new_cells $block $new_names $fill] moved moved_most fill_removed fill_added
+lassign [legalize_new_cells $block $new_names $fill SNAPSHOT_FILL_LAYOUT_] moved moved_most fill_removed fill_added
 utl::info FLW 1122 [format "snapshot: %d start cells moved in legalization (at most %.3f um), %d fill cells removed\
   beside new cells, %d added in the gaps left" $moved $moved_most $fill_removed $fill_added]
+
+# Spares are dont_touch from here on, so that no repair sizes or removes
+# them. global_connect skips such cells, so this follows the supplies.
+foreach inst [concat $spare_cells $spare_clock_buffers] {
+  $inst setDoNotTouch 1
+}
 
 set touched [dict create]
 foreach inst [concat $patch_cells $tap_buffers] {
@@ -587,6 +613,10 @@ puts $stream [list set snapshot_flops [lmap inst $flops {$inst getName}]]
 puts $stream [list set snapshot_redriven [lmap pair $redriven {pin_name [lindex $pair 0]}]]
 puts $stream [list set snapshot_successor [pin_name $successor]]
 puts $stream [list set snapshot_joined [dict keys $joined]]
+puts $stream [list set spare_cells [lmap inst $spare_cells {$inst getName}]]
+puts $stream [list set spare_clock_buffers [lmap inst $spare_clock_buffers {$inst getName}]]
+puts $stream [list set spare_flops [lmap inst $spare_flops {$inst getName}]]
+puts $stream [list set spare_successors $spare_successors]
 puts $stream [list set snapshot_layout_figures [list $moved $moved_most $fill_removed $fill_added [dict size $touched] $markers]]
 close $stream
 if {$markers > 0} {

@@ -381,9 +381,10 @@ proc take_out_fill {block} {
 }
 
 # Legalize the new cells between locked start cells, and put back the fill
-# that no new cell overlaps under its own name. Returns the start cells
-# moved, the largest move, and the fill removed and added.
-proc legalize_new_cells {block new_names fill} {
+# that no new cell overlaps under its own name. New fill is named by the
+# prefix and its place, so that a run repeats byte for byte. Returns the
+# start cells moved, the largest move, and the fill removed and added.
+proc legalize_new_cells {block new_names fill prefix} {
   set db [ord::get_db]
   set locked {}
   set before [dict create]
@@ -446,7 +447,6 @@ proc legalize_new_cells {block new_names fill} {
       incr restored
     }
   }
-  set prefix "SNAPSHOT_FILL_[clock seconds]_"
   set added [fill_rows $block [dict keys $new_rows] $::env(FILL_CELLS) $prefix]
   connect_supplies
   check_placement -verbose

@@ -100,7 +100,10 @@ foreach name $snapshot_flops {
     lappend endpoint_iterms [[$block findInst $name] findITerm $pin]
   }
 }
-foreach pin [concat $snapshot_redriven [list $snapshot_successor]] {
+foreach name $spare_flops {
+  lappend endpoint_iterms [[$block findInst $name] findITerm SI]
+}
+foreach pin [concat $snapshot_redriven [list $snapshot_successor] $spare_successors] {
   set cut [string last / $pin]
   lappend endpoint_iterms [[$block findInst [string range $pin 0 [expr {$cut - 1}]]] \
     findITerm [string range $pin [expr {$cut + 1}] end]]
@@ -221,7 +224,7 @@ if {$step eq "eco"} {
   foreach name $resized {
     [$block findInst $name] setPlacementStatus PLACED
   }
-  lassign [legalize_new_cells $block $changed $fill] - - fill_removed fill_added
+  lassign [legalize_new_cells $block $changed $fill SNAPSHOT_FILL_REPAIR_] - - fill_removed fill_added
   set moved 0
   set moved_most 0
   foreach inst $locked {
@@ -319,6 +322,9 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 connect_supplies
+foreach name [concat $spare_cells $spare_clock_buffers] {
+  [$block findInst $name] setDoNotTouch 1
+}
 orfs_write_db $results/6_final.odb
 file copy -force $results/6_final.odb $results/6_1_fill.odb
 write_sdc -no_timestamp $results/6_final.sdc
@@ -342,6 +348,8 @@ lassign $repair_figures repair_added repair_resized repair_removed repair_moved 
 set stream [open $reports/snapshot_summary.txt w]
 puts $stream "snapshot ECO on the outline change's final layout"
 puts $stream "cells added: [llength $snapshot_cells] in the layout stage, $repair_added by repair"
+puts $stream "of the layout stage's: [llength $spare_cells] spare cells in [llength [lsearch -all $spare_cells *_tie_low]]\
+  groups and [llength $spare_clock_buffers] clock buffers of the spare flops"
 puts $stream "cells resized by repair: $repair_resized, removed: $repair_removed"
 puts $stream [format "start cells moved: %d in the layout stage (at most %.3f um), %d by repair" \
   $moved $moved_most $repair_moved]
