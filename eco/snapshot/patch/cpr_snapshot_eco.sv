@@ -34,7 +34,7 @@ module cpr_snapshot_eco
 
   logic        reset;
   logic [7:0]  address;
-  logic        take;
+  (* keep *) logic take;
   logic        valid;
   logic [31:0] read_data;
   logic [31:0] snapshot_word;
@@ -45,6 +45,8 @@ module cpr_snapshot_eco
   assign address = ~address_n;
 
   // snapshot write decode
+  // The copy enable keeps its name in the layout (snapshot.take), where a
+  // metal fix finds it.
   assign take = ~state_write_n & ~head_valid_n & (address == 8'h0E) & ~head_bit_n;
 
   cpr_snapshot u_snapshot (
