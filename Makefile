@@ -228,21 +228,36 @@ ci:
 ci-flow:
 	scripts/ci_flow.sh
 
-# whole sign-off of both levels and the three top revisions from final layouts
+# whole sign-off of the partition and the four top revisions from final layouts
 # The command's reports go to build/signoff/ and their key lines to runs/. The
 # base and the shrunk top are built side by side from the base's placement,
 # each on NUM_CORES threads (7 on this machine's 15 cores), by one make so that
-# each stamp is written once. The tapeout revision's ECO stage follows alone,
-# on SNAPSHOT_CORES threads (eco/snapshot_eco.mk).
+# each stamp is written once. The tapeout revision's ECO stage (SNAPSHOT_CORES
+# threads, eco/snapshot_eco.mk) and then the metal fix (METAL_FIX_CORES,
+# eco/metal_fix.mk) follow, beside the sign-off and own checks of the
+# partition, the base and the outline change on SIGNOFF_LEVEL_JOBS threads. A
+# failed side still lets the other finish, and make signoff fails at the end.
+SIGNOFF_LEVEL_JOBS = 7
 signoff:
 	$(MAKE) final-cpr_subcarrier BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 	$(MAKE) abstract ABSTRACT_SOURCE=6_final BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 	$(MAKE) place-sarnen_cpr ABSTRACT_SOURCE=6_final BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
 	$(MAKE) -j 2 $(BUILD)/sarnen_cpr/stamps/final.done $(BUILD)/sarnen_cpr_shrunk/stamps/final.done \
 	  ABSTRACT_SOURCE=6_final BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
-	$(MAKE) snapshot ABSTRACT_SOURCE=6_final BUILD=$(BUILD) NUM_CORES=$(SNAPSHOT_CORES)
+	rm -f $(BUILD)/signoff.failed
+	$(MAKE) -k -j 2 signoff-levels signoff-stages BUILD=$(BUILD) || touch $(BUILD)/signoff.failed
 	$(MAKE) views BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
-	scripts/signoff_all.sh $(BUILD)
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_all.sh $(BUILD) changes
+	test ! -f $(BUILD)/signoff.failed
+
+SIGNOFF_JOBS ?= 14
+.PHONY: signoff-levels signoff-stages
+signoff-levels:
+	SIGNOFF_JOBS=$(SIGNOFF_LEVEL_JOBS) scripts/signoff_all.sh $(BUILD) levels
+
+signoff-stages:
+	$(MAKE) snapshot ABSTRACT_SOURCE=6_final BUILD=$(BUILD) NUM_CORES=$(SNAPSHOT_CORES)
+	$(MAKE) metal-fix ABSTRACT_SOURCE=6_final BUILD=$(BUILD) NUM_CORES=$(METAL_FIX_CORES)
 
 clean-flow:
 	rm -rf $(BUILD)/cpr_subcarrier $(BUILD)/sarnen_cpr
@@ -254,6 +269,9 @@ include eco/shrink.mk
 # tapeout revision, the snapshot ECO on the outline change
 include eco/snapshot.mk
 include eco/snapshot_eco.mk
+
+# metal fix revision on the tapeout revision's spares
+include eco/metal_fix.mk
 
 # hand-off views of both revisions
 include views.mk

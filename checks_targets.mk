@@ -28,6 +28,7 @@ check-ir-sum:
 top_settings_sarnen_cpr = flow/sarnen_cpr.mk
 top_settings_sarnen_cpr_shrunk = eco/sarnen_cpr_shrunk.mk
 top_settings_sarnen_cpr_snapshot = eco/sarnen_cpr_shrunk.mk
+top_settings_sarnen_cpr_metal_fix = eco/sarnen_cpr_shrunk.mk
 
 check-power-sources:
 	$(PYTHON) scripts/power_sources.py --mk $(top_settings_$(TOP_LEVEL)) --config signoff/$(TOP_LEVEL).toml --check
@@ -128,3 +129,38 @@ check-snapshot-keep-selftest:
 	@$(call expect_status,2,$(PYTHON) scripts/check_snapshot_keep.py tests/cases/absent_report.txt)
 	@echo "check-snapshot-keep-selftest: the keep check missed its bad inputs"
 
+
+# The metal fix revision keeps every pin of the outline change exactly too.
+metal_fix_odb = $(FINAL_FLOW)/sarnen_cpr_metal_fix/results/asap7/sarnen_cpr/base/6_final.odb
+
+.PHONY: check-pins-metal-fix
+check-pins-metal-fix:
+	BASE_INPUT=$(shrunk_odb) SHRUNK_INPUT=$(metal_fix_odb) NORTH_SHIFT=0 $(openroad_run) scripts/check_pins_shrunk.tcl
+
+# Spare groups: count, mix, ties and the reach from every top register. On
+# the metal fix revision the spares that the fix took are listed as used.
+# Without the group band_3 the tapeout revision must miss.
+SPARES_SELFTEST = build/checks/spares/selftest
+metal_fix_map = $(FINAL_FLOW)/sarnen_cpr_metal_fix/results/asap7/sarnen_cpr/base/6_metal_fix_map.txt
+
+.PHONY: check-spares-tapeout check-spares-metal-fix check-spares-selftest
+check-spares-tapeout:
+	CHECK_INPUT=$(snapshot_odb) SPARES_TABLE=eco/snapshot/spares.tsv $(openroad_run) scripts/check_spares.tcl
+
+check-spares-metal-fix:
+	@test -f $(metal_fix_map) || { echo "ERROR  no spare map $(metal_fix_map)"; exit 2; }
+	CHECK_INPUT=$(metal_fix_odb) SPARES_TABLE=eco/snapshot/spares.tsv \
+	  SPARES_USED="$$(grep -v '^revision' $(metal_fix_map) | cut -f3 | tr '\n' ' ')" \
+	  $(openroad_run) scripts/check_spares.tcl
+
+check-spares-selftest:
+	@mkdir -p $(SPARES_SELFTEST)
+	@CASE_INPUT=$(snapshot_odb) CASE_OUTPUT=$(SPARES_SELFTEST)/group_removed.odb \
+	  $(openroad_run) tests/cases/spares_group_removed.tcl > $(SPARES_SELFTEST)/group_removed.case.log 2>&1 || \
+	  { echo "check-spares-selftest: case not written, see $(SPARES_SELFTEST)/group_removed.case.log"; exit 1; }
+	@status=0; CHECK_INPUT=$(SPARES_SELFTEST)/group_removed.odb SPARES_TABLE=eco/snapshot/spares.tsv \
+	  $(openroad_run) scripts/check_spares.tcl > $(SPARES_SELFTEST)/group_removed.log 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|ERROR)  ' $(SPARES_SELFTEST)/group_removed.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL  16 spare groups' $(SPARES_SELFTEST)/group_removed.log; then \
+	    echo "check-spares-selftest: exit $$status without a miss of the group count"; exit 1; fi
+	@echo "check-spares-selftest: the spare check missed the layout without band_3"

@@ -268,6 +268,42 @@ GDS and their place. The shrunk top has the same netlist, changed only by buffer
 keep their order and x positions, and the west, east and south pins keep their exact shapes. The clock root stays at the spine and
 channel crossing, so the trunk to the frozen partitions does not change.
 
+Spare cells
+~~~~~~~~~~~
+
+From the tapeout revision on, the top carries spare cells, so that a change found after the masks are made can be built in metal
+alone. The partitions carry none, because they are reused exactly as signed off. The spares sit in groups over the top's own
+standard-cell area: seven along the north band, five along the horizontal channel and four up the spine
+(eco/snapshot/spares.tsv). The places were chosen so that every register of the outline change's top lies within 21.2 um of a group
+centre, which leaves about 4 um for legalization to spread a group and still keeps every top register within 25 um of a complete
+group. The own spare check measures that distance on the final layout.
+
+The mix follows what a typical fix needs here. A new register with an enable and a synchronous reset, a compare of an 8-bit
+address and a bit merged into the read data take about 15 cells, because the top's scan flops (``SDFH``) have only a QN output and
+no decode of a given address survives synthesis for a fix to reuse. One group holds that:
+
+=========  ======================  =====  ==============================================================
+kind       master                  count  used for
+=========  ======================  =====  ==============================================================
+nand2      ``NAND2x1_ASAP7_75t_R``   5    address compare, enable
+nor2       ``NOR2x1_ASAP7_75t_R``    4    address compare, synchronous reset
+or2        ``OR2x2_ASAP7_75t_R``     2    read-data merge, enables
+and2       ``AND2x2_ASAP7_75t_R``    1    compare output
+aoi22      ``AOI22x1_ASAP7_75t_R``   1    hold multiplexer of the register
+inv        ``INVx1_ASAP7_75t_R``     2    polarity of QN and of address bits
+buf        ``BUFx2_ASAP7_75t_R``     2    drive of a long new branch
+flop       ``SDFHx1_ASAP7_75t_R``    1    the register
+=========  ======================  =====  ==============================================================
+
+Each group also has a ``TIEHI`` and a ``TIELO`` cell. Every spare input is tied low, outputs stay open, and every spare is
+dont_touch and named ``spare_<group>_<kind>_<index>`` (ties ``spare_<group>_tie_high`` and ``_tie_low``), so a fix finds them by
+name. The 16 groups hold 288 spares and 32 tie cells, 1.1% of the top's own cells.
+
+The spare flop is clocked by a buffer of its own, a copy of the nearest ungated leaf's driver on that driver's input net, as the
+snapshot's flops are. Its D is tied low, its scan enable comes from the nearest top flop's enable net, and it shifts in front of
+the nearest flop of a scan chain, so it stays testable. A flop left off the tree would need a clock branch routed in metal later,
+which is the riskiest part of a metal fix. With one flop per group, each leaf's parent net takes one load at most.
+
 Timing budgets
 --------------
 

@@ -13,6 +13,7 @@ set levels {
   sarnen_cpr {design sarnen_cpr die {238.776 280.8}}
   sarnen_cpr_shrunk {design sarnen_cpr die {238.776 266.76}}
   sarnen_cpr_snapshot {design sarnen_cpr die {238.776 266.76}}
+  sarnen_cpr_metal_fix {design sarnen_cpr die {238.776 266.76}}
 }
 
 if {[catch {

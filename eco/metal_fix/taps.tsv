@@ -1,0 +1,6 @@
+# Ports of the metal fix's patch on the tapeout revision's routed netlist
+# port	kind	object (a net, or a register name without the cell suffix, then the pin)
+# The copy enable is cut at the input of the buffer that drives snapshot.take.
+take	cut_input	snapshot.take
+take_next	cut_output	snapshot.take
+restart_local_n	net	u_advance.restart_local/QN
