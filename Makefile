@@ -257,3 +257,4 @@ include eco/snapshot_eco.mk
 
 # hand-off views of both revisions
 include views.mk
+include eco/metal_fix/src.mk
