@@ -7,7 +7,7 @@
  from dataclasses import dataclass
  
  JONES_WIDTH = 8
-@@ -16,6 +17,17 @@
+@@ -16,6 +17,21 @@
  NORTH_PAIR = (1, 2)
  SOUTH_PAIR = (0, 3)
  
@@ -15,6 +15,7 @@
 +ADDR_STATUS = 0x08
 +ADDR_ADV_COUNT = 0x0B
 +ADDR_SNAPSHOT = 0x0E
++ADDR_REVISION = 0x0F
 +ADDR_ESTIMATE11 = 0x10
 +ADDR_ESTIMATE12 = 0x11
 +ADDR_ESTIMATE21 = 0x12
@@ -22,10 +23,13 @@
 +ADDR_ESTIMATE_ADV = 0x14
 +SNAPSHOT_ADDRESSES = (ADDR_ESTIMATE11, ADDR_ESTIMATE12, ADDR_ESTIMATE21, ADDR_ESTIMATE22, ADDR_ESTIMATE_ADV)
 +
++# value of REVISION on the tapeout revision
++REVISION = 1
++
  
  def rnd(x, s):
      return (x + (1 << (s - 1))) >> s
-@@ -39,6 +51,11 @@
+@@ -39,6 +55,11 @@
      return 2 * seed_value(width) ** 2
  
  
@@ -37,7 +41,7 @@
  @dataclass(frozen=True)
  class Settings:
      window_code: int = 3
-@@ -345,6 +362,11 @@
+@@ -345,6 +366,11 @@
          self.n = 0
          self.Q = 0
  
@@ -49,7 +53,7 @@
          # per-advance trace, index a
          self.estimates = [self.E]
          self.gains = [self.G]
-@@ -420,6 +442,35 @@
+@@ -420,6 +446,37 @@
          self.encoded_gains.append(self.GB)
          self.live_flags.append(self.live)
  
@@ -75,6 +79,8 @@
 +            return self.number & 0xFFFFFFFF
 +        if address == ADDR_SNAPSHOT:
 +            return 0
++        if address == ADDR_REVISION:
++            return REVISION
 +        if ADDR_ESTIMATE11 <= address <= ADDR_ESTIMATE22:
 +            c = 2 * (address - ADDR_ESTIMATE11)
 +            return estimate_word(self.snapshot_estimate[c], self.snapshot_estimate[c + 1])
@@ -85,7 +91,7 @@
  
  @dataclass
  class Result:
-@@ -431,21 +482,31 @@
+@@ -431,21 +488,31 @@
      encoded_gains: list
      live: list
      decisions: list
@@ -121,7 +127,7 @@
      parts = core.partitions
      return Result(
          outputs=[part.outputs for part in parts],
-@@ -456,4 +517,5 @@
+@@ -456,4 +523,5 @@
          encoded_gains=core.encoded_gains,
          live=core.live_flags,
          decisions=[part.decisions for part in parts],
@@ -129,13 +135,13 @@
      )
 --- /dev/null
 +++ b/model/test_snapshot.py
-@@ -0,0 +1,150 @@
+@@ -0,0 +1,158 @@
 +"""Snapshot of the estimate: ESTIMATE11 to ESTIMATE_ADV and STATUS[3]."""
 +
 +import unittest
 +
-+from sarnen_cpr import (ADDR_ADV_COUNT, ADDR_SNAPSHOT, ADDR_STATUS, JONES_WIDTH, SNAPSHOT_ADDRESSES, SarnenCpr,
-+                        Settings, estimate_word, run, seed_estimate)
++from sarnen_cpr import (ADDR_ADV_COUNT, ADDR_REVISION, ADDR_SNAPSHOT, ADDR_STATUS, JONES_WIDTH, SNAPSHOT_ADDRESSES,
++                        SarnenCpr, Settings, estimate_word, run, seed_estimate)
 +from stimulus import Channel, generate
 +
 +CHANNEL = Channel(polarization_angle=10.0, polarization_phase=20.0, common_phase=10.0,
@@ -269,6 +275,14 @@
 +        core.advance(self.lane_words(161))
 +        core.write(ADDR_SNAPSHOT, 1)
 +        self.assertEqual(snapshot_reads(core), taken.snapshot_reads[1])
++
++    def test_revision_reads_one(self):
++        core = SarnenCpr(self.settings)
++        self.assertEqual(core.read(ADDR_REVISION), 1)
++        core.write(ADDR_SNAPSHOT, 1)
++        for a in range(1, 151):
++            core.advance(self.lane_words(a), Settings(window_code=1) if a == 100 else None)
++        self.assertEqual(core.read(ADDR_REVISION), 1)
 +
 +    def test_unmodelled_addresses_are_refused(self):
 +        core = SarnenCpr(self.settings)
