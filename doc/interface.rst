@@ -159,6 +159,7 @@ address  name               type  reset     fields
 0x0D     ``WIDTH``          RO    8         [3:0] ``JONES_WIDTH``
 0x0E     ``SNAPSHOT``       WO    0         [0] write 1 to take a snapshot of E and ``ADV_COUNT``, reads 0 (tapeout
                                             revision)
+0x0F     ``REVISION``       RO    see text  [3:0] revision number (tapeout revision)
 0x10     ``ESTIMATE11``     RO    0         [15:0] E11 re, [31:16] E11 im of the snapshot (tapeout revision)
 0x11     ``ESTIMATE12``     RO    0         the same for E12 (tapeout revision)
 0x12     ``ESTIMATE21``     RO    0         the same for E21 (tapeout revision)
@@ -178,8 +179,10 @@ Estimate snapshot
 ~~~~~~~~~~~~~~~~~
 
 The rows marked as the tapeout revision's exist from release 1.2 on, in the revision built as an ECO of the outline change
-(``sarnen_cpr_snapshot``). In the base revision and in release 1.1 a write to 0x0E does nothing, and ``STATUS[3]`` and 0x10 to 0x14
-read 0.
+(``sarnen_cpr_snapshot``), and ``REVISION`` from release 1.3 on. The metal fix revision (``sarnen_cpr_metal_fix``), from release 1.3
+on, is built from the tapeout revision by a change in metal alone. It has every row and statement of the tapeout revision, except
+those marked as holding for the revisions before the fix, and its restarts take a snapshot too (see Snapshot at a restart). In the
+base revision, in the outline change and in release 1.1 a write to 0x0E does nothing, and ``STATUS[3]`` and 0x0F to 0x14 read 0.
 
 A link monitor reads the polarization state through a snapshot. A write of ``SNAPSHOT`` with bit 0 set copies the eight coefficients
 of the estimate register E and ``ADV_COUNT`` into ``ESTIMATE11`` to ``ESTIMATE22`` and ``ESTIMATE_ADV``. The copy is taken on the
@@ -189,10 +192,33 @@ the input buffer empty, that is the first edge after the word's transfer on ``cf
 snapshot is always one advance's estimate: with n read from ``ESTIMATE_ADV``, ``ESTIMATE11`` to ``ESTIMATE22`` hold E(n) exactly
 (see Numbering). Each coefficient is sign-extended from ``JONES_WIDTH`` bits to 16 bits.
 
-``STATUS[3]`` is set by the first snapshot after reset and stays set until the next reset. A restart changes neither the copy nor
-``STATUS[3]``, and a snapshot never disturbs the deskew, the restart or any other register, so a monitor never writes ``CTRL``.
-Software that needs consecutive snapshots reads 0x10 to 0x14 in one read packet: ``cfg_in_ready`` is 0 while the reply leaves, so
-no snapshot can land between the words of one reply.
+``STATUS[3]`` is set by the first snapshot after reset and stays set until the next reset. On the revisions before the fix, a
+restart changes neither the copy nor ``STATUS[3]``. A snapshot never disturbs the deskew, the restart or any other register, so a
+monitor never writes ``CTRL``.
+
+Software that needs consecutive snapshots reads 0x10 to 0x14 in one read packet. ``cfg_in_ready`` is 0 while the reply leaves, so
+no snapshot write can land between the words of one reply, and on the revisions before the fix every word of the reply comes from
+one snapshot. On the metal fix revision a restart that was requested before the read can still be applied while the reply leaves,
+and the words read after its application edge then come from the restart's copy. A monitor there reads ``RESTART_ADV`` in one
+packet before the reply and in another after it, and keeps the reply only when both reads agree, because ``RESTART_ADV`` changes
+at every applied restart.
+
+Revision number
+~~~~~~~~~~~~~~~
+
+``REVISION`` tells software which revision of the block it talks to:
+
+===================  ========================  ==============================
+revision             design                    ``REVISION``
+===================  ========================  ==============================
+base                 ``sarnen_cpr``            0 (0x0F is an unused address)
+outline change       ``sarnen_cpr_shrunk``     0 (0x0F is an unused address)
+tapeout              ``sarnen_cpr_snapshot``   1
+metal fix            ``sarnen_cpr_metal_fix``  2
+===================  ========================  ==============================
+
+Each bit is driven by its own tie cell, so the value needs no clock, is the same during and after reset, and can be read in the
+first packet after reset. The tapeout revision of release 1.2 had no ``REVISION`` and reads 0 at 0x0F. Writes to 0x0F are ignored.
 
 Advances and restart
 --------------------
@@ -203,13 +229,13 @@ levels, takes its next value; between advances the core holds its state. Advance
 almost full, so in steady traffic every clock edge is an advance. Each advance takes one word from each deskew lane: advance a takes
 the lane's word a-1, counting words from 0 after the discards.
 
-A restart empties the estimation window and seeds the estimate, so that new settings start cleanly. Writing ``CTRL.RESTART`` = 1 sets
-a pending flag (``STATUS[1]``). The restart is applied on the first advance after it was requested, so a restart requested while the
-core is stalled waits for the traffic to resume. The settings in use from that advance on (shown in ``ACTIVE``) are the values of
-``WINDOW``, ``SLICER`` and ``GAIN_STEP`` written before the write that requested the restart. A settings write accepted after the
-restart request, while it is still pending, may or may not be included: the order is free, and software should wait for
-``STATUS[1]`` to clear first. A restart requested while one is pending merges with it. ``RESTART_ADV`` gives the number of the
-advance that applied the restart.
+A restart empties the estimation window and seeds the estimate, so that new settings start cleanly. Writing ``CTRL.RESTART`` = 1
+sets a pending flag (``STATUS[1]``). The restart is applied on an advance two clock edges after its launch (see below), so a restart
+requested while the core is stalled waits for the traffic to resume. The settings in use from that advance on (shown in ``ACTIVE``)
+are the values of ``WINDOW``, ``SLICER`` and ``GAIN_STEP`` written before the write that requested the restart. A settings write
+accepted after the restart request, while it is still pending, may or may not be included: the order is free, and software should
+wait for ``STATUS[1]`` to clear first. A restart requested while one is pending merges with it. ``RESTART_ADV`` gives the number of
+the advance that applied the restart.
 
 On the advance r that applies a restart:
 
@@ -219,6 +245,47 @@ On the advance r that applies a restart:
 * the output FIFOs keep their words, the deskew keeps its alignment, and no advance is withheld;
 * the window sums are cleared, the estimate is reset to the seed, the gain is loaded with G0 of the new window and the gain loop
   restarts.
+
+The clock edge of advance r is the restart's application edge, and every outcome below refers to it. The restart leaves for the
+partitions two clock edges earlier, at the launch edge. That is the first edge after the request was stored that ends a cycle in
+which the advance conditions hold (``ENABLE``, 3 words in every lane and no output FIFO almost full). ``STATUS[1]`` clears at the
+launch edge, so it reads 0 for two edges before the restart is applied. No stall can fall between the two edges, because the launch
+edge starts advance r. In steady traffic a request stored at edge e is launched at e+1 and applied at e+3. A request stored while
+another is pending, up to and including that one's launch edge, merges with it. A request stored after the launch edge is a restart
+of its own, even before the first is applied.
+
+Snapshot at a restart
+~~~~~~~~~~~~~~~~~~~~~
+
+On the metal fix revision the advance that applies a restart also takes a snapshot. With r read from ``RESTART_ADV``,
+``ESTIMATE11`` to ``ESTIMATE22`` then hold E(r-1), the estimate just before the restart seeded it, ``ESTIMATE_ADV`` holds r-1, and
+``STATUS[3]`` is set. A link monitor so keeps the polarization state that a restart throws away, and tells that copy from one of
+its own by ``ESTIMATE_ADV`` = ``RESTART_ADV`` - 1. A copy of its own with the same ``ESTIMATE_ADV`` holds the same values. ``CTRL``
+keeps its meaning, and a monitor still never writes it.
+
+Take a restart applied on the application edge A (advance r). Its copy and a ``SNAPSHOT`` write meet as follows, where the write's
+copy falls on the edge at which the block stores the write's data word (see Estimate snapshot):
+
+=============================================  =======================================================================
+case                                           outcome
+=============================================  =======================================================================
+the write's copy falls before A                the write's copy, E(n) and n with n ≤ r-1, is read until A; from A on,
+                                               the restart's copy, E(r-1) and r-1, replaces it
+the write's copy falls on A                    one copy, E(r-1) and r-1, since both take the same values
+the write's copy falls after A                 the write's copy, E(n) and n with n ≥ r, replaces the restart's; E(n)
+                                               is the seed until the estimate is live again
+restart requested while the core is stalled    E and ``ADV_COUNT`` hold while the restart waits, so the copy is the
+                                               held estimate and its number, E(r-1) and r-1
+restart requested while one is pending         the two merge into one restart, applied on A, with one copy
+(stored on the launch edge or earlier)
+restart request stored on A-1 or on A          a second restart, applied two or more advances after A, whose copy
+                                               replaces the first; in steady traffic it holds the seed
+restart that starts traffic after reset        applied on advance 1, with a copy of the seed and ``ESTIMATE_ADV`` = 0;
+(``ENABLE`` and ``RESTART`` in one write)      ``STATUS[3]`` is set from then on
+reset in the middle of any of these            a restart not applied before the reset is lost with its copy; after
+                                               reset the copy, ``ESTIMATE_ADV``, ``RESTART_ADV`` and ``STATUS[3]`` read
+                                               0, and ``REVISION`` keeps its value
+=============================================  =======================================================================
 
 Reset
 -----
@@ -360,17 +427,24 @@ a deskew lane full while another is empty              the full lane's ready sta
                                                        FIFOs keep delivering what they hold
 reset in mid-packet                                    the packet is lost; the next word after reset is a header
 restart while the core is stalled                      pending until the next advance, then applied with its settings
-two restart requests before one is applied             they merge into one restart
+two restart requests, the second stored no later       they merge into one restart
+than the first one's launch edge
+a restart request stored after another's launch        a restart of its own, applied two or more advances after the other
+edge, before or after that one is applied
 ``ENABLE`` cleared while words are in flight           the deskew empties, the pipeline holds; set ``ENABLE`` and
                                                        ``RESTART`` together to start again
 a snapshot and a restart in the same cycle or in one   the snapshot holds the estimate before the restart is applied, and
-packet (tapeout revision)                              keeps it, ``ESTIMATE_ADV`` and ``STATUS[3]`` afterwards
+packet (revisions before the fix)                      keeps it, ``ESTIMATE_ADV`` and ``STATUS[3]`` afterwards
+a snapshot and a restart (metal fix revision)          decided by where the snapshot's copy falls against the restart's
+                                                       application edge (see Snapshot at a restart)
 a snapshot while the core is stalled (tapeout          E and ``ADV_COUNT`` are held, so the snapshot equals them
 revision)
 a snapshot before the estimate is live (tapeout        the snapshot holds the seed and its advance number
 revision)
 two snapshots back to back (tapeout revision)          each is taken on its own edge; the later one is read
-a read of 0x10 to 0x14 in one packet (tapeout          every word comes from one snapshot
-revision)
+a read of 0x10 to 0x14 in one packet (revisions        every word comes from one snapshot
+before the fix)
+a read of 0x10 to 0x14 in one packet while a restart   words read after the application edge come from the restart's copy;
+is pending or launched (metal fix revision)            ``RESTART_ADV`` read before and after the packet shows it
 reset during any of these (tapeout revision)           the snapshot, ``ESTIMATE_ADV`` and ``STATUS[3]`` read 0
 =====================================================  ====================================================================
