@@ -275,3 +275,4 @@ include eco/metal_fix.mk
 
 # hand-off views of both revisions
 include views.mk
+include eco/metal_fix/src.mk
