@@ -271,8 +271,8 @@ include eco/snapshot.mk
 include eco/snapshot_eco.mk
 
 # metal fix revision on the tapeout revision's spares
+include eco/metal_fix/src.mk
 include eco/metal_fix.mk
 
 # hand-off views of both revisions
 include views.mk
-include eco/metal_fix/src.mk

@@ -12,7 +12,6 @@ METAL_FIX_STAMPS = $(METAL_FIX)/stamps
 METAL_FIX_RESULTS = $(METAL_FIX)/results/asap7/sarnen_cpr/base
 METAL_FIX_PATCH = $(METAL_FIX)/patch
 METAL_FIX_DESIGN = eco/metal_fix/design.json
-METAL_FIX_SRC_STAMPS = build/metal_fix/stamps
 
 orfs_metal_fix = $(call orfs,sarnen_cpr) DESIGN_CONFIG=$(CURDIR)/eco/sarnen_cpr_shrunk.mk \
   WORK_HOME=$(CURDIR)/$(METAL_FIX) DESIGN_JSON=$(METAL_FIX_DESIGN)
