@@ -8,9 +8,11 @@ VIEWS_RUN ?=
 VIEWS_LEVEL_base = sarnen_cpr
 VIEWS_LEVEL_shrunk = sarnen_cpr_shrunk
 VIEWS_LEVEL_tapeout = sarnen_cpr_snapshot
+VIEWS_LEVEL_fix = sarnen_cpr_metal_fix
 VIEWS_CONFIG_base ?= flow/sarnen_cpr.mk
 VIEWS_CONFIG_shrunk ?= eco/sarnen_cpr_shrunk.mk
 VIEWS_CONFIG_tapeout ?= eco/sarnen_cpr_shrunk.mk
+VIEWS_CONFIG_fix ?= eco/sarnen_cpr_shrunk.mk
 views_results = $(BUILD)/$(VIEWS_LEVEL_$(1))/results/asap7/sarnen_cpr/base
 
 # One OpenROAD session on a revision's final layout in the top's flow
@@ -23,13 +25,13 @@ views_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=$(2) $(3) run
 
 # The tapeout set is the snapshot ECO's layout, on the outline change's
-# outline and pins.
-.PHONY: views views-base views-shrunk views-tapeout views-selftest
-views: views-base views-shrunk views-tapeout
+# outline and pins, and the fix set the metal fix on the tapeout's layout.
+.PHONY: views views-base views-shrunk views-tapeout views-fix views-selftest
+views: views-base views-shrunk views-tapeout views-fix
 
 # The three Liberty corners each take a session of their own: with several
 # corners loaded, every model gets the slow clock-to-output.
-views-base views-shrunk views-tapeout: views-%:
+views-base views-shrunk views-tapeout views-fix: views-%:
 	@test -n "$(VIEWS_OUT)"
 	@test -f $(call views_results,$*)/6_final.odb || \
 	  { echo "views-$*: no final layout in $(call views_results,$*)"; exit 1; }

@@ -135,3 +135,44 @@ S5     moderate  a register map kept as a patch would leave the      the interfa
                  committed document describing the base only         new rows marked as the tapeout revision's         patched bench on the tapeout
                                                                                                                        revision
 =====  ========  ==================================================  ================================================  ==============================
+
+Spare cells and metal fix
+-------------------------
+
+The spare cells of the tapeout revision and the first metal-only fix on them (the snapshot at a restart, see the interface
+document, section Snapshot at a restart) were read against the requirements before they were built. Bench runs are those of the
+fix's patched bench (eco/metal_fix/tb.patch), and flow runs are named by their record under runs/.
+
+=====  ========  ==================================================  ================================================  ==============================
+item   severity  failing case                                        fix                                               covered by
+=====  ========  ==================================================  ================================================  ==============================
+M1     serious   an automatic-snapshot bit in CTRL makes a monitor   no control bit: every applied restart takes the   fix bench: a restart in
+                 write ENABLE, and software's restart write of 0x3   copy                                              mid-traffic copies E(r-1) with
+                 clears it before the restart it should capture                                                        ESTIMATE_ADV = RESTART_ADV - 1;
+                                                                                                                       CTRL tests as on the tapeout
+M2     serious   spare flops hung on the ungated leaves repeat the   one spare flop a group on a clock buffer of its   the tapeout revision's
+                 snapshot ECO's first layout, whose 97 new flops     own beside the nearest ungated leaf, one new      sign-off ``slack`` and
+                 moved sign-off's port-budget reference by 8.6 ps    load on each parent net                           ``clocks``
+                 and took ``cfg_in_data`` to -0.3 ps                                                                   (runs/24-spares-metal-fix.rst)
+M3     serious   rerouting whole joined nets, as the tapeout stage   every other wire held with the FIXED type, new    sign-off ``frozen`` with
+                 does, would change masks that the fix must reuse    branches on M2 to M4, the stage stops before      ``layers`` V4 to M7; the
+                                                                     routing on a joined net with a shape on V4 or     stage's list of start nets
+                                                                     above                                             routed again
+M4     serious   a read-back of a new control bit enters the         a change with no new read path: the restart       the fix revision's sign-off
+                 read-data merge, the ECO's critical path, through   joins the snapshot's copy enable                  ``slack``
+                 a gate that cannot be sized
+M5     moderate  one group of the first mix cannot build a register  mix and density derived from that count (plan,    the own spare check's mix and
+                 with enable, reset, address compare and read-merge  section Spare cells)                              group figures
+                 bit (about 15 cells with QN-only flops)
+M6     moderate  STATUS[1] clears two edges before the restart is    outcomes defined by the application edge          fix bench: SNAPSHOT writes on
+                 applied, so outcomes defined by it are ambiguous                                                      the edges before, at and after
+                                                                                                                       it
+M7     moderate  standing statements (a restart leaves the copy and  marked as holding for the revisions before the    the tapeout bench on the
+                 STATUS[3]; a snapshot and a restart in one packet   fix                                               tapeout revision, the fix's
+                 keep the copy) become false on the fix revision                                                       bench on the fix revision
+M8     moderate  six hours for make signoff of five configurations   stage times, threads and peak memory tabled;      the clean make signoff
+                 are not shown                                       finished levels judged beside the later stages
+M9     moderate  the 25 um reach of the spares was checked nowhere   the own spare check measures it                   its bad input without one group
+M10    moderate  a patch mapped by ABC for delay yields masters      the patch is synthesized with every other master  the stage's check that every
+                 that no spare matches, and none may be resized      dont_use                                          patch cell found a spare
+=====  ========  ==================================================  ================================================  ==============================

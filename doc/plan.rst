@@ -282,18 +282,18 @@ The mix follows what a typical fix needs here. A new register with an enable and
 address and a bit merged into the read data take about 15 cells, because the top's scan flops (``SDFH``) have only a QN output and
 no decode of a given address survives synthesis for a fix to reuse. One group holds that:
 
-=========  ======================  =====  ==============================================================
-kind       master                  count  used for
-=========  ======================  =====  ==============================================================
-nand2      ``NAND2x1_ASAP7_75t_R``   5    address compare, enable
-nor2       ``NOR2x1_ASAP7_75t_R``    4    address compare, synchronous reset
-or2        ``OR2x2_ASAP7_75t_R``     2    read-data merge, enables
-and2       ``AND2x2_ASAP7_75t_R``    1    compare output
-aoi22      ``AOI22x1_ASAP7_75t_R``   1    hold multiplexer of the register
-inv        ``INVx1_ASAP7_75t_R``     2    polarity of QN and of address bits
-buf        ``BUFx2_ASAP7_75t_R``     2    drive of a long new branch
-flop       ``SDFHx1_ASAP7_75t_R``    1    the register
-=========  ======================  =====  ==============================================================
+=======  ========================  =====  ========================================
+kind     master                    count  used for
+=======  ========================  =====  ========================================
+nand2    ``NAND2x1_ASAP7_75t_R``   5      address compare, enable
+nor2     ``NOR2x1_ASAP7_75t_R``    4      address compare, synchronous reset
+or2      ``OR2x2_ASAP7_75t_R``     2      read-data merge, enables
+and2     ``AND2x2_ASAP7_75t_R``    1      compare output
+aoi22    ``AOI22x1_ASAP7_75t_R``   1      hold multiplexer of the register
+inv      ``INVx1_ASAP7_75t_R``     2      polarity of QN and of address bits
+buf      ``BUFx2_ASAP7_75t_R``     2      drive of a long new branch
+flop     ``SDFHx1_ASAP7_75t_R``    1      the register
+=======  ========================  =====  ========================================
 
 Each group also has a ``TIEHI`` and a ``TIELO`` cell. Every spare input is tied low, outputs stay open, and every spare is
 dont_touch and named ``spare_<group>_<kind>_<index>`` (ties ``spare_<group>_tie_high`` and ``_tie_low``), so a fix finds them by
