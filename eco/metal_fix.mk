@@ -74,10 +74,10 @@ $(METAL_FIX_STAMPS)/final.done: $(METAL_FIX_STAMPS)/final.hash $(TAPEOUT_STAMPS)
 	$(orfs_metal_fix) METAL_FIX_PATCH=$(CURDIR)/$(METAL_FIX_PATCH)/patch.v METAL_FIX_TAPS=$(CURDIR)/eco/metal_fix/taps.tsv \
 	  METAL_FIX_REVISION=$(METAL_FIX_REVISION) RUN_SCRIPT=$(CURDIR)/eco/metal_fix/eco_metal_fix.tcl \
 	  RUN_LOG_NAME_STEM=6_metal_fix run
-	$(hold_wires) hold $(METAL_FIX_RESULTS)/6_metal_fix_edit.odb $(METAL_FIX_RESULTS)/6_metal_fix_joined.txt \
-	  $(METAL_FIX_RESULTS)/6_metal_fix_hold.odb
+	$(hold_wires) hold $(METAL_FIX_RESULTS)/6_metal_fix_start.odb $(METAL_FIX_RESULTS)/6_metal_fix_edit.odb \
+	  $(METAL_FIX_RESULTS)/6_metal_fix_joined.txt $(METAL_FIX_RESULTS)/6_metal_fix_hold.odb
 	$(orfs_metal_fix) RUN_SCRIPT=$(CURDIR)/eco/metal_fix/eco_metal_fix_route.tcl RUN_LOG_NAME_STEM=6_metal_fix_route run
-	$(hold_wires) release $(METAL_FIX_RESULTS)/6_metal_fix_edit.odb $(METAL_FIX_RESULTS)/6_metal_fix_routed.odb \
+	$(hold_wires) release $(METAL_FIX_RESULTS)/6_metal_fix_start.odb $(METAL_FIX_RESULTS)/6_metal_fix_routed.odb \
 	  $(METAL_FIX_RESULTS)/6_metal_fix_joined.txt $(METAL_FIX_RESULTS)/6_metal_fix_released.odb
 	$(METAL_FIX_TIMING) METAL_FIX_STEP=start RUN_LOG_NAME_STEM=6_metal_fix_timing_start run
 	$(METAL_FIX_TIMING) METAL_FIX_STEP=final RUN_LOG_NAME_STEM=6_metal_fix_final run

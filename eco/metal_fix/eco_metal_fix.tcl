@@ -47,14 +47,35 @@ foreach inst [$block getInsts] {
 }
 close $instances_before
 
-# Only the new branches may use M2 to M4, so the guides keep to them.
+# The new branches use M2 to M4 alone. The global router needs every pin
+# below its top layer, and the partitions' pins are on M5 and above, so its
+# layers stay and M5 to M7 are given no capacity instead.
 source $::env(FASTROUTE_TCL)
-set_routing_layers -signal M2-M4 -clock M2-M4
+set_global_routing_layer_adjustment M5-M7 1.0
 global_route -start_incremental
 
 # ports onto the layout's nets
 # A cut is made at the input pin of the cell that drives the named net, a
 # buffer, so that the net's own loads keep their wires.
+# whether the named net lies behind this one through buffers and inverters
+proc follows {net name depth} {
+  if {[$net getName] eq $name} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL" && [follows [$output getNet] $name [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set index [register_index $block]
 set nets [dict create]
 set anchors [dict create]
@@ -70,6 +91,46 @@ dict for {port row} $taps {
       dict set nets $bit $net
       dict set joined [$net getName] 1
       dict lappend anchors $bit [lrange [$iterm getAvgXY] 1 2]
+    }
+    follower {
+      # a net behind the register pin through buffers and inverters, with
+      # an odd or even count of inverters on the way
+      lassign $object pin_object name parity
+      set net [[register_iterm $index $pin_object] getNet]
+      set inversions 0
+      set found 0
+      for {set step 0} {$step < 8 && !$found} {incr step} {
+        if {[$net getName] eq $name} {
+          set found 1
+          break
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+          set master [[[$iterm getInst] getMaster] getName]
+          if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master]} {
+            set output [[$iterm getInst] findITerm Y]
+            if {[$output getNet] ne "NULL" && [follows [$output getNet] $name 8]} {
+              set next [$output getNet]
+              incr inversions [string match INV* $master]
+              break
+            }
+          }
+        }
+        if {$next eq ""} {
+          break
+        }
+        set net $next
+      }
+      if {!$found || ($parity eq "odd") != ($inversions % 2 == 1)} {
+        utl::error FLW 1212 "metal fix: $name is not reached from $pin_object through $parity inverters"
+      }
+      dict set nets $bit $net
+      dict set joined [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict lappend anchors $bit [lrange [$iterm getAvgXY] 1 2]
+        }
+      }
     }
     cut_input - cut_output {
       set named [$block findNet $object]
@@ -185,6 +246,8 @@ while {[llength $todo]} {
   dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
   lappend mapping [list $name $spare]
 
+  # A spare is dont_touch, which also bars changes to its connections.
+  $spare setDoNotTouch 0
   foreach {pin bit} $pins {
     set bit [patch_net $bit]
     if {![dict exists $nets $bit]} {
@@ -199,6 +262,7 @@ while {[llength $todo]} {
     $iterm connect [dict get $nets $bit]
     dict lappend anchors $bit [lrange [$iterm getAvgXY] 1 2]
   }
+  $spare setDoNotTouch 1
   utl::info FLW 1208 [format "metal fix: %s (%s) on %s, %.1f um from its pins" $name $master [$spare getName] \
     [ord::dbu_to_microns [expr {int($best_distance)}]]]
 }

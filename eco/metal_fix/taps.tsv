@@ -3,4 +3,6 @@
 # The copy enable is cut at the input of the buffer that drives snapshot.take.
 take	cut_input	snapshot.take
 take_next	cut_output	snapshot.take
-restart_local_n	net	u_advance.restart_local/QN
+# restart_local is taken from a buffered copy on M2 to M4 alone, behind the register's QN and one inverter, because
+# the QN net itself has wires on M5.
+restart_local	follower	u_advance.restart_local/QN net5408 odd

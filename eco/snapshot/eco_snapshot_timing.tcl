@@ -146,6 +146,11 @@ if {$step eq "eco"} {
       incr untouched_instances
     }
   }
+  # Spares stay dont_touch but for the flops, in front of whose scan inputs
+  # hold buffers must go, which a dont_touch load forbids (RSZ-3009).
+  foreach name [concat $spare_cells $spare_clock_buffers] {
+    [$block findInst $name] setDoNotTouch [expr {$name ni $spare_flops}]
+  }
   set endpoint_nets [dict create]
   foreach iterm $endpoint_iterms {
     dict set endpoint_nets [[$iterm getNet] getName] 1
