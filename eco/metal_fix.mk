@@ -51,12 +51,15 @@ $(METAL_FIX_STAMPS)/patch.done: $(METAL_FIX_STAMPS)/patch.hash
 
 # fix stage
 # The edit session maps the patch onto the nearest free spares, cuts the copy
-# enable at its last buffer and moves the revision bits' loads. Every wire
-# but those of the nets it joined is then held with the FIXED type, the new
-# branches are routed on M2 to M4, and the held wires are set back and
-# compared with the start. The last session stops the stage if any cell
-# changed, and writes the results.
-METAL_FIX_SCRIPTS = eco/metal_fix/eco_metal_fix.tcl eco/metal_fix/hold_wires.py eco/metal_fix/eco_metal_fix_route.tcl \
+# enable at its last buffer and moves the revision bits' loads. A joined net
+# with wires on V4 and above keeps them: the stubs to the pins it lost go,
+# and each pin it gained becomes a branch net to a port on its nearest M2 to
+# M4 segment. Every other wire is held with the FIXED type, the joined nets
+# and branches are routed on M2 to M4 guides, the branches join their nets,
+# and the held wires are set back and compared with the start. The last
+# session stops the stage if any cell changed, and writes the results.
+METAL_FIX_SCRIPTS = eco/metal_fix/eco_metal_fix.tcl eco/metal_fix/hold_wires.py eco/metal_fix/eco_metal_fix_branch.tcl \
+  eco/metal_fix/eco_metal_fix_route.tcl \
   eco/metal_fix/eco_metal_fix_final.tcl eco/snapshot/eco_snapshot_procs.tcl
 METAL_FIX_TIMING = $(orfs_metal_fix) 'CORNERS=slow typical fast' RUN_SCRIPT=$(CURDIR)/eco/metal_fix/eco_metal_fix_final.tcl
 hold_wires = openroad -python -no_splash -exit -threads $(NUM_CORES) eco/metal_fix/hold_wires.py
@@ -74,7 +77,10 @@ $(METAL_FIX_STAMPS)/final.done: $(METAL_FIX_STAMPS)/final.hash $(TAPEOUT_STAMPS)
 	$(orfs_metal_fix) METAL_FIX_PATCH=$(CURDIR)/$(METAL_FIX_PATCH)/patch.v METAL_FIX_TAPS=$(CURDIR)/eco/metal_fix/taps.tsv \
 	  METAL_FIX_REVISION=$(METAL_FIX_REVISION) RUN_SCRIPT=$(CURDIR)/eco/metal_fix/eco_metal_fix.tcl \
 	  RUN_LOG_NAME_STEM=6_metal_fix run
-	$(hold_wires) hold $(METAL_FIX_RESULTS)/6_metal_fix_start.odb $(METAL_FIX_RESULTS)/6_metal_fix_edit.odb \
+	$(hold_wires) plan $(METAL_FIX_RESULTS)/6_metal_fix_start.odb $(METAL_FIX_RESULTS)/6_metal_fix_edit.odb \
+	  $(METAL_FIX_RESULTS)/6_metal_fix_joined.txt $(METAL_FIX_RESULTS)/6_metal_fix_branches.txt
+	$(orfs_metal_fix) RUN_SCRIPT=$(CURDIR)/eco/metal_fix/eco_metal_fix_branch.tcl RUN_LOG_NAME_STEM=6_metal_fix_branch run
+	$(hold_wires) hold $(METAL_FIX_RESULTS)/6_metal_fix_start.odb $(METAL_FIX_RESULTS)/6_metal_fix_branch.odb \
 	  $(METAL_FIX_RESULTS)/6_metal_fix_joined.txt $(METAL_FIX_RESULTS)/6_metal_fix_hold.odb
 	$(orfs_metal_fix) RUN_SCRIPT=$(CURDIR)/eco/metal_fix/eco_metal_fix_route.tcl RUN_LOG_NAME_STEM=6_metal_fix_route run
 	$(hold_wires) release $(METAL_FIX_RESULTS)/6_metal_fix_start.odb $(METAL_FIX_RESULTS)/6_metal_fix_routed.odb \

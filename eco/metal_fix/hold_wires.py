@@ -213,6 +213,31 @@ def prune(units, kept_pins, lost_pins):
                                                         if index not in alive], still_on_lost
 
 
+def open_pins(net):
+    """Pins of a net that its wire does not reach from the first pin, by touching metal."""
+    pins = [(iterm.getInst().getName() + "/" + iterm.getMTerm().getName(), pin_boxes(iterm)) for iterm in net.getITerms()]
+    for bterm in net.getBTerms():
+        boxes = []
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                boxes.append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+        pins.append((bterm.getName(), boxes))
+    if len(pins) < 2:
+        return []
+    units = units_of(decode(net.getWire())) if net.getWire() is not None else []
+    nodes = [boxes for name, boxes in pins] + [unit_boxes(unit) for unit in units]
+    reached = {0}
+    queue = [0]
+    while queue:
+        current = queue.pop()
+        for other in range(len(nodes)):
+            if other not in reached and any(layer == other_layer and touch(box, other_box)
+                                            for layer, box in nodes[current] for other_layer, other_box in nodes[other]):
+                reached.add(other)
+                queue.append(other)
+    return [pins[index][0] for index in range(len(pins)) if index not in reached]
+
+
 def upper_shapes(net):
     """Shapes of the net's wire on V4 (between M4 and M5) or above."""
     found = []
@@ -238,37 +263,173 @@ def read_joined(path):
     return set(line.strip() for line in open(path) if line.strip())
 
 
+# branches
+# The router neither rips up nor adds to a FIXED wire, so a new pin of a net
+# that keeps its wire is routed as a net of its own: from the pin to a port
+# placed on the nearest M2 to M4 segment of the kept wire, in a gap of that
+# segment. The branch then joins the net.
+HOLE = 100
+BRANCH_LEVELS = (2, 3, 4)
+
+
+def segment_of(unit):
+    """(layer, x1, y1, x2, y2) of a two-point segment unit, else None."""
+    points = [entry[1][:2] for entry in unit if entry[0] in (DECODER.POINT, DECODER.POINT_EXT)]
+    if len(unit) != 3 or len(points) != 2:
+        return None
+    (x1, y1), (x2, y2) = points
+    if x1 != x2 and y1 != y2:
+        return None
+    return (unit[0][1], min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+
+
+def branch_point(kept, pin):
+    """The kept segment, its gap and the port box nearest to a pin."""
+    box = pin.getBBox()
+    px = (box.xMin() + box.xMax()) // 2
+    py = (box.yMin() + box.yMax()) // 2
+    best = None
+    shapes = [unit_boxes(unit) for unit in kept]
+    for index, unit in enumerate(kept):
+        segment = segment_of(unit)
+        if segment is None or segment[0].getRoutingLevel() not in BRANCH_LEVELS:
+            continue
+        layer, x1, y1, x2, y2 = segment
+        half = layer.getWidth() // 2
+        horizontal = y1 == y2
+        low, high = (x1, x2) if horizontal else (y1, y2)
+        if high - low < 2 * HOLE + 4 * half:
+            continue
+        along = min(max(px if horizontal else py, low + HOLE + 2 * half), high - HOLE - 2 * half)
+        if horizontal:
+            gap = (along - HOLE, y1 - half, along + HOLE, y1 + half)
+            port = (along - half, y1 - half, along + half, y1 + half)
+        else:
+            gap = (x1 - half, along - HOLE, x1 + half, along + HOLE)
+            port = (x1 - half, along - half, x1 + half, along + half)
+        clear = all(not (other_layer == layer.getName() and touch(gap, other_box))
+                    for other in range(len(kept)) if other != index for other_layer, other_box in shapes[other])
+        if not clear:
+            continue
+        distance = abs((port[0] + port[2]) // 2 - px) + abs((port[1] + port[3]) // 2 - py)
+        if best is None or distance < best[0]:
+            best = (distance, index, layer.getName(), gap, port, horizontal)
+    return best
+
+
+def split_unit(unit, gap, horizontal):
+    """The segment unit less the gap, as up to two segment units."""
+    layer, x1, y1, x2, y2 = segment_of(unit)
+    head = unit[0]
+    pieces = []
+    if horizontal:
+        spans = [(x1, gap[0]), (gap[2], x2)]
+        for low, high in spans:
+            if high > low:
+                pieces.append([head, (DECODER.POINT, (low, y1)), (DECODER.POINT, (high, y1))])
+    else:
+        spans = [(y1, gap[1]), (gap[3], y2)]
+        for low, high in spans:
+            if high > low:
+                pieces.append([head, (DECODER.POINT, (x1, low)), (DECODER.POINT, (x1, high))])
+    return pieces
+
+
+def pin_name(iterm):
+    return iterm.getInst().getName() + "/" + iterm.getMTerm().getName()
+
+
+def kept_wire(start_net, net):
+    """Units of a start wire kept when the net has its present pins, the pins it lost and the pins it gained."""
+    now = set(pin_name(iterm) for iterm in net.getITerms())
+    before = set(pin_name(iterm) for iterm in start_net.getITerms())
+    kept_pins = [iterm for iterm in start_net.getITerms() if pin_name(iterm) in now]
+    lost_pins = [iterm for iterm in start_net.getITerms() if pin_name(iterm) not in now]
+    gained = [iterm for iterm in net.getITerms() if pin_name(iterm) not in before]
+    units = units_of(decode(start_net.getWire()))
+    kept, removed, still_on_lost = prune(units, kept_pins, lost_pins)
+    return units, kept, removed, still_on_lost, lost_pins, gained
+
+
+def plan(start, edit, joined_path, out):
+    start_block = load(start).getChip().getBlock()
+    block = load(edit).getChip().getBlock()
+    joined = read_joined(joined_path)
+    lines = []
+    failed = False
+    for name in sorted(joined):
+        start_net = start_block.findNet(name)
+        if start_net is None or start_net.getWire() is None or not upper_shapes(start_net):
+            continue
+        units, kept, removed, still_on_lost, lost_pins, gained = kept_wire(start_net, block.findNet(name))
+        upper_removed = [unit for unit in removed if unit_level(unit) >= UPPER_LEVEL]
+        print("metal fix: joined net %s reaches V4 or above; it keeps %d of its %d wire units, less the stubs to %s,"
+              " and gains %s" % (name, len(kept), len(units), ", ".join(pin_name(pin) for pin in lost_pins) or
+                                 "no pin", ", ".join(pin_name(pin) for pin in gained) or "no pin"))
+        if upper_removed or still_on_lost:
+            print("metal fix: %s: %d units on V4 or above in the stubs, %d kept units still on a lost pin"
+                  % (name, len(upper_removed), len(still_on_lost)))
+            failed = True
+            continue
+        for pin in gained:
+            best = branch_point(kept, pin)
+            if best is None:
+                print("metal fix: %s: no M2 to M4 segment with room for a branch to %s" % (name, pin_name(pin)))
+                failed = True
+                continue
+            distance, index, layer, gap, port, horizontal = best
+            lines.append("\t".join([name, pin_name(pin), layer] + [str(value) for value in port]))
+            print("metal fix: branch from %s to %s on %s, %.3f um from the pin"
+                  % (pin_name(pin), name, layer, distance / 1000.0))
+    with open(out, "w") as stream:
+        stream.write("".join(line + "\n" for line in lines))
+    if failed:
+        print("metal fix: a joined net's wire cannot be kept on V4 and above")
+        sys.exit(1)
+
+
 def hold(start, edit, joined_path, out):
     start_block = load(start).getChip().getBlock()
     db = load(edit)
     block = db.getChip().getBlock()
     joined = read_joined(joined_path)
     kept_wires = {}
-    failed = False
     for name in sorted(joined):
         start_net = start_block.findNet(name)
         if start_net is None or start_net.getWire() is None or not upper_shapes(start_net):
             continue
-        net = block.findNet(name)
-        now = set(iterm.getInst().getName() + "/" + iterm.getMTerm().getName() for iterm in net.getITerms())
-        kept_pins = [iterm for iterm in start_net.getITerms()
-                     if iterm.getInst().getName() + "/" + iterm.getMTerm().getName() in now]
-        lost_pins = [iterm for iterm in start_net.getITerms()
-                     if iterm.getInst().getName() + "/" + iterm.getMTerm().getName() not in now]
-        units = units_of(decode(start_net.getWire()))
-        kept, removed, still_on_lost = prune(units, kept_pins, lost_pins)
-        upper_removed = [unit for unit in removed if unit_level(unit) >= UPPER_LEVEL]
-        print("metal fix: joined net %s reaches V4 or above; it keeps %d of its %d wire units, less the stubs to %s"
-              % (name, len(kept), len(units), ", ".join(pin.getInst().getName() + "/" + pin.getMTerm().getName()
-                                                        for pin in lost_pins) or "no pin"))
-        if upper_removed or still_on_lost:
-            print("metal fix: %s: %d units on V4 or above in the stubs, %d kept units still on a lost pin"
-                  % (name, len(upper_removed), len(still_on_lost)))
-            failed = True
+        units, kept, removed, still_on_lost, lost_pins, gained = kept_wire(start_net, block.findNet(name))
+        if any(unit_level(unit) >= UPPER_LEVEL for unit in removed) or still_on_lost:
+            print("metal fix: the wire of %s cannot be kept on V4 and above" % name)
+            sys.exit(1)
         kept_wires[name] = kept
-    if failed:
-        print("metal fix: a joined net's wire cannot be kept on V4 and above")
-        sys.exit(1)
+    branches = [net for net in block.getNets() if net.getName().startswith("metal_fix.branch_")]
+    for net in branches:
+        bterm = net.getBTerms()[0]
+        target = bterm.getName().split(":", 1)[1]
+        box = bterm.getBPins()[0].getBoxes()[0]
+        port = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        kept = kept_wires[target]
+        for index, unit in enumerate(kept):
+            segment = segment_of(unit)
+            if segment is None or segment[0].getName() != box.getTechLayer().getName():
+                continue
+            layer, x1, y1, x2, y2 = segment
+            horizontal = y1 == y2
+            half = layer.getWidth() // 2
+            if horizontal and y1 - half == port[1] and x1 < port[0] and port[2] < x2:
+                middle = (port[0] + port[2]) // 2
+                gap = (middle - HOLE, y1 - half, middle + HOLE, y1 + half)
+            elif not horizontal and x1 - half == port[0] and y1 < port[1] and port[3] < y2:
+                middle = (port[1] + port[3]) // 2
+                gap = (x1 - half, middle - HOLE, x1 + half, middle + HOLE)
+            else:
+                continue
+            kept_wires[target] = kept[:index] + split_unit(unit, gap, horizontal) + kept[index + 1:]
+            break
+        else:
+            print("metal fix: no kept segment of %s under the port of %s" % (target, net.getName()))
+            sys.exit(1)
     taken = held = 0
     for net in block.getNets():
         if not routable(net) or net.getWire() is None:
@@ -280,22 +441,18 @@ def hold(start, edit, joined_path, out):
             encode(net.getWire(), decode(net.getWire()), "FIXED")
             held += 1
     for name, kept in kept_wires.items():
-        net = block.findNet(name)
-        wire = odb.dbWire.create(net)
+        wire = odb.dbWire.create(block.findNet(name))
         encode(wire, [entry for unit in kept for entry in unit], "FIXED")
-    with open(out + ".kept", "w") as stream:
-        stream.write("".join(name + "\n" for name in sorted(kept_wires)))
     print("metal fix: %d joined nets to route, %d taken out of their wires, %d of them keep their wires on V4 and "
-          "above, %d routed nets held FIXED" % (len(joined), taken, len(kept_wires), held))
+          "above with %d branches, %d routed nets held FIXED" % (len(joined), taken, len(kept_wires), len(branches), held))
     odb.write_db(db, out)
 
 
 def release(start, routed, joined_path, out):
     before = load(start).getChip().getBlock()
     joined = read_joined(joined_path)
-    hold_path = routed.replace("_routed.odb", "_hold.odb") + ".kept"
-    kept_names = read_joined(hold_path)
-    kept = {net.getName(): raw(net.getWire()) for net in before.getNets()
+
+    start_wires = {net.getName(): raw(net.getWire()) for net in before.getNets()
              if routable(net) and net.getWire() is not None and net.getName() not in joined}
     db = load(routed)
     block = db.getChip().getBlock()
@@ -309,23 +466,38 @@ def release(start, routed, joined_path, out):
         if decoder.getWireType() == "FIXED":
             encode(net.getWire(), decode(net.getWire()), "ROUTED")
             back += 1
+    # branches into their nets, and the kept wires whole again
+    merged_nets = {}
+    for branch in [net for net in block.getNets() if net.getName().startswith("metal_fix.branch_")]:
+        bterm = branch.getBTerms()[0]
+        target = block.findNet(bterm.getName().split(":", 1)[1])
+        units = units_of(decode(branch.getWire())) if branch.getWire() is not None else []
+        merged_nets.setdefault(target.getName(), []).extend(units)
+        for iterm in list(branch.getITerms()):
+            inst = iterm.getInst()
+            touch_flag = inst.isDoNotTouch()
+            inst.setDoNotTouch(False)
+            iterm.disconnect()
+            iterm.connect(target)
+            inst.setDoNotTouch(touch_flag)
+        odb.dbBTerm.destroy(bterm)
+        odb.dbNet.destroy(branch)
     upper = {}
     for name in sorted(joined):
         net = block.findNet(name)
-        if name in kept_names:
-            held = load(routed.replace("_routed.odb", "_hold.odb")).getChip().getBlock().findNet(name)
-            kept = units_of(decode(held.getWire()))
-            new = units_of(decode(net.getWire())) if net.getWire() is not None else []
-            keys = set(unit_key(unit) for unit in new)
-            merged = new + [unit for unit in kept if unit_key(unit) not in keys]
+        start_net = before.findNet(name)
+        if start_net is not None and start_net.getWire() is not None and upper_shapes(start_net):
+            units, kept, removed, still_on_lost, lost_pins, gained = kept_wire(start_net, net)
+            branch_units = merged_nets.get(name, [])
+            merged = kept + branch_units
             if net.getWire() is None:
                 odb.dbWire.create(net)
             encode(net.getWire(), [entry for unit in merged for entry in unit], "ROUTED")
-            start_upper = sorted(unit_key(unit) for unit in units_of(decode(before.findNet(name).getWire()))
-                                 if unit_level(unit) >= UPPER_LEVEL)
+            start_upper = sorted(unit_key(unit) for unit in units if unit_level(unit) >= UPPER_LEVEL)
             now_upper = sorted(unit_key(unit) for unit in merged if unit_level(unit) >= UPPER_LEVEL)
-            print("metal fix: %s keeps %d units beside %d new ones; V4 and above %s"
-                  % (name, len(kept), len(new), "as at the start" if start_upper == now_upper else "changed"))
+            print("metal fix: %s keeps %d of its %d units and gains %d branch units; V4 and above %s"
+                  % (name, len(kept), len(units), len(branch_units),
+                     "as at the start" if start_upper == now_upper else "changed"))
             if start_upper != now_upper:
                 upper[name] = ["V4 and above changed"]
             continue
@@ -334,12 +506,19 @@ def release(start, routed, joined_path, out):
             if shapes:
                 upper[name] = sorted(set(shapes))
     changed = []
-    for name, wire in sorted(kept.items()):
+    for name, wire in sorted(start_wires.items()):
         net = block.findNet(name)
         if net is None or net.getWire() is None or raw(net.getWire()) != wire:
             changed.append(name)
     unrouted = [net.getName() for net in block.getNets()
                 if routable(net) and net.getWire() is None and net.getTermCount() > 1]
+    for name in sorted(joined):
+        net = block.findNet(name)
+        if net is not None and net.getWire() is not None:
+            missing = open_pins(net)
+            if missing:
+                print("metal fix: joined net %s leaves %s unreached" % (name, ", ".join(missing)))
+                unrouted.append(name)
     with open(out + ".changed", "w") as stream:
         stream.write("".join(name + "\n" for name in changed))
     print("metal fix: %d FIXED wires set back to ROUTED, %d other start nets changed, %d nets unrouted"
@@ -357,7 +536,9 @@ def release(start, routed, joined_path, out):
 
 if __name__ == "__main__":
     mode = sys.argv[1]
-    if mode == "hold" and len(sys.argv) == 6:
+    if mode == "plan" and len(sys.argv) == 6:
+        plan(*sys.argv[2:6])
+    elif mode == "hold" and len(sys.argv) == 6:
         hold(*sys.argv[2:6])
     elif mode == "release" and len(sys.argv) == 6:
         release(*sys.argv[2:6])

@@ -483,6 +483,26 @@ proc route_touched {block touched in out label} {
   if {![regexp {markers (\d+) routed (\d+)} $line -> markers routed]} {
     utl::error FLW 1140 "snapshot: no result from the routing session"
   }
+
+  # A route that ends with markers is taken up again in a new session, on
+  # the nets they name: the repair's route of run 24 stayed at one spacing
+  # marker beside a partition for its last 40 iterations.
+  for {set retry 1} {$markers > 0 && $retry <= 2} {incr retry} {
+    file copy -force $::env(SNAPSHOT_ROUTE_DRC) $::env(REPORTS_DIR)/eco_route_drc_${label}_$retry.rpt
+    set ::env(SNAPSHOT_ROUTE_IN) $out
+    set ::env(SNAPSHOT_ROUTE_RETAKE) $::env(REPORTS_DIR)/eco_route_drc_${label}_$retry.rpt
+    file delete -force $::env(RESULTS_DIR)/$out.markers
+    flush stdout
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+      $::env(PROJECT_ROOT)/eco/snapshot/eco_snapshot_route.tcl >@ stdout 2>@ stderr
+    unset ::env(SNAPSHOT_ROUTE_RETAKE)
+    set stream [open $::env(RESULTS_DIR)/$out.markers]
+    set line [read $stream]
+    close $stream
+    if {![regexp {markers (\d+) routed (\d+)} $line -> markers routed]} {
+      utl::error FLW 1140 "snapshot: no result from the routing session"
+    }
+  }
   if {!$routed} {
     utl::error FLW 1125 "snapshot: nets left unrouted"
   }
