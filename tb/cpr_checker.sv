@@ -16,6 +16,10 @@ package cpr_checker;
   localparam int ADV_COUNT = 'h0B;
   localparam int RESTART_ADV = 'h0C;
   localparam int WIDTH = 'h0D;
+  localparam int REVISION = 'h0F;
+
+  // value read at 0x0F, which is unused on the base and the outline change
+  localparam int REVISION_VALUE = 0;
 
   localparam int TYPE_WRITE = 0;
   localparam int TYPE_READ = 1;
@@ -96,6 +100,7 @@ package cpr_checker;
           return 0;
         end
         WIDTH: return JONES_WIDTH;
+        REVISION: return REVISION_VALUE;
         default: return shadow[address] & mask(address);
       endcase
     endfunction

@@ -666,7 +666,7 @@ module sarnen_cpr_tb;
     // edge the configuration unit may still take it and lose it in the reset.
     wait_cycles(2);
     if (access)
-      reply_start = configuration.packet(int'(cfg_id), TYPE_READ, STATUS, 6, none);
+      reply_start = configuration.packet(int'(cfg_id), TYPE_READ, STATUS, REVISION - STATUS + 1, none);
 
     // the last words before the level resets still count for the old epoch
     wait_cycles(1);
@@ -697,7 +697,7 @@ module sarnen_cpr_tb;
     if (header_accept_edge < 0 || header_accept_edge > 6)
       fail($sformatf("reset: the header waiting at the end of reset was accepted at edge %0d after rst_n rose, not in the first cycle after the release",
                      header_accept_edge));
-    if (configuration.got.size() < start + 7)
+    if (configuration.got.size() < start + REVISION - STATUS + 2)
       fail("reset: no reply to the read issued at the end of reset");
   endtask
 
@@ -860,6 +860,22 @@ module sarnen_cpr_tb;
     // every address after reset
     cfg_read(0, 255, values);
     cfg_read(255, 1, values);
+    wait_cfg_idle();
+
+    // 0x0F written, then read alone, across its neighbours and at the end of a packet, with the
+    // link forwarding and answering in between
+    cfg_write_one(REVISION, 32'hffffffff);
+    void'(configuration.packet(int'(cfg_id), TYPE_READ, REVISION, 1, none));
+    void'(configuration.packet((int'(cfg_id) + 1) % 16, TYPE_READ, REVISION, 1, none));
+    data.delete();
+    for (int i = 0; i < 3; i++)
+      data.push_back($urandom & 32'hfffffffe);
+    void'(configuration.packet(int'(cfg_id), TYPE_WRITE, WIDTH, 3, data));
+    void'(configuration.packet(int'(cfg_id), TYPE_READ, WIDTH, 4, none));
+    void'(data.pop_front());
+    void'(configuration.packet((int'(cfg_id) + 2) % 16, TYPE_WRITE, REVISION, 2, data));
+    void'(configuration.packet(int'(cfg_id), TYPE_READ, STATUS, REVISION - STATUS + 1, none));
+    void'(configuration.packet(int'(cfg_id), TYPE_READ, WINDOW, 3, none));
     wait_cfg_idle();
 
     // writes, readback, unused addresses and the wrap at 255
