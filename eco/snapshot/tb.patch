@@ -1,17 +1,23 @@
 diff -ruN a/tb/cpr_checker.sv b/tb/cpr_checker.sv
 --- a/tb/cpr_checker.sv
 +++ b/tb/cpr_checker.sv
-@@ -16,6 +16,9 @@
+@@ -16,10 +16,13 @@
    localparam int ADV_COUNT = 'h0B;
    localparam int RESTART_ADV = 'h0C;
    localparam int WIDTH = 'h0D;
 +  localparam int SNAPSHOT = 'h0E;
+   localparam int REVISION = 'h0F;
 +  localparam int ESTIMATE11 = 'h10;
 +  localparam int ESTIMATE_ADV = 'h14;
  
+-  // value read at 0x0F, which is unused on the base and the outline change
+-  localparam int REVISION_VALUE = 0;
++  // REVISION of the tapeout revision
++  localparam int REVISION_VALUE = 1;
+ 
    localparam int TYPE_WRITE = 0;
    localparam int TYPE_READ = 1;
-@@ -42,6 +45,15 @@
+@@ -46,6 +49,15 @@
      logic [31:0] got[$];
      int shadow[256];
  
@@ -27,7 +33,7 @@ diff -ruN a/tb/cpr_checker.sv b/tb/cpr_checker.sv
      // Read-only values are known only while no advance has taken place since reset.
      bit quiet;
      bit restart_pending;
-@@ -64,6 +76,12 @@
+@@ -68,6 +80,12 @@
        quiet = 1'b1;
        restart_pending = 1'b0;
        restart_requested = 1'b0;
@@ -40,7 +46,7 @@ diff -ruN a/tb/cpr_checker.sv b/tb/cpr_checker.sv
      endfunction
  
      static function int mask(int address);
-@@ -81,7 +99,11 @@
+@@ -85,7 +103,11 @@
        case (address)
          STATUS: begin
            known = quiet;
@@ -53,7 +59,7 @@ diff -ruN a/tb/cpr_checker.sv b/tb/cpr_checker.sv
          end
          ACTIVE: begin
            known = quiet;
-@@ -113,6 +135,7 @@
+@@ -118,6 +140,7 @@
  
        header = {4'(id), 2'(kind), 2'b00, 8'(count), 8'h00, 8'(address)};
        send.push_back(header);
@@ -61,7 +67,7 @@ diff -ruN a/tb/cpr_checker.sv b/tb/cpr_checker.sv
        if (kind != TYPE_READ)
          foreach (data[i])
            send.push_back(data[i]);
-@@ -134,6 +157,16 @@
+@@ -139,6 +162,16 @@
              pending_level = shadow[SLICER] & 255;
              pending_step = shadow[GAIN_STEP] & 255;
            end
@@ -78,7 +84,7 @@ diff -ruN a/tb/cpr_checker.sv b/tb/cpr_checker.sv
          end
        end else if (id == block_id && kind == TYPE_READ) begin
          add_expected({4'(block_id), 2'(TYPE_REPLY), 2'b00, 8'(count), 8'h00, 8'(address)}, 1'b1, count > 0);
-@@ -193,6 +226,17 @@
+@@ -198,6 +231,17 @@
      logic [31:0] snapshot_active[$];
      logic [31:0] snapshot_gain[$];
  
@@ -96,7 +102,7 @@ diff -ruN a/tb/cpr_checker.sv b/tb/cpr_checker.sv
      // saturated coefficient cuts of every checked epoch, kept across resets
      int saturated_low[COEFFS] = '{default: 0};
      int saturated_high[COEFFS] = '{default: 0};
-@@ -219,6 +263,8 @@
+@@ -224,6 +268,8 @@
        snapshot_status.delete();
        snapshot_active.delete();
        snapshot_gain.delete();
@@ -105,7 +111,7 @@ diff -ruN a/tb/cpr_checker.sv b/tb/cpr_checker.sv
      endfunction
  
      // a new ENABLE segment starts with the next accepted word
-@@ -279,6 +325,11 @@
+@@ -284,6 +330,11 @@
        snapshot_gain.push_back(gain);
      endfunction
  
@@ -117,7 +123,7 @@ diff -ruN a/tb/cpr_checker.sv b/tb/cpr_checker.sv
      function void run_model(int advances);
        model.clear();
        for (int k = 0; k < LANES; k++) begin
-@@ -347,6 +398,38 @@
+@@ -352,6 +403,38 @@
          if (snapshot_active[i] !== active)
            failure_log::report($sformatf("status: ACTIVE reads %h at advance %0d, expected %h", snapshot_active[i], a, active));
        end
@@ -231,16 +237,16 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
      // edge the configuration unit may still take it and lose it in the reset.
      wait_cycles(2);
      if (access)
--      reply_start = configuration.packet(int'(cfg_id), TYPE_READ, STATUS, 6, none);
+-      reply_start = configuration.packet(int'(cfg_id), TYPE_READ, STATUS, REVISION - STATUS + 1, none);
 +      reply_start = configuration.packet(int'(cfg_id), TYPE_READ, STATUS, ESTIMATE_ADV - STATUS + 1, none);
  
      // the last words before the level resets still count for the old epoch
      wait_cycles(1);
-@@ -697,10 +707,130 @@
+@@ -697,10 +707,131 @@
      if (header_accept_edge < 0 || header_accept_edge > 6)
        fail($sformatf("reset: the header waiting at the end of reset was accepted at edge %0d after rst_n rose, not in the first cycle after the release",
                       header_accept_edge));
--    if (configuration.got.size() < start + 7)
+-    if (configuration.got.size() < start + REVISION - STATUS + 2)
 +    if (configuration.got.size() < start + ESTIMATE_ADV - STATUS + 2)
        fail("reset: no reply to the read issued at the end of reset");
    endtask
@@ -365,10 +371,11 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
 +    end
 +  endtask
 +
++
    // sustained traffic, every link open; gives the throughput and the activity for power
    task automatic test_workload(int words);
      int no_discards[SUBCARRIERS] = '{0, 0, 0, 0};
-@@ -723,7 +853,14 @@
+@@ -723,7 +854,14 @@
      window_start = cycle;
      window_start_ns = $realtime;
      delivered_start = epoch.received[0].size() + epoch.received[1].size() + epoch.received[2].size() + epoch.received[3].size();
@@ -384,7 +391,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
      $display("FIGURE symbols_per_cycle %0.3f", 2.0 * real'(epoch.received[0].size() + epoch.received[1].size() +
               epoch.received[2].size() + epoch.received[3].size() - delivered_start) / real'(cycle - window_start));
      $display("FIGURE steady_start_ns %0.1f", window_start_ns);
-@@ -733,6 +870,7 @@
+@@ -733,6 +871,7 @@
      if (source.clipped > 0)
        fail($sformatf("stimulus: %0d input components clipped", source.clipped));
      epoch.judge_acquisition("workload", 400, words, 1'b0);
@@ -392,7 +399,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
      $display("FIGURE cycles %0d", cycle);
    endtask
  
-@@ -771,6 +909,8 @@
+@@ -771,6 +910,8 @@
      start_traffic(2, 64, 4, no_discards);
      confirm_restart(1);
      phase = words / 12;
@@ -401,7 +408,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
  
      for (int lane = 0; lane < SUBCARRIERS; lane++) begin
        ready_percent[lane] = 40 + 15 * lane;
-@@ -783,8 +923,12 @@
+@@ -783,8 +924,12 @@
        wait_stalled(advances);
        check_stall_levels(lane, advances);
        take_snapshot(advances);
@@ -414,7 +421,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
      end
  
      // equalizer side alone, then both sides
-@@ -793,8 +937,11 @@
+@@ -793,8 +938,11 @@
      wait_cycles(phase);
      for (int k = 0; k < SUBCARRIERS; k++)
        ready_percent[k] = 70 + 5 * k;
@@ -427,7 +434,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
    endtask
  
    // 100 cycles of skew between the lanes and leading words dropped by DISCARDk
-@@ -824,6 +971,9 @@
+@@ -824,6 +972,9 @@
            fail($sformatf("deskew: eq%0d_ready fell after all lanes started, with a skew of at most 100 cycles", k));
      end
      confirm_restart(1);
@@ -437,7 +444,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
  
      // clear ENABLE in flight, then resynchronize with new discards and a skew beyond the buffer
      cfg_write_one(CTRL, 0);
-@@ -835,6 +985,13 @@
+@@ -835,6 +986,13 @@
        if (eq_ready[k])
          fail($sformatf("deskew: eq%0d_ready is 1 after CTRL.ENABLE was cleared", k));
      epoch.commit(advances);
@@ -451,7 +458,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
      for (int k = 0; k < SUBCARRIERS; k++) begin
        send_queue[k].delete();
        send_ideal[k].delete();
-@@ -848,7 +1005,10 @@
+@@ -848,7 +1006,10 @@
      wait_links_open();
      release_lanes(later_offsets, 1'b0);
      confirm_restart(advances + 1);
@@ -462,8 +469,8 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
    endtask
  
    // configuration traffic for this block and others
-@@ -862,6 +1022,21 @@
-     cfg_read(255, 1, values);
+@@ -878,6 +1039,21 @@
+     void'(configuration.packet(int'(cfg_id), TYPE_READ, WINDOW, 3, none));
      wait_cfg_idle();
  
 +    // SNAPSHOT: bit 0 clear takes nothing, then back-to-back snapshots of the seed at advance 0
@@ -484,7 +491,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
      // writes, readback, unused addresses and the wrap at 255
      cfg_gap_percent = 25;
      cfg_out_ready_percent = 60;
-@@ -927,6 +1102,56 @@
+@@ -943,6 +1119,56 @@
      $display("config: %0d words on cfg_out checked, block ID %0d", configuration.got.size(), cfg_id);
    endtask
  
@@ -541,7 +548,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
    // restarts in mid-traffic and during stalls
    task automatic test_restart(int words);
      int no_discards[SUBCARRIERS] = '{0, 0, 0, 0};
-@@ -936,6 +1161,9 @@
+@@ -952,6 +1178,9 @@
      queue_words(words);
      start_traffic(7, 64, 4, no_discards);
      confirm_restart(1);
@@ -551,7 +558,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
      wait_cycles(words / 5);
  
      // W = 128 to 16 in mid-traffic
-@@ -943,12 +1171,29 @@
+@@ -959,12 +1188,29 @@
      request_restart();
      confirm_restart();
      wait_cycles(words / 8);
@@ -581,7 +588,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
      set_settings(7, 72, 2);
      request_restart_stalled(advances);
      wait_cycles(50);
-@@ -956,6 +1201,9 @@
+@@ -972,6 +1218,9 @@
      request_restart_stalled(advances);
      ready_block[2] = 1'b0;
      confirm_restart(advances + 1);
@@ -591,7 +598,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
      wait_cycles(words / 8);
  
      // a restart at a stall of the input alone
-@@ -998,7 +1246,9 @@
+@@ -1014,7 +1263,9 @@
      end
      queue_words(words / 4);
      restart_at_stall(7, 64, 4);
@@ -601,7 +608,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
    endtask
  
    // rst_n alone in mid-traffic and during backpressure
-@@ -1012,10 +1262,11 @@
+@@ -1028,10 +1279,11 @@
      confirm_restart(1);
      wait_cycles(words / 4);
  
@@ -615,7 +622,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
  
      // links stay closed until ENABLE, and no stale word leaves
      wait_cycles(80);
-@@ -1031,6 +1282,7 @@
+@@ -1047,6 +1299,7 @@
      wait_cycles(250);
      wait_stalled(advances);
      check_stall_levels(1, advances);
@@ -623,7 +630,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
      reset_with_access(1'b1);
      ready_block[1] = 1'b0;
      wait_cycles(80);
-@@ -1045,9 +1297,31 @@
+@@ -1061,9 +1314,31 @@
      queue_words(words / 2);
      start_traffic(1, 64, 4, no_discards);
      confirm_restart(1);
@@ -655,7 +662,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
    // traffic on ENABLE alone after reset, so both levels run on their reset settings
    task automatic test_reset_settings(int words);
      int no_discards[SUBCARRIERS] = '{0, 0, 0, 0};
-@@ -1079,8 +1353,6 @@
+@@ -1095,8 +1370,6 @@
      finish_epoch();
    endtask
  
@@ -664,7 +671,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
    // acquisition from reset and from a restart, with rotated Jones matrices, then tracking far out
    task automatic test_acquire(int words);
      int no_discards[SUBCARRIERS] = '{0, 0, 0, 0};
-@@ -1100,7 +1372,7 @@
+@@ -1116,7 +1389,7 @@
      confirm_restart(1);
  
      // another rotation, picked up again from the seed after a restart
@@ -673,7 +680,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
      wait_stalled(advances);
      take_snapshot(advances);
      first_restart = advances + 1;
-@@ -1116,7 +1388,7 @@
+@@ -1132,7 +1405,7 @@
      // the phase turns on through 310 degrees, so both parts of E11 and E22 reach -127 and 127. The
      // polarization then turns to 87 degrees at the nominal level, and a second step and a turn of
      // 380 degrees do the same for E12 and E21.
@@ -682,7 +689,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
      wait_stalled(advances);
      take_snapshot(advances);
      tracking_restart = advances + 1;
-@@ -1139,8 +1411,10 @@
+@@ -1155,8 +1428,10 @@
      queue_turn(words * 5 / 4, 380.0, 0.0);
      queue_words(words / 12);
      confirm_restart(tracking_restart);
