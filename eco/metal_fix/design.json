@@ -67,10 +67,10 @@
       "+test=reset",
       "+test=acquire",
       "+test=vectors",
-      "+test=backpressure +seed=2",
-      "+test=reset +seed=3",
       "+test=restart +seed=4",
-      "+test=reset_settings"
+      "+test=reset_settings",
+      "+test=restart_copy",
+      "+test=restart_copy_reset"
     ]
   },
   "spec": "doc/plan.rst",
