@@ -191,14 +191,14 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
    bit in_claimed_write = 1'b0;
    longint header_accept_edge = -1;
    longint snapshot_edge = -1;
-+  longint restart_edge = -1;
++  longint restart_edges[$];
  
    always @(posedge clk) begin
      if (!rst_n) begin
        in_remaining = 0;
        enable_accepted = 1'b0;
        snapshot_edge = -1;
-+      restart_edge = -1;
++      restart_edges.delete();
      end else if (cfg_in_valid && cfg_in_ready) begin
        if (in_remaining == 0) begin
          if (header_accept_edge < 0 && release_cycle >= 0)
@@ -207,7 +207,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
          if (in_claimed_write && in_address == SNAPSHOT && cfg_in_data[0])
            snapshot_edge = cycle;
 +        if (in_claimed_write && in_address == CTRL && cfg_in_data[1])
-+          restart_edge = cycle;
++          restart_edges.push_back(cycle);
          in_address = (in_address + 1) % 256;
          in_remaining--;
        end
@@ -341,7 +341,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
    endtask
  
    // CTRL then SNAPSHOT in one packet, or SNAPSHOT then CTRL across the wrap at 255
-@@ -1161,14 +1201,238 @@
+@@ -1161,14 +1201,287 @@
        data.push_back(1);
        cfg_write(CTRL, data);
      end
@@ -354,6 +354,51 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
      take_copy(0);
    endtask
  
++  // Two restart requests in consecutive packets. The second is stored after the first one's launch edge, so
++  // each is a restart of its own, and RESTART_ADV shows only the second. In steady traffic a request stored
++  // at edge e is applied at e+3, which places the first for the reference.
++  task automatic restart_twice();
++    int reference;
++    int reference_start;
++    int requests;
++    int last;
++    int last_start;
++    int first_request;
++    int first;
++    longint edges;
++    logic [31:0] count_before;
++    int none[$];
++
++    begin_copy(reference, reference_start);
++    requests = restart_edges.size();
++    request_restart();
++    request_restart();
++    last = configuration.packets;
++    last_start = configuration.packet(int'(cfg_id), TYPE_READ, ADV_COUNT, 1, none);
++    wait_cfg_idle();
++    if (restart_edges.size() != requests + 2 || configuration.got.size() < last_start + 2) begin
++      fail("restart: two restart requests back to back were not both accepted");
++      return;
++    end
++    count_before = configuration.got[reference_start + 1];
++    edges = configuration.header_edge[last] - configuration.header_edge[reference];
++    if (longint'(configuration.got[last_start + 1] - count_before) != edges) begin
++      fail("restart: the core stalled around two restart requests back to back, so the first one's advance is unknown");
++      return;
++    end
++    first_request = int'(count_before) + int'(restart_edges[requests] - configuration.header_edge[reference]) - 1;
++    first = first_request + 4;
++    epoch.add_restart(first, configuration.pending_code, configuration.pending_level, configuration.pending_step);
++    confirm_restart();
++    $display("restart: two requests stored %0d edges apart, applied at advances %0d and %0d", restart_edges[requests + 1] -
++             restart_edges[requests], first, epoch.restart_at[$]);
++    if (epoch.restart_at[$] < first + 2)
++      fail($sformatf("restart: the second of two restarts was applied at advance %0d, less than two advances after the first at %0d",
++                     epoch.restart_at[$], first));
++    take_copy(0);
++    expect_restart_copy("the second of two restarts");
++  endtask
++
 +  // the restart's copy of E(r-1) and r-1, against SNAPSHOT writes, stalls, merged requests and CTRL writes
 +  task automatic test_restart_copy(int words);
 +    int no_discards[SUBCARRIERS] = '{0, 0, 0, 0};
@@ -415,6 +460,10 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
 +    restart_packet_copy(1'b1);
 +    expect_restart_copy("a SNAPSHOT write and then a restart request in one packet");
 +
++    // two requests back to back, the second stored after the first one's launch edge
++    wait_cycles(40);
++    restart_twice();
++
 +    // A restart requested while dm1_ready holds the core copies nothing until the advance that applies it,
 +    // and a second request merges with it.
 +    wait_cycles(40);
@@ -457,7 +506,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
 +  task automatic test_restart_copy_reset(int words);
 +    int no_discards[SUBCARRIERS] = '{0, 0, 0, 0};
 +    int advances;
-+    longint request_seen;
++    int requests;
 +    int data[$];
 +    int waited;
 +    logic [31:0] state[$];
@@ -510,10 +559,10 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
 +    // before the reset reaches the core, so the epoch is checked just before the request.
 +    wait_cycles(words / 12);
 +    epoch.check(1'b0, 0);
-+    request_seen = restart_edge;
++    requests = restart_edges.size();
 +    request_restart();
 +    waited = 0;
-+    while (restart_edge == request_seen && waited < 1000) begin
++    while (restart_edges.size() == requests && waited < 1000) begin
 +      @(posedge clk);
 +      waited++;
 +    end
@@ -581,7 +630,7 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
    // restarts in mid-traffic and during stalls
    task automatic test_restart(int words);
      int no_discards[SUBCARRIERS] = '{0, 0, 0, 0};
-@@ -1219,8 +1483,9 @@
+@@ -1219,8 +1532,9 @@
      ready_block[2] = 1'b0;
      confirm_restart(advances + 1);
  
@@ -592,11 +641,11 @@ diff -ruN a/tb/sarnen_cpr_tb.sv b/tb/sarnen_cpr_tb.sv
      wait_cycles(words / 8);
  
      // a restart at a stall of the input alone
-@@ -1628,6 +1893,8 @@
+@@ -1628,6 +1942,8 @@
        "acquire": test_acquire(words > 0 ? words : 2400);
        "vectors": test_vectors();
        "reset_settings": test_reset_settings(words > 0 ? words : 2000);
-+      "restart_copy": test_restart_copy(words > 0 ? words : 3000);
++      "restart_copy": test_restart_copy(words > 0 ? words : 3600);
 +      "restart_copy_reset": test_restart_copy_reset(words > 0 ? words : 1600);
        default: fail($sformatf("bench: unknown test %s", test_name));
      endcase
