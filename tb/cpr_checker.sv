@@ -241,8 +241,17 @@ package cpr_checker;
         logic [WORD_WIDTH-1:0] ideal[$];
 
         stream(k, words, ideal);
-        committed[k] = words[0:advances - 1];
-        committed_ideal[k] = ideal[0:advances - 1];
+        if (advances < 0 || advances > words.size()) begin
+          failure_log::report($sformatf("advance: ADV_COUNT %0d exceeds the %0d words of lane %0d when ENABLE was cleared", advances,
+                                        words.size(), k));
+          advances = advances < 0 ? 0 : words.size();
+        end
+        committed[k].delete();
+        committed_ideal[k].delete();
+        for (int i = 0; i < advances; i++) begin
+          committed[k].push_back(words[i]);
+          committed_ideal[k].push_back(ideal[i]);
+        end
       end
     endfunction
 
@@ -301,16 +310,22 @@ package cpr_checker;
     // every received word against the reference; a cut epoch need only be a prefix
     function void check(bit complete, int advances);
       int mismatches;
+      int sent;
 
+      // An ADV_COUNT past the words sent is a failure, and would also size the reference run by a garbled read.
+      // Discards that the block never reached leave a negative count.
+      sent = shortest() < 0 ? 0 : shortest();
       if (!complete)
-        advances = shortest();
+        advances = sent;
+      if (advances < 0 || advances > sent) begin
+        failure_log::report($sformatf("advance: ADV_COUNT %0d exceeds the %0d words sent per lane", $unsigned(advances), sent));
+        advances = advances < 0 ? 0 : sent;
+      end
       run_model(advances);
       for (int c = 0; c < COEFFS; c++) begin
         saturated_low[c] += model.saturated_low[c];
         saturated_high[c] += model.saturated_high[c];
       end
-      if (complete && model.missing_words > 0)
-        failure_log::report($sformatf("advance: ADV_COUNT %0d exceeds the %0d words sent per lane", advances, shortest()));
 
       mismatches = 0;
       for (int k = 0; k < LANES; k++) begin

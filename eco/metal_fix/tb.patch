@@ -78,7 +78,7 @@ diff -ruN a/tb/cpr_checker.sv b/tb/cpr_checker.sv
      endfunction
  
      // a new ENABLE segment starts with the next accepted word
-@@ -330,9 +346,12 @@
+@@ -339,9 +355,12 @@
        snapshot_gain.push_back(gain);
      endfunction
  
@@ -92,7 +92,7 @@ diff -ruN a/tb/cpr_checker.sv b/tb/cpr_checker.sv
      endfunction
  
      function void run_model(int advances);
-@@ -404,16 +423,36 @@
+@@ -419,16 +438,36 @@
            failure_log::report($sformatf("status: ACTIVE reads %h at advance %0d, expected %h", snapshot_active[i], a, active));
        end
  

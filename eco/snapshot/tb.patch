@@ -111,7 +111,7 @@ diff -ruN a/tb/cpr_checker.sv b/tb/cpr_checker.sv
      endfunction
  
      // a new ENABLE segment starts with the next accepted word
-@@ -284,6 +330,11 @@
+@@ -293,6 +339,11 @@
        snapshot_gain.push_back(gain);
      endfunction
  
@@ -123,7 +123,7 @@ diff -ruN a/tb/cpr_checker.sv b/tb/cpr_checker.sv
      function void run_model(int advances);
        model.clear();
        for (int k = 0; k < LANES; k++) begin
-@@ -352,6 +403,38 @@
+@@ -367,6 +418,38 @@
          if (snapshot_active[i] !== active)
            failure_log::report($sformatf("status: ACTIVE reads %h at advance %0d, expected %h", snapshot_active[i], a, active));
        end
