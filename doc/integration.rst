@@ -75,6 +75,30 @@ both revisions. It then routes with no overflow and no marker (run record "Run 1
 final ECO adds about 1,100 cells, most of them hold buffers in the band, and there the detailed router stopped once on a
 pin without access; the ECO then routes in new sessions, which came to 0 markers (run record "Run 17").
 
+Spare cells and metal fixes
+---------------------------
+
+From release 1.3 on, the tapeout revision carries 16 groups of spare cells over the top's own standard-cell area: seven
+along the north band, five along the horizontal channel and four up the spine (plan, section Spare cells). Each group holds
+five ``NAND2x1``, four ``NOR2x1``, two ``OR2x2``, one ``AND2x2``, one ``AOI22x1``, two ``INVx1``, two ``BUFx2`` and one
+``SDFHx1`` (all RVT), and a ``TIEHI`` and a ``TIELO`` cell. Every spare input is tied low, outputs are open, and every spare
+is dont_touch. A fix finds them by name: ``spare_<group>_<kind>_<index>``, for example ``spare_band_4_or2_1``, with the
+groups ``band_0`` to ``band_6``, ``channel_0`` to ``channel_4`` and ``spine_0`` to ``spine_3``, and their places in
+eco/snapshot/spares.tsv. The spare flop of a group has a clock buffer of its own (``spare_<group>_clock_buffer``) and
+shifts in a scan chain, so it needs no new clock wiring when a fix takes it. The partitions carry no spares, because they
+are reused exactly as signed off.
+
+The revision number is ``REVISION`` at 0x0F: 1 on the tapeout revision, 2 on the metal fix revision, 0 on the base and the
+outline change, where the address is unused. Each of its four bits comes from a tie cell with a tie cell of the other value
+beside it (``u_snapshot.u_revision.g_bit[i].u_high`` and ``u_low``), so a metal change raises the number by moving one
+connection a bit.
+
+The metal fix revision (``sarnen_cpr_metal_fix``) is the first fix on them. The advance that applies a restart also takes a
+snapshot (interface document, section Snapshot at a restart). It is built by ``make metal-fix`` from the tapeout
+revision's final database: one spare ``OR2x2`` joins the restart to the snapshot's copy enable, and two revision bits move.
+No cell is added, moved or resized, so the base layers are those of the tapeout revision. The new wires run on M2 to M4.
+Every wire of the tapeout revision on V4 and above is kept, so the masks from V4 to M7 are reused.
+
 Pins
 ----
 
