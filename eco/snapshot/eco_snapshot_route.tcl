@@ -3,17 +3,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SNAPSHOT_ROUTE_IN) 6_1_fill.sdc
 set block [ord::get_db_block]
 
-# On a second call the nets that the last route's markers name lose their
-# wires first (SNAPSHOT_ROUTE_RETAKE, that route's report, whose name ends in
-# the call's number). From the third call on, so does every signal net whose
-# guides come within 1 um of a marker, to give the router room: in run 24 the
-# repair's route held one spacing marker against a partition's edge in the
-# spine with only the marker's net taken up.
+# On a later call the nets that the last route's markers name lose their
+# wires first (SNAPSHOT_ROUTE_RETAKE, that route's report), and so does every
+# signal net whose guides come within 1 um of a marker, to give the router
+# room: in run 24 the repair's route held one spacing marker against a
+# partition's edge in the spine, also with only the marker's net taken up.
 if {[env_var_exists_and_non_empty SNAPSHOT_ROUTE_RETAKE]} {
   source $::env(FLOW_SCRIPTS)/eco_procs.tcl
   set report $::env(SNAPSHOT_ROUTE_RETAKE)
   set names [marker_nets $report]
-  if {[regexp {_([0-9]+)\.rpt$} $report -> retry] && $retry >= 2} {
+  if {[file exists $report]} {
     set stream [open $report]
     set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $stream]]
     close $stream
