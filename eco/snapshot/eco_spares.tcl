@@ -4,9 +4,9 @@
 # value. Every spare input is tied low, outputs stay open, and the cells are
 # named spare_<group>_<kind>_<index> so that a later metal fix finds them by
 # name. The spare flop is clocked by a buffer of its own on the input net of
-# the nearest ungated leaf, as the snapshot's flops are, and shifts in the
-# scan chain that passes nearest to it, so that it stays testable and keeps
-# the clock tree's leaves as they are.
+# a nearby leaf's driver, as the snapshot's flops are, and shifts in the scan
+# chain that passes nearest to it, so that it stays testable and keeps the
+# clock tree's leaves as they are.
 
 # groups and mix
 set spare_groups {}
@@ -97,13 +97,36 @@ foreach group $spare_groups {
 }
 
 # clock and scan enable of the spare flops
+# Each spare flop has a copy of a leaf's driver of its own, beside that driver
+# and on its input net, so the parent net takes one short branch and the
+# long wire to the group is the new leaf's. The leaf is the nearest ungated
+# one within 30 um, else the nearest of any kind: outside the north band
+# every leaf is behind a clock gate (the combiner's and the gain loop's), and
+# a spare in the spine on a band leaf had its clock 294 ps late and a parent
+# net with a slew of 274 ps.
+set gated_drivers {}
+set ungated_drivers {}
+dict for {name ungated} [ungated_leaves $block] {
+  set driver [[net_driver [$block findNet $name]] getInst]
+  if {$ungated} {
+    lappend ungated_drivers $driver
+  } else {
+    lappend gated_drivers $driver
+  }
+}
 set spare_clock_buffers {}
+set reach [ord::microns_to_dbu 30.0]
 foreach flop $spare_flops {
   regexp {^spare_(.+)_flop_[0-9]+$} [$flop getName] -> group
   lassign [$flop getLocation] x y
 
-  set leaf_driver [nearest_inst $leaf_drivers $x $y]
-  set buffer [spare_inst $block [$leaf_driver getMaster] spare_${group}_clock_buffer $x $y]
+  set leaf_driver [nearest_inst $ungated_drivers $x $y]
+  lassign [$leaf_driver getLocation] driver_x driver_y
+  if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
+    set leaf_driver [nearest_inst [concat $ungated_drivers $gated_drivers] $x $y]
+    lassign [$leaf_driver getLocation] driver_x driver_y
+  }
+  set buffer [spare_inst $block [$leaf_driver getMaster] spare_${group}_clock_buffer $driver_x $driver_y]
   foreach iterm [$leaf_driver getITerms] {
     if {[$iterm isInputSignal]} {
       set parent [$iterm getNet]
@@ -118,6 +141,8 @@ foreach flop $spare_flops {
   [$flop findITerm CLK] connect $leaf
   dict set joined [$parent getName] 1
   lappend spare_clock_buffers $buffer
+  utl::info FLW 1156 "spares: [$flop getName] on [$buffer getName] from [$parent getName],\
+    [expr {[lsearch -exact $ungated_drivers $leaf_driver] >= 0 ? "ungated" : "gated"}] leaf of [$leaf_driver getName]"
 
   set enable [[[nearest_inst $top_flops $x $y] findITerm SE] getNet]
   [$flop findITerm SE] connect $enable
