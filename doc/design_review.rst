@@ -153,7 +153,7 @@ M1     serious   an automatic-snapshot bit in CTRL makes a monitor   no control 
 M2     serious   spare flops hung on the ungated leaves repeat the   one spare flop a group on a clock buffer of its   the tapeout revision's
                  snapshot ECO's first layout, whose 97 new flops     own beside the nearest ungated leaf, one new      sign-off ``slack`` and
                  moved sign-off's port-budget reference by 8.6 ps    load on each parent net                           ``clocks``
-                 and took ``cfg_in_data`` to -0.3 ps                                                                   (runs/24-spares-metal-fix.rst)
+                 and took ``cfg_in_data`` to -0.3 ps                                                                   (run 24)
 M3     serious   rerouting whole joined nets, as the tapeout stage   every other wire held with the FIXED type, new    sign-off ``frozen`` with
                  does, would change masks that the fix must reuse    branches on M2 to M4, the stage stops before      ``layers`` V4 to M7; the
                                                                      routing on a joined net with a shape on V4 or     stage's list of start nets

@@ -1,0 +1,96 @@
+Run 24: spare cells and a revision number in the tapeout revision, and the first metal fix
+==========================================================================================
+
+The tapeout revision now carries what a block needs before its masks are made: 16 groups of spare cells over the top's own
+standard-cell area, so that a change found later can be made in metal alone, and ``REVISION`` at 0x0F, whose bits come from
+tie cells so that a metal change can raise it (plan, section Spare cells; interface document). Both go into the tapeout
+revision's ECO stage, which runs again from the outline change's final database. The metal fix revision
+(``sarnen_cpr_metal_fix``) then proves them: the advance that applies a restart also takes a snapshot, built from the tapeout
+revision's final database on one spare ``OR2x2`` and two moved tie connections, with no cell added, moved or resized.
+
+The tapeout revision's stage
+----------------------------
+
+The layout session adds the patch (731 cells, the revision's eight tie cells among them) and then the spares
+(``eco/snapshot/eco_spares.tcl``, groups and mix in ``eco/snapshot/spares.tsv``): per group 18 spares and a tie cell of each
+value, every spare input on the group's ``TIELO`` net, and a spare scan flop with D tied low, stitched in front of the
+nearest chain flop and clocked by a copy of a nearby leaf's driver. Spares are dont_touch from the layout session on, but
+the flops, which the repair must be able to buffer in front of. New fill cells are named by session and place
+(``SNAPSHOT_FILL_LAYOUT_`` and ``SNAPSHOT_FILL_REPAIR_``), so two runs of the stage write the same DEF, SPEF and GDS.
+The stage runs on 8 threads (``SNAPSHOT_CORES``), which leaves seven cores to the sign-off of the finished levels in
+``make signoff``.
+
+=====  ==================================================================  =========================================
+run    change                                                              result
+=====  ==================================================================  =========================================
+24a    every spare dont_touch from the layout session on                   the repair's hold pass stopped with
+                                                                           RSZ-3009: a hold buffer in front of a
+                                                                           dont_touch spare flop's scan input has
+                                                                           no load to drive
+24b    spare flops open to the repair                                      172 repair cells; the repair's route held
+                                                                           one M4 spacing marker between ``u_sc1``'s
+                                                                           edge and ``snapshot.estimate_n[39]`` in
+                                                                           the spine for 40 iterations, and again
+                                                                           in a second session with that net alone
+                                                                           taken up
+24c    a later route session also takes up every signal net whose guides   stopped by hand, see below
+       come within 1 um of a marker
+24d    each spare flop on a copy of a nearby leaf's driver, placed beside  see Results
+       that driver                                                         
+=====  ==================================================================  =========================================
+
+Run 24b's layout before repair showed why its repair needed 172 cells. A spare flop took a copy of the nearest
+*ungated* leaf's driver, placed at its group, on that driver's input net. Outside the north band every leaf is behind a
+clock gate, so the spine's and the channel's spare flops hung on band leaves up to 200 um away: the parent net
+``clock_balance6170`` carried 66.7 fF at a slew of 274 ps, the flop ``spare_channel_0_flop_0`` was clocked at 929.8 ps
+against 636.0 ps for the combiner flop in front of it in the chain, and its scan input missed hold by 186.5 ps at SS
+(from ``report_checks`` on the layout before repair). Run 24d places the copy beside a leaf's driver, the nearest ungated
+one within 30 um and else the nearest of any kind, so the parent net takes one short branch and the long wire is the new
+leaf's own. Seven of the 16 spare flops (channel 0, 1, 3 and 4, spine 0, 2 and 3) are then on the combiner's or the gain
+loop's gated clock; a fix there that needs a free-running register has to take a band group's flop or route a clock.
+
+The metal fix's stage
+---------------------
+
+``make metal-fix`` (``eco/metal_fix.mk``) runs on the tapeout revision's final database in ``build/flow/sarnen_cpr_metal_fix``
+at 4 threads:
+
+#. The patch (``eco/metal_fix/patch/cpr_metal_fix_eco.sv``, ``take_next = take | restart_local``) is synthesized by
+   ``eco/metal_fix/synth_patch.py`` with every cell of the slow RVT libraries but the spare masters as dont_use. It maps to
+   one ``OR2x2_ASAP7_75t_R`` (``patch/patch_cells.txt``).
+#. The edit session maps each patch cell onto the nearest free spare of its master, cuts the copy enable at the input of
+   the buffer that drives ``snapshot.take``, joins the restart, and moves the loads of revision bits 0 and 1 to their
+   other tie cell. The taps are in ``eco/metal_fix/taps.tsv``.
+#. ``hold_wires.py`` stops the stage if a joined net would lose a wire on V4 or above. A joined net with such wires keeps
+   them: the stubs to the pins it lost go, and each pin it gained becomes a branch net routed to a port on the net's
+   nearest M2 to M4 segment (``eco_metal_fix_branch.tcl``). Every other routed net is held with the FIXED wire type.
+#. The detailed router routes the joined nets and the branches, on global-route guides kept to M2 to M4 by taking all
+   capacity from M5 to M7. The branches then join their nets, the held wires go back to ROUTED, and every start net that
+   is not joined is compared with the start op for op.
+#. The last session stops the stage if any cell changed, fill included, extracts, times the result and writes it.
+
+=====  ==================================================================  =========================================
+trial  taps and routing                                                    result
+=====  ==================================================================  =========================================
+F1     restart from the register's QN net, cut at ``snapshot.take``'s      the stage stopped before routing: the QN
+       last buffer, joined nets routed whole                               net has wires on M5 and the cut net
+                                                                           (``snapshot._0250_``) on M5 to M7
+F2     the same two nets left to the router with their wires FIXED         0 markers, but the router routed both
+                                                                           again whole (13 of 39 and 8 of 189 wire
+                                                                           units kept): masks from V4 up changed
+F3     the cut net's kept wire FIXED with the new pin on it                0 markers, and the router left the net as
+                                                                           it was: the new pin stayed unconnected
+                                                                           (10 pins unreached, found by the stage's
+                                                                           connectivity check)
+F4     restart from its buffered copy ``net5408`` (M2 to M4 only); the     0 markers after 20 min at 4 threads; the
+       cut net keeps its wire less the stub to the cut pin, and the new    cut net keeps 210 of its 214 units and
+       pin is a branch to a port on its nearest M4 segment, 12.4 um away   gains 14 branch units, its units on V4
+                                                                           and above as at the start, 0 other start
+                                                                           nets changed; all 83,580 cells as at the
+                                                                           start; through the fix +379.3 ps setup at
+                                                                           SS and +155.6 ps hold at FF
+=====  ==================================================================  =========================================
+
+Trials F1 to F4 ran on run 24b's routed layout before its repair (``6_snapshot_route.odb``) as a stand-in start, in
+``build/scratch/fixtrial``; their design-wide slacks are those of an unrepaired layout and mean nothing. F4 is what the
+stage does.
