@@ -43,7 +43,7 @@ def synthesize(arguments, work):
     if arguments.netlist:
         families = ["AO", "OA", "INVBUF", "SEQ", "SIMPLE"]
     else:
-        families = ["AO", "INVBUF", "SEQ"]
+        families = ["AO", "INVBUF", "SEQ", "SIMPLE"]
     lines = [f"read_liberty -lib {path}" for path in kit_libraries(arguments.flow_home, families)]
     macro = ROOT / "rtl/macros/fakeregfile_128x64.sv"
 

@@ -11,7 +11,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-KIT_CELLS = ["ICGx2_ASAP7_75t_R", "INVx2_ASAP7_75t_R", "AO22x2_ASAP7_75t_R"]
+KIT_CELLS = ["ICGx2_ASAP7_75t_R", "INVx2_ASAP7_75t_R", "AO22x2_ASAP7_75t_R", "TIEHIx1_ASAP7_75t_R",
+             "TIELOx1_ASAP7_75t_R"]
 RESET_CYCLES = 16
 CHECKED_CYCLES = 24
 
