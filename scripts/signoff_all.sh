@@ -5,6 +5,8 @@ cd "$(dirname "$0")/.."
 
 # The phase "levels" judges the partition, the base and the outline change,
 # "changes" the tapeout and metal fix revisions, and "all" both in turn.
+# SIGNOFF_RUN=0 runs the own checks alone, on the sign-off reports already in
+# build/signoff.
 flow=${1:-build/flow}
 phase=${2:-all}
 jobs=${SIGNOFF_JOBS:-8}
@@ -35,6 +37,7 @@ failures=()
 # The partition runs first and into the command's default folder, because the
 # top's levels check looks for its run in build/signoff/cpr_subcarrier. Only
 # SIGNOFF PASS counts: OPEN means that items on the pending list still fail.
+[ "${SIGNOFF_RUN:-1}" = 0 ] && configs=()
 for config in "${configs[@]}"; do
   out=build/signoff/$config
   log=build/signoff/$config.log
