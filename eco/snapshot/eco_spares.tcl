@@ -152,7 +152,8 @@ foreach flop $spare_flops {
 # scan chains
 # The chains are traced again with the snapshot's flops in them. Each spare
 # flop goes in front of the nearest chain flop whose chain stays within the
-# limit.
+# limit. The names differ from the snapshot's stitching above, whose cut the
+# layout session still writes out.
 set chains {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -175,8 +176,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 set report [open $::env(REPORTS_DIR)/spare_scan.txt w]
 foreach flop $spare_flops {
   lassign [$flop getLocation] x y
-  set best ""
-  set best_distance 1e18
+  set spare_cut ""
+  set spare_distance 1e18
   set chain 0
   foreach links $chains {
     if {[llength $links] < $::env(SCAN_CHAIN_LIMIT)} {
@@ -184,30 +185,30 @@ foreach flop $spare_flops {
       foreach link $links {
         lassign [[$link getInst] getLocation] link_x link_y
         set distance [expr {abs($x - $link_x) + abs($y - $link_y)}]
-        if {$distance < $best_distance} {
-          set best [list $chain $position $link]
-          set best_distance $distance
+        if {$distance < $spare_distance} {
+          set spare_cut [list $chain $position $link]
+          set spare_distance $distance
         }
         incr position
       }
     }
     incr chain
   }
-  if {$best eq ""} {
+  if {$spare_cut eq ""} {
     utl::error FLW 1154 "spares: no scan chain takes [$flop getName] within $::env(SCAN_CHAIN_LIMIT) flops"
   }
-  lassign $best chain position successor
+  lassign $spare_cut chain position spare_successor
 
-  set shift_net [$successor getNet]
+  set shift_net [$spare_successor getNet]
   dict set joined [$shift_net getName] 1
   [$flop findITerm SI] connect $shift_net
   set output [odb::dbNet_create $block [$flop getName]_scan]
   [$flop findITerm QN] connect $output
-  $successor disconnect
-  $successor connect $output
-  lappend spare_successors [pin_name $successor]
+  $spare_successor disconnect
+  $spare_successor connect $output
+  lappend spare_successors [pin_name $spare_successor]
   lset chains $chain [linsert [lindex $chains $chain] $position [$flop findITerm SI]]
-  puts $report "[$flop getName]: chain $chain, position $position, in front of [pin_name $successor]"
+  puts $report "[$flop getName]: chain $chain, position $position, in front of [pin_name $spare_successor]"
 }
 close $report
 
