@@ -4,13 +4,26 @@ Sarnen-CPR is the cross-phase-modulation (XPM) phase and polarization tracker of
 subcarriers of one wavelength from their equalizers, estimates the Jones matrix that they share from sliding-window sums of
 decision-directed products, and removes it before the demapper. It moves eight dual-polarization 16QAM symbols per cycle at
 900 MHz in ASAP7, as a top level (`sarnen_cpr`) with four hardened subcarrier partitions (`cpr_subcarrier`, `u_sc0` to
-`u_sc3`) and twelve 128 x 64 register files. It comes in three revisions: the base, the outline change
-(`sarnen_cpr_shrunk`), whose north edge lies 14.04 um lower for the FEC decoder beside it, and the tapeout revision
-(`sarnen_cpr_snapshot`), the outline change with a functional ECO that lets a link monitor read the Jones estimate.
+`u_sc3`) and twelve 128 x 64 register files. It comes in four revisions: the base, the outline change
+(`sarnen_cpr_shrunk`), whose north edge lies 14.04 um lower for the FEC decoder beside it, the tapeout revision
+(`sarnen_cpr_snapshot`), the outline change with a functional ECO that lets a link monitor read the Jones estimate, and
+the metal fix revision (`sarnen_cpr_metal_fix`), a metal-only change of the tapeout revision on its spare cells.
 
 The tapeout revision's ECO is the estimate snapshot (`SNAPSHOT` at 0x0E, `ESTIMATE11` to `ESTIMATE_ADV` at 0x10 to
 0x14, `STATUS[3]`; doc/interface.rst, section Estimate snapshot), made on the outline change's routed, signed-off
 database (runs/19-snapshot-eco.rst).
+
+**In progress toward release 1.3 (run 24, runs/20-spares-and-metal-fix.rst): spare cells and a revision number in the
+tapeout revision, and a fifth configuration, the metal fix revision (`sarnen_cpr_metal_fix`).** The tapeout revision's ECO
+stage now also places 16 groups of spare cells (288 spares and 32 tie cells, 1.1% of the top's own cells; plan, section
+Spare cells) and `REVISION` at 0x0F (1 on the tapeout revision, 2 on the metal fix revision, 0 on the base and the
+outline change; interface document). The metal fix revision is built by `make metal-fix` from the tapeout revision's
+final database: the advance that applies a restart also takes a snapshot, wired on one spare `OR2x2` with two revision
+bits moved to their other tie cell, no cell added, moved or resized, every wire on V4 and above kept. The RTL, model and
+bench of both revisions pass sign-off's function checks with 100% of lines and branches and every listed fault caught.
+The layout figures of run 24 and what is still open are under Targets and results and What is open; `make signoff` of all
+five configurations from a clean checkout and release 1.3 are not done yet. The figures in the rest of this page up to
+the Releases table are release 1.2's, and they describe the tapeout revision before the spares.
 
 **Release 1.2: all four configurations pass sign-off from an empty clone of one commit, the tapeout revision included.** Run 23 is
 `SIGNOFF_JOBS=14 make signoff NUM_CORES=7` in an empty clone of commit 4b4bd7f with an empty `HOME`
