@@ -44,6 +44,19 @@ sarnen_cpr,setup_slack_ns,0.011998
 sarnen_cpr,synth_cells,21981
 sarnen_cpr,timed_endpoints,10670
 sarnen_cpr,wire_length_um,284122
+sarnen_cpr_metal_fix,bench_c6_saturated_high,2846
+sarnen_cpr_metal_fix,bench_c6_saturated_low,3365
+sarnen_cpr_metal_fix,bench_cycles,3141
+sarnen_cpr_metal_fix,bench_reset_decision_errors,0
+sarnen_cpr_metal_fix,bench_restart_copies,12
+sarnen_cpr_metal_fix,bench_restart_decision_errors,0
+sarnen_cpr_metal_fix,bench_snapshot_copies,6
+sarnen_cpr_metal_fix,bench_snapshot_exact,6
+sarnen_cpr_metal_fix,bench_steady_end_ns,2588.2
+sarnen_cpr_metal_fix,bench_steady_start_ns,920.2
+sarnen_cpr_metal_fix,bench_symbols_per_cycle,8
+sarnen_cpr_metal_fix,bench_tracking_decision_errors,0
+sarnen_cpr_metal_fix,bench_workload_decision_errors,0
 sarnen_cpr_shrunk,bench_c6_saturated_high,2846
 sarnen_cpr_shrunk,bench_c6_saturated_low,3365
 sarnen_cpr_shrunk,bench_cycles,3141

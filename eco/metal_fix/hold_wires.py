@@ -440,8 +440,13 @@ def hold(start, edit, joined_path, out):
         else:
             encode(net.getWire(), decode(net.getWire()), "FIXED")
             held += 1
+    # A kept wire with a gap for a branch port is open in the router's eyes,
+    # and a net with guides is checked for connection after routing
+    # (DRT-0206), so the kept nets lose their guides; release checks them.
     for name, kept in kept_wires.items():
-        wire = odb.dbWire.create(block.findNet(name))
+        net = block.findNet(name)
+        net.clearGuides()
+        wire = odb.dbWire.create(net)
         encode(wire, [entry for unit in kept for entry in unit], "FIXED")
     print("metal fix: %d joined nets to route, %d taken out of their wires, %d of them keep their wires on V4 and "
           "above with %d branches, %d routed nets held FIXED" % (len(joined), taken, len(kept_wires), len(branches), held))
