@@ -92,16 +92,16 @@ sarnen_cpr_snapshot,bench_steady_start_ns,920.2
 sarnen_cpr_snapshot,bench_symbols_per_cycle,8
 sarnen_cpr_snapshot,bench_tracking_decision_errors,0
 sarnen_cpr_snapshot,bench_workload_decision_errors,0
-sarnen_cpr_snapshot,cell_area_um2,3716.08
+sarnen_cpr_snapshot,cell_area_um2,3748.02
 sarnen_cpr_snapshot,core_area_um2,62597.5
 sarnen_cpr_snapshot,die_area_um2,63695.9
 sarnen_cpr_snapshot,excepted_endpoints,8
 sarnen_cpr_snapshot,exceptions,7
-sarnen_cpr_snapshot,hold_slack_ns,0.016296
+sarnen_cpr_snapshot,hold_slack_ns,0.017552
 sarnen_cpr_snapshot,max_delays_ns,1.111
 sarnen_cpr_snapshot,period_ns,1.111
-sarnen_cpr_snapshot,power_mw,175.233
-sarnen_cpr_snapshot,setup_slack_ns,0.0015
-sarnen_cpr_snapshot,synth_cells,21607
-sarnen_cpr_snapshot,timed_endpoints,11155
-sarnen_cpr_snapshot,wire_length_um,313975
+sarnen_cpr_snapshot,power_mw,175.308
+sarnen_cpr_snapshot,setup_slack_ns,-0.002484
+sarnen_cpr_snapshot,synth_cells,21182
+sarnen_cpr_snapshot,timed_endpoints,11203
+sarnen_cpr_snapshot,wire_length_um,309136
