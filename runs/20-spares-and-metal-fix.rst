@@ -94,3 +94,56 @@ F4     restart from its buffered copy ``net5408`` (M2 to M4 only); the     0 mar
 Trials F1 to F4 ran on run 24b's routed layout before its repair (``6_snapshot_route.odb``) as a stand-in start, in
 ``build/scratch/fixtrial``; their design-wide slacks are those of an unrepaired layout and mean nothing. F4 is what the
 stage does.
+
+Results of the tapeout revision
+-------------------------------
+
+Run 24d's stage ran from 04:55 to 06:37 UTC on 8 threads: the layout session in 29.9 min (1,149 cells added, of them 336
+spares, tie cells and spare clock buffers; 1,110 nets routed to 0 markers), the repair session in 69.5 min (128 cells
+added, 56 resized, 32 start cells moved by up to 2.484 um). The repair's route held one marker in its first session and
+came to 0 in the second, with 51 nets near the marker taken up. The keep check then stopped the stage on one start
+instance outside the cone: the snapshot's scan successor, ``u_config.adv_count[6]``, whose cut the spares' stitching
+had overwritten in the layout session's cone file (fixed in ``eco_spares.tcl``). The final session ran once more on the
+repaired database with that one line of the cone file corrected by hand (06:41 to 06:45 UTC). So run 24d's layout is
+not what the committed stage writes: with the fix, the repair also takes the successor's scan input as an endpoint.
+The next clean run rebuilds it.
+
+From the sign-off run (``signoff run signoff/sarnen_cpr_snapshot.toml --record``, 7 threads):
+
+=============================  ==========================================================================
+check or figure                run 24d (release 1.2's tapeout revision in brackets)
+=============================  ==========================================================================
+verdict                        ``SIGNOFF FAIL``: 29 passed, ``slack`` and ``electrical`` failed (31 passed)
+setup at SS, functional        -2.5 ps, ``cfg_out_ready`` to ``u_config.u_output.down_data[6]`` (+1.5 ps)
+hold                           +17.6 ps at FF (+16.3 ps)
+slew                           21 pins over 320 ps at SS, up to 343.8 ps, on ``u_config.address[2]`` and
+                               ``[3]`` (none)
+port skew                      48.9 ps
+equiv, rtl, gatesim            pass, 24 of 24 in gatesim
+frozen (pins, order, outline)  pass
+DRC, LVS                       0 violations, pass
+static IR (top)                1.07%
+cells added, removed           1,277 (at most 1,700), 0
+cells resized, moved           24, 21
+nets rerouted                  1,923 (at most 2,500)
+bench, coverage, faults        16 of 16, 100% of lines and branches, four of four faults caught
+=============================  ==========================================================================
+
+The setup miss: sign-off counts the port budgets from the register nearest the mean clock arrival, now
+``u_combiner.g_coeff[6].coefficient[3]``, a register on the combiner's gated clock at 0.735 ns at SS, and
+``cfg_out_ready`` arrives at 1.345 ns. The ECO's repair, which reads the flow's own reference, put two hold buffers
+(``hold10697``, ``hold10699``) on this path, about 80 ps of it. This is review item M2's hazard, here on the output link
+rather than on ``cfg_in_data``; the reference was not shown before routing, as M2 asks. The slew miss: the decode of
+``REVISION`` at 0x0F gives the address registers' QN nets more loads (15 and 20), and the repair holds those start
+registers and their nets dont_touch. Both stand in signoff/pending with their cause; the next layout takes the address
+bits through tap buffers, as the estimate bits are, and reads the port reference before the repair.
+
+Own checks on run 24d (``build/signoff/own_checks/sarnen_cpr_snapshot``):
+
+- pass: four-state reset and loop latency on the patched RTL (9 stages), loop latency on the routed netlist, scan
+  shift through every chain (40 chains, 0 wrong bits), clock levels (port registers within 45.3 ps of the mean at SS), final
+  targets (SLVT 1.6%), summed IR drop, power sources, pins equal to the outline
+  change's and their bad input, the spare check (16 groups, 288 free spares, every top register within 21.8 um of a
+  complete group, 1.09% of the top's 29,315 own cells) and its bad input without ``band_3``, the keep check's bad inputs;
+- fail: flat timing at SS in the functional mode, -1.3 ps on the same ``cfg_out_ready`` path (hold +30.0 ps; FF and
+  the shift mode pass), and the keep check (0 start instances and 568 start nets outside the cone changed, as before).
