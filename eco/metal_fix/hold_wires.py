@@ -441,13 +441,23 @@ def hold(start, edit, joined_path, out):
             encode(net.getWire(), decode(net.getWire()), "FIXED")
             held += 1
     # A kept wire with a gap for a branch port is open in the router's eyes,
-    # and a net with guides is checked for connection after routing
-    # (DRT-0206), so the kept nets lose their guides; release checks them.
+    # and the router checks the connection of a net that it holds as FIXED
+    # (DRT-0206, guides or not). So a kept net becomes a special net for the
+    # route, its kept shapes special wires the router only keeps clear of;
+    # release makes it a signal net again and checks its pins.
     for name, kept in kept_wires.items():
         net = block.findNet(name)
         net.clearGuides()
-        wire = odb.dbWire.create(net)
-        encode(wire, [entry for unit in kept for entry in unit], "FIXED")
+        net.setSpecial()
+        special = odb.dbSWire.create(net, "FIXED")
+        for unit in kept:
+            vias = [entry for entry in unit if entry[0] == DECODER.TECH_VIA]
+            if vias:
+                x, y = [entry[1][:2] for entry in unit if entry[0] in (DECODER.POINT, DECODER.POINT_EXT)][-1]
+                odb.dbSBox.create(special, vias[0][1], x, y, "NONE")
+                continue
+            for layer_name, box in unit_boxes(unit):
+                odb.dbSBox.create(special, block.getDataBase().getTech().findLayer(layer_name), *box, "NONE")
     print("metal fix: %d joined nets to route, %d taken out of their wires, %d of them keep their wires on V4 and "
           "above with %d branches, %d routed nets held FIXED" % (len(joined), taken, len(kept_wires), len(branches), held))
     odb.write_db(db, out)
@@ -472,6 +482,13 @@ def release(start, routed, joined_path, out):
             encode(net.getWire(), decode(net.getWire()), "ROUTED")
             back += 1
     # branches into their nets, and the kept wires whole again
+    for name in sorted(joined):
+        start_net = before.findNet(name)
+        net = block.findNet(name)
+        if start_net is not None and start_net.getWire() is not None and upper_shapes(start_net) and net.isSpecial():
+            for special in list(net.getSWires()):
+                odb.dbSWire.destroy(special)
+            net.clearSpecial()
     merged_nets = {}
     for branch in [net for net in block.getNets() if net.getName().startswith("metal_fix.branch_")]:
         bterm = branch.getBTerms()[0]
