@@ -14,16 +14,19 @@ The tapeout revision's ECO is the estimate snapshot (`SNAPSHOT` at 0x0E, `ESTIMA
 database (runs/19-snapshot-eco.rst).
 
 **In progress toward release 1.3 (run 24, runs/20-spares-and-metal-fix.rst): spare cells and a revision number in the
-tapeout revision, and a fifth configuration, the metal fix revision (`sarnen_cpr_metal_fix`).** The tapeout revision's ECO
-stage now also places 16 groups of spare cells (288 spares and 32 tie cells, 1.1% of the top's own cells; plan, section
-Spare cells) and `REVISION` at 0x0F (1 on the tapeout revision, 2 on the metal fix revision, 0 on the base and the
-outline change; interface document). The metal fix revision is built by `make metal-fix` from the tapeout revision's
-final database: the advance that applies a restart also takes a snapshot, wired on one spare `OR2x2` with two revision
-bits moved to their other tie cell, no cell added, moved or resized, every wire on V4 and above kept. The RTL, model and
-bench of both revisions pass sign-off's function checks with 100% of lines and branches and every listed fault caught.
-The layout figures of run 24 and what is still open are under Targets and results and What is open; `make signoff` of all
-five configurations from a clean checkout and release 1.3 are not done yet. The figures in the rest of this page up to
-the Releases table are release 1.2's, and they describe the tapeout revision before the spares.
+tapeout revision, and a fifth configuration, the metal fix revision (`sarnen_cpr_metal_fix`). Not signed off yet.** The
+tapeout revision's ECO stage now also places 16 groups of spare cells (288 spares and 32 tie cells, 1.09% of the top's
+own cells, every top register within 21.8 um of a complete group; plan, section Spare cells) and `REVISION` at 0x0F (1
+on the tapeout revision, 2 on the metal fix revision, 0 on the base and the outline change; interface document). On
+run 24d's layout the tapeout revision gives `SIGNOFF FAIL`: 29 checks pass (`equiv`, `frozen`, DRC, LVS, `faults`,
+`goals` among them), `slack` misses by 2.5 ps at SS on `cfg_out_ready` into the output buffer and `electrical` on 21
+pins over the slew limit on two address registers' nets; both stand in signoff/pending with their cause, and the
+layout itself came from a stage with a bug fixed since (the record says how). The metal fix revision's RTL, model and
+bench pass sign-off's function checks (bench 16 of 16, 100% of lines and branches, four of four faults caught), and
+`make metal-fix` builds it on one spare `OR2x2` with two revision bits moved, no cell changed, keeping every wire on V4
+and above; its layout and sign-off on run 24d are under What is open. `make signoff` of all five configurations from a
+clean checkout and release 1.3 are not done. The figures below up to the Releases table are release 1.2's and describe
+the tapeout revision before the spares.
 
 **Release 1.2: all four configurations pass sign-off from an empty clone of one commit, the tapeout revision included.** Run 23 is
 `SIGNOFF_JOBS=14 make signoff NUM_CORES=7` in an empty clone of commit 4b4bd7f with an empty `HOME`
@@ -154,7 +157,32 @@ check figures equal run 21d's. Those resting on the register file's typical-only
 
 ## What is open
 
-On the tapeout revision:
+Toward release 1.3 (run 24, runs/20-spares-and-metal-fix.rst):
+
+- The tapeout revision with spares misses sign-off on two items (signoff/pending). Setup at SS is -2.5 ps from
+  `cfg_out_ready` into `u_config.u_output.down_data[6]` (flat timing -1.3 ps): with the spares in the layout, sign-off
+  counts the port budgets from a combiner register on the gated clock, and the ECO's repair, which counts from the
+  flow's own reference, put two hold buffers on that path. 21 pins exceed the 320 ps slew limit (up to 343.8 ps) on
+  the QN nets of `u_config.address[2]` and `[3]`, which the decode of `REVISION` loads further; the repair holds those
+  start registers and nets. The next layout takes the address bits through tap buffers, as the estimate bits are, and
+  reads the port reference before the repair.
+- Run 24d's tapeout layout came from the stage before a fix: the spares' scan stitching overwrote the snapshot's cut
+  in the layout session's output, so the repair missed one scan endpoint, and the final session ran again with that
+  line corrected by hand. The committed stage writes the right cut; a clean run has not been made with it.
+- Seven of the 16 spare flops (channel 0, 1, 3 and 4, spine 0, 2 and 3) hang on a copy of a gated leaf's driver,
+  because outside the band every leaf is behind the combiner's or the gain loop's clock gate; a fix there that needs a
+  free-running register takes a band group's flop or a clock branch in metal.
+- The metal fix revision: its stage cuts the copy enable at its last buffer, whose input net has wires on M5 to M7. It
+  keeps that wire less the stub to the cut pin and routes the new pin as a branch net to a port on the wire's nearest
+  M4 segment. On run 24d's tapeout layout the router stopped (DRT-0206) on the kept wire, which was held as FIXED with
+  a gap for the port; the stage now holds it as a special net during the route (the result is in the record if the run
+  finished). The fix revision's layout has not been through sign-off, so its `frozen` check with `layers`, its timing
+  and its own checks are not shown yet.
+- `make signoff` of five configurations in six hours is not shown: run 24's stages took 1 h 42 min for the tapeout
+  revision's ECO on 8 threads (two route sessions in its repair) and about 30 min for the metal fix on 4, beside the
+  sign-off of the finished levels that `make signoff` now starts in parallel.
+
+On the tapeout revision, from release 1.2:
 
 - The detailed router takes up start nets beside the new cells again (595 in runs 21d and 23, 402 in run 21c), so the
   stage's keep check cannot pass as asked. `detailed_route` has no option to route chosen nets only. Four attempts were
@@ -166,9 +194,8 @@ On the tapeout revision:
   a changed start cell; `check-snapshot-keep` fails on the list (signoff/pending, `snapshot_keep`), and so
   `scripts/signoff_all.sh` and `make signoff` end with a failure on it. Sign-off's timing, `frozen` and `electrical`
   checks pass on the result.
-- The ECO stage names its refill cells after the session's clock in seconds (`SNAPSHOT_FILL_<seconds>_`), so two runs
-  of the stage give the same netlist and wires but DEF, SPEF and GDS that differ in those names (run 23 against run
-  21d). Fixed names would change the stage's inputs, and so its stamp.
+- The ECO stage of release 1.2 named its refill cells after the session's clock in seconds, so two runs gave DEF, SPEF
+  and GDS that differ in those names (run 23 against run 21d). From run 24 on they are named by session and place.
 - The port-budget reference moves with an ECO's registers: on run 21c it lay 8.6 ps later than on the outline change,
   which cost `cfg_in_data` its margin there (-0.3 ps). Runs 21d and 23 pass at +1.5 ps, but that input keeps
   little margin.
@@ -203,8 +230,8 @@ weaknesses are seen and left open:
 | `model/` | the Python reference model, its stimulus and vector generators, and the model's unit tests |
 | `tb/` | the self-checking top-level testbench and its SystemVerilog reference |
 | `flow/` | ORFS settings per level, the project's Tcl hooks (floorplan, pins, macros, power grid, scan, clock root, fences, repair) and the constraints by level and mode |
-| `eco/` | the outline-change revision (the shrink script on the base's placed database, its flow settings and make stages) and, in `eco/snapshot/`, the tapeout revision's snapshot ECO: the new module, the RTL, model and bench patches, the gate-level patch module with its tap map, and the ECO stage's scripts |
-| `signoff/` | the sign-off configuration per level and for the shrunk top, the locked limits and the pending list |
+| `eco/` | the outline-change revision (the shrink script on the base's placed database, its flow settings and make stages); in `eco/snapshot/`, the tapeout revision's snapshot ECO: the new module and the revision register's tie wrapper, the RTL, model and bench patches, the gate-level patch module with its tap map, the spare groups (`spares.tsv`) and the ECO stage's scripts; in `eco/metal_fix/`, the metal fix revision: its RTL, model and bench patches, the gate-level patch and its synthesis onto spare masters, the tap map and the fix stage's scripts |
+| `signoff/` | the sign-off configuration per level and for each top revision, the locked limits and the pending list |
 | `scripts/` | the project's own checks and small flow scripts |
 | `tests/cases/` | inputs that the project writes (model vectors, bad inputs for the own checks) |
 | `runs/` | the table of runs (`table.rst`), a record of each run that decided something, and the layout picture |
@@ -226,8 +253,12 @@ KLayout, GNU make and Python 3 with NumPy. `.ci/run` installs the Debian and Pyt
 | `make shrunk` | the outline-change revision: an ECO from the base's placed database to its own GDS in `build/flow/sarnen_cpr_shrunk` |
 | `make snapshot-src` | the tapeout revision's sources: `rtl/`, `model/`, `tb/` and `tests/cases/` copied to `build/snapshot/src` with the patches of `eco/snapshot/` applied; `make snapshot-model-test` runs the model's tests there |
 | `make snapshot` | the tapeout revision: the patched RTL synthesized as the equivalence reference, the patch module synthesized, and the ECO stage on the outline change's final database, to its own GDS in `build/flow/sarnen_cpr_snapshot` |
+| `make metal-fix-src` | the metal fix revision's sources: the tapeout revision's patched copy with `eco/metal_fix/*.patch` on top, in `build/metal_fix/src`; `make metal-fix-model-test` runs the model's tests there |
+| `make metal-fix` | the metal fix revision: the twice-patched RTL synthesized as the equivalence reference, the patch mapped onto the spare masters alone, and the fix stage on the tapeout revision's final database, to its own GDS in `build/flow/sarnen_cpr_metal_fix` |
+| `make -f checks.mk check-spares-tapeout check-spares-metal-fix check-spares-selftest FINAL_FLOW=PATH` | the spare groups' count, mix, ties and reach from every top register (at most 25 um), and the check on a layout without one group |
+| `make -f checks.mk check-pins-metal-fix FINAL_FLOW=PATH` | the metal fix revision's pins against the outline change's, exactly |
 | `make views` | the hand-off views of the three revisions (GDS, LEF with the chip's M7 tracks open, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) in `build/flow/views/base`, `build/flow/views/shrunk` and `build/flow/views/tapeout`; `make views-base`, `make views-shrunk` or `make views-tapeout` builds one |
-| `make signoff` | partition, base top, shrunk top and the tapeout revision to GDS, the views, `signoff run --record` on all four configurations, the own checks of the three revisions and the pin comparisons, key lines into `runs/`; it fails unless every level says `SIGNOFF PASS` and every own check passes |
+| `make signoff` | partition, base top and shrunk top to GDS; then the tapeout revision's ECO and the metal fix side by side with the sign-off and own checks of the partition, the base and the outline change (`scripts/signoff_all.sh BUILD levels`); the views; then the sign-off and own checks of the tapeout and metal fix revisions (`changes`); key lines into `runs/`; it fails unless every configuration says `SIGNOFF PASS` and every own check passes |
 | `make checks` | the own checks: four-state reset, loop latency, scan shift on both levels |
 | `make -f checks.mk check-flat-timing check-clock-levels FLAT_FLOW=PATH` | flat timing of both final netlists with each copy's SPEF, both modes at SS and FF; clock arrivals across the levels; `TOP_LEVEL=sarnen_cpr_shrunk` judges the shrunk revision, here and in the other final-layout checks |
 | `make -f checks.mk flat-reference-func-slow FLAT_FLOW=PATH FLAT_PINS='PIN ...'` | a diagnosis, no check: the register that the SDC takes as the port budgets' reference in the flat session, with its early and late clock arrival beside the named pins (also the other modes and corners) |
@@ -247,13 +278,14 @@ routing beside it (run 23's first start lost the base's final stage to the kerne
 machine without swap, with a third router running). `signoff run signoff/cpr_subcarrier.toml -D flow=PATH` judges a flow run kept
 in another build folder.
 
-`make ci` runs the model's tests (also on the tapeout revision's patched model); `signoff run --only
-lock,design,bench,coverage,mutants` on the top (whose bench also tests the partitions where they stand) and on the tapeout
-revision's patched copy, and `--only lock,design,bench` on the partition; the partition's flow through placement
-with its checks (unconstrained endpoints, constraints that match nothing, supplies, floorplan targets, a pin on the wrong
-edge that the floorplan check must catch) and `signoff run --early` on both levels; then the four-state reset check, the
-loop latency (both on the base's and the tapeout revision's RTL), the partition's scan shift simulation, and each own
-check on its bad input. It ends with a line `N passed, N failed`. On a clean clone of commit 7b32386 (release 1.2's records) with an
-empty `HOME` it gave 13 passed, 0 failed in 14.6 minutes with nothing beside it (commit ba1bc50: the same in 14.6
-minutes beside run 23's own checks): the partition's synthesis and placement on 8 threads beside the top's
-mutant runs on 6, then the tapeout revision's function checks on 8 threads. The views' M7 check runs on its two bad abstracts there too (`make views-selftest`).
+`make ci` runs the model's tests (also on the tapeout and metal fix revisions' patched models); `signoff run --only
+lock,design,bench,coverage,mutants` on the top (whose bench also tests the partitions where they stand) and on the
+tapeout and metal fix revisions' patched copies, and `--only lock,design,bench` on the partition; the partition's flow
+through placement with its checks (unconstrained endpoints, constraints that match nothing, supplies, floorplan
+targets, a pin on the wrong edge that the floorplan check must catch) and `signoff run --early` on both levels; then
+the four-state reset check and the loop latency (on the base's, the tapeout and the metal fix revisions' RTL), the
+partition's scan shift simulation, and each own check on its bad input. It ends with a line `N passed, N failed`. On
+a clean clone of commit b2d93e4 with an empty `HOME` it gave 18 passed, 0 failed in 19.1 minutes, with run 24's sign-off
+and metal fix stage beside it (release 1.2's CI, 13 steps, took 14.6 minutes with nothing beside it): the partition's
+synthesis and placement on 8 threads beside the top's mutant runs on 6, then the two revisions' function checks on 7
+threads each. The views' M7 check runs on its two bad abstracts there too (`make views-selftest`).
