@@ -78,7 +78,7 @@ pin without access; the ECO then routes in new sessions, which came to 0 markers
 Spare cells and metal fixes
 ---------------------------
 
-From release 1.3 on, the tapeout revision carries 16 groups of spare cells over the top's own standard-cell area: seven
+From run 24 on, the tapeout revision carries 16 groups of spare cells over the top's own standard-cell area: seven
 along the north band, five along the horizontal channel and four up the spine (plan, section Spare cells). Each group holds
 five ``NAND2x1``, four ``NOR2x1``, two ``OR2x2``, one ``AND2x2``, one ``AOI22x1``, two ``INVx1``, two ``BUFx2`` and one
 ``SDFHx1`` (all RVT), and a ``TIEHI`` and a ``TIELO`` cell. Every spare input is tied low, outputs are open, and every spare
@@ -96,8 +96,10 @@ connection a bit.
 The metal fix revision (``sarnen_cpr_metal_fix``) is the first fix on them. The advance that applies a restart also takes a
 snapshot (interface document, section Snapshot at a restart). It is built by ``make metal-fix`` from the tapeout
 revision's final database: one spare ``OR2x2`` joins the restart to the snapshot's copy enable, and two revision bits move.
-No cell is added, moved or resized, so the base layers are those of the tapeout revision. The new wires run on M2 to M4.
-Every wire of the tapeout revision on V4 and above is kept, so the masks from V4 to M7 are reused.
+No cell is added, moved or resized, so the base layers are those of the tapeout revision. The new wires run on M2 to M4,
+and the stage keeps every wire of the tapeout revision on V4 and above, so that the masks from V4 to M7 can be reused.
+Neither revision is signed off with the spares yet (README, What is open); the views of both are built by ``make
+views-tapeout`` and ``make views-fix``.
 
 Pins
 ----

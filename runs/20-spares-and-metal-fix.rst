@@ -91,6 +91,13 @@ F4     restart from its buffered copy ``net5408`` (M2 to M4 only); the     0 mar
                                                                            SS and +155.6 ps hold at FF
 =====  ==================================================================  =========================================
 
+F5 is the stage on run 24d's tapeout layout: the cut's net ``snapshot._0250_`` kept 188 of its 194 units, less the stub to
+``_0668_/A``, and the branch went to a port on an M4 segment 6.2 um from the spare ``spare_band_3_or2_0``. The router,
+which holds the kept wire as FIXED, checked that net's connection after its last iteration and stopped (DRT-0206,
+"4 pin not visited"): the gap left for the port splits the kept wire, and the net was checked with or without guides.
+F4's gap had happened to fall on a redundant piece. The stage now holds a kept net as a special net, its kept shapes as
+special wires, for the route alone.
+
 Trials F1 to F4 ran on run 24b's routed layout before its repair (``6_snapshot_route.odb``) as a stand-in start, in
 ``build/scratch/fixtrial``; their design-wide slacks are those of an unrepaired layout and mean nothing. F4 is what the
 stage does.

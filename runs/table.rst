@@ -8,7 +8,8 @@ placed views and are estimates. Overflow is the global router's total. DRC is th
 hold column is the worst of both modes. J is ``JONES_WIDTH``. Threads is the thread count of the run, given from run 17a on,
 where results were first compared at a fixed count. An ECO route row is the tapeout revision's route session alone
 on a copy of run 21d's placed database, and an ECO layout row its layout session on a copy of run 21d's start database,
-each with its DRC where the router stopped or ended.
+each with its DRC where the router stopped or ended. Runs F4 and F5 are the metal fix revision's stage: F4 a trial on run
+24b's layout before repair, F5 the route on run 24d's tapeout layout that stopped with DRT-0206.
 
 =====  =======================  ========  =======  ============  ========  ========  =========  ========  ===  ==========  ====================================
 run    level                    J         threads  stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)  record
@@ -97,4 +98,10 @@ run    level                    J         threads  stage         WNS (ps)  TNS (
 23     ``sarnen_cpr``           8         14       sign-off      +12.0     0         +7.0       0         0    51,830      ``19-snapshot-eco.rst``
 23     ``sarnen_cpr_shrunk``    8         14       sign-off      +6.9      0         +15.8      0         0    51,846      ``19-snapshot-eco.rst``
 23     ``sarnen_cpr_snapshot``  8         14       sign-off      +1.5      0         +16.3      0         0                ``19-snapshot-eco.rst``
+24a    ``sarnen_cpr_snapshot``  8         8        ECO trial                                                               ``20-spares-and-metal-fix.rst``
+24b    ``sarnen_cpr_snapshot``  8         8        ECO trial                                              1                ``20-spares-and-metal-fix.rst``
+24d    ``sarnen_cpr_snapshot``  8         8        ECO           -1.9                +17.6                0                ``20-spares-and-metal-fix.rst``
+24d    ``sarnen_cpr_snapshot``  8         7        sign-off      -2.5      -2.5      +17.6                0                ``20-spares-and-metal-fix.rst``
+F4     sarnen_cpr_metal_fix     8         4        fix trial                                              0                ``20-spares-and-metal-fix.rst``
+F5     sarnen_cpr_metal_fix     8         4        fix route                                                               ``20-spares-and-metal-fix.rst``
 =====  =======================  ========  =======  ============  ========  ========  =========  ========  ===  ==========  ====================================
