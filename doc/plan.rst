@@ -299,10 +299,13 @@ Each group also has a ``TIEHI`` and a ``TIELO`` cell. Every spare input is tied 
 dont_touch and named ``spare_<group>_<kind>_<index>`` (ties ``spare_<group>_tie_high`` and ``_tie_low``), so a fix finds them by
 name. The 16 groups hold 288 spares and 32 tie cells, 1.1% of the top's own cells.
 
-The spare flop is clocked by a buffer of its own, a copy of the nearest ungated leaf's driver on that driver's input net, as the
-snapshot's flops are. Its D is tied low, its scan enable comes from the nearest top flop's enable net, and it shifts in front of
-the nearest flop of a scan chain, so it stays testable. A flop left off the tree would need a clock branch routed in metal later,
-which is the riskiest part of a metal fix. With one flop per group, each leaf's parent net takes one load at most.
+The spare flop is clocked by a buffer of its own, a copy of a nearby leaf's driver placed beside that driver on its input net,
+so the parent net takes one short branch and the long wire to the group belongs to the new leaf. The leaf is the nearest
+ungated one within 30 um, or else the nearest of any kind: outside the band every leaf is behind the combiner's or the gain
+loop's clock gate, and on a band leaf 200 um away a spine group's flop was clocked 294 ps late (run 24b). Its D is tied
+low, its scan enable comes from the nearest top flop's enable net, and it shifts in front of the nearest flop of a scan
+chain, so it stays testable. A flop left off the tree would need a clock branch routed in metal later, which is the
+riskiest part of a metal fix.
 
 Timing budgets
 --------------
