@@ -351,6 +351,19 @@ def kept_wire(start_net, net):
     return units, kept, removed, still_on_lost, lost_pins, gained
 
 
+def keeps_wire(start_net, net):
+    """Whether a joined net keeps its start wire: when it has shapes on V4 or
+    above, or when it only gains pins, so that its new pins are branches.
+    The router takes a whole net as it likes, and a restart net of 28 loads
+    that it routed again whole in run 24d came back with M5 and V4 shapes."""
+    if start_net is None or start_net.getWire() is None or net is None:
+        return False
+    if upper_shapes(start_net):
+        return True
+    now = set(pin_name(iterm) for iterm in net.getITerms())
+    return all(pin_name(iterm) in now for iterm in start_net.getITerms())
+
+
 def plan(start, edit, joined_path, out):
     start_block = load(start).getChip().getBlock()
     block = load(edit).getChip().getBlock()
@@ -359,11 +372,11 @@ def plan(start, edit, joined_path, out):
     failed = False
     for name in sorted(joined):
         start_net = start_block.findNet(name)
-        if start_net is None or start_net.getWire() is None or not upper_shapes(start_net):
+        if not keeps_wire(start_net, block.findNet(name)):
             continue
         units, kept, removed, still_on_lost, lost_pins, gained = kept_wire(start_net, block.findNet(name))
         upper_removed = [unit for unit in removed if unit_level(unit) >= UPPER_LEVEL]
-        print("metal fix: joined net %s reaches V4 or above; it keeps %d of its %d wire units, less the stubs to %s,"
+        print("metal fix: joined net %s keeps %d of its %d wire units, less the stubs to %s,"
               " and gains %s" % (name, len(kept), len(units), ", ".join(pin_name(pin) for pin in lost_pins) or
                                  "no pin", ", ".join(pin_name(pin) for pin in gained) or "no pin"))
         if upper_removed or still_on_lost:
@@ -396,7 +409,7 @@ def hold(start, edit, joined_path, out):
     kept_wires = {}
     for name in sorted(joined):
         start_net = start_block.findNet(name)
-        if start_net is None or start_net.getWire() is None or not upper_shapes(start_net):
+        if not keeps_wire(start_net, block.findNet(name)):
             continue
         units, kept, removed, still_on_lost, lost_pins, gained = kept_wire(start_net, block.findNet(name))
         if any(unit_level(unit) >= UPPER_LEVEL for unit in removed) or still_on_lost:
@@ -482,10 +495,12 @@ def release(start, routed, joined_path, out):
             encode(net.getWire(), decode(net.getWire()), "ROUTED")
             back += 1
     # branches into their nets, and the kept wires whole again
+    kept_names = set()
     for name in sorted(joined):
         start_net = before.findNet(name)
         net = block.findNet(name)
-        if start_net is not None and start_net.getWire() is not None and upper_shapes(start_net) and net.isSpecial():
+        if net is not None and net.isSpecial():
+            kept_names.add(name)
             for special in list(net.getSWires()):
                 odb.dbSWire.destroy(special)
             net.clearSpecial()
@@ -508,7 +523,7 @@ def release(start, routed, joined_path, out):
     for name in sorted(joined):
         net = block.findNet(name)
         start_net = before.findNet(name)
-        if start_net is not None and start_net.getWire() is not None and upper_shapes(start_net):
+        if name in kept_names:
             units, kept, removed, still_on_lost, lost_pins, gained = kept_wire(start_net, net)
             branch_units = merged_nets.get(name, [])
             merged = kept + branch_units
