@@ -471,8 +471,8 @@ def hold(start, edit, joined_path, out):
                 continue
             for layer_name, box in unit_boxes(unit):
                 odb.dbSBox.create(special, block.getDataBase().getTech().findLayer(layer_name), *box, "NONE")
-    print("metal fix: %d joined nets to route, %d taken out of their wires, %d of them keep their wires on V4 and "
-          "above with %d branches, %d routed nets held FIXED" % (len(joined), taken, len(kept_wires), len(branches), held))
+    print("metal fix: %d joined nets to route, %d taken out of their wires, %d of them keep their wires, as they reach V4 and "
+          "above or gain pins alone, with %d branches, %d routed nets held FIXED" % (len(joined), taken, len(kept_wires), len(branches), held))
     odb.write_db(db, out)
 
 
