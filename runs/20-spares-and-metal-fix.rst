@@ -95,8 +95,13 @@ F5 is the stage on run 24d's tapeout layout: the cut's net ``snapshot._0250_`` k
 ``_0668_/A``, and the branch went to a port on an M4 segment 6.2 um from the spare ``spare_band_3_or2_0``. The router,
 which holds the kept wire as FIXED, checked that net's connection after its last iteration and stopped (DRT-0206,
 "4 pin not visited"): the gap left for the port splits the kept wire, and the net was checked with or without guides.
-F4's gap had happened to fall on a redundant piece. The stage now holds a kept net as a special net, its kept shapes as
-special wires, for the route alone.
+F4's gap had happened to fall on a redundant piece. F6 held the kept net as a special net, its kept shapes as special
+wires, for the route alone. The route ended with 5 markers (M4 spacing and end-of-line rules), all between the branch
+and the kept wire at the port's gap, which the kept segment fills again when the branch joins its net; the stage now
+counts those apart and stops on any other. Release then found the cut net's units on V4 and above as at the start and
+no other start net changed, but the restart's copy ``net5408`` (28 loads, routed again whole) had come back with M5
+and V4 shapes, and the stage stopped there. F7 keeps every joined start net's wire that only gains pins, too, and
+routes its new pin as a branch: two branches, to ``net5408`` on M2 (6.9 um) and to ``snapshot._0250_`` on M4 (6.2 um).
 
 Trials F1 to F4 ran on run 24b's routed layout before its repair (``6_snapshot_route.odb``) as a stand-in start, in
 ``build/scratch/fixtrial``; their design-wide slacks are those of an unrepaired layout and mean nothing. F4 is what the

@@ -174,10 +174,11 @@ Toward release 1.3 (run 24, runs/20-spares-and-metal-fix.rst):
   free-running register takes a band group's flop or a clock branch in metal.
 - The metal fix revision: its stage cuts the copy enable at its last buffer, whose input net has wires on M5 to M7. It
   keeps that wire less the stub to the cut pin and routes the new pin as a branch net to a port on the wire's nearest
-  M4 segment. On run 24d's tapeout layout the router stopped (DRT-0206) on the kept wire, which was held as FIXED with
-  a gap for the port; the stage now holds it as a special net during the route (the result is in the record if the run
-  finished). The fix revision's layout has not been through sign-off, so its `frozen` check with `layers`, its timing
-  and its own checks are not shown yet.
+  M4 segment. On run 24d's tapeout layout the router first stopped (DRT-0206) on the kept wire, held as FIXED with a
+  gap for the port (F5); held as a special net it routed, but the restart net, routed again whole, came back with M5
+  and V4 shapes (F6). The stage now keeps every joined net's wire that only gains pins as well (F7; its outcome is in
+  the record). The fix revision's layout has not been through sign-off, so its `frozen` check with `layers`, its
+  timing, its equivalence and its own checks are not shown yet.
 - `make signoff` of five configurations in six hours is not shown: run 24's stages took 1 h 42 min for the tapeout
   revision's ECO on 8 threads (two route sessions in its repair) and about 30 min for the metal fix on 4, beside the
   sign-off of the finished levels that `make signoff` now starts in parallel.
