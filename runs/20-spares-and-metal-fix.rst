@@ -159,3 +159,30 @@ Own checks on run 24d (``build/signoff/own_checks/sarnen_cpr_snapshot``):
   complete group, 1.09% of the top's 29,315 own cells) and its bad input without ``band_3``, the keep check's bad inputs;
 - fail: flat timing at SS in the functional mode, -1.3 ps on the same ``cfg_out_ready`` path (hold +30.0 ps; FF and
   the shift mode pass), and the keep check (0 start instances and 568 start nets outside the cone changed, as before).
+
+Stage times
+-----------
+
+The times measured in run 24, on this 15-core, 47 GB machine. The base's and the outline change's stages are run 23's
+(runs/19-snapshot-eco.rst); ``make signoff`` now runs the tapeout and fix stages beside the sign-off of the finished
+levels (``SIGNOFF_LEVEL_JOBS`` = 7), so the total is the sum down to the outline change, the longer of the two sides, then
+the views and the last two sign-off runs.
+
+=====================================  =======  =========================  ======================================
+stage                                  threads  time                       peak memory, beside it
+=====================================  =======  =========================  ======================================
+partition, base and outline change     7        about 3 h 10 min (run 23)  about 16 GB a router, two side by side
+tapeout ECO (24d)                      8        1 h 42 min: layout 29.9,   16.0 GB; beside the levels' sign-off
+                                                repair 69.5 in two route
+                                                sessions, final 4 min
+metal fix (F6, F7)                     4        about 30 min, of it the    14.1 GB
+                                                route about 25 min
+sign-off, tapeout revision             7        about 30 min (run 24d)     beside the fix stage
+sign-off, metal fix revision           7        not run
+=====================================  =======  =========================  ======================================
+
+Adding up, ``make signoff`` of five configurations takes about 3 h 10 min, then 2 h 12 min for the tapeout and fix
+stages beside the levels' sign-off, then the views and the two revisions' sign-off and own checks (about 1 h 30 min by
+run 23's share), about 6 h 50 min. That is over the six hours asked; the tapeout repair's second route session (about
+20 min) and the fix route's pin-access pass over the whole design are the parts to shorten. None of this was measured
+in one clean run.
