@@ -286,7 +286,8 @@ through placement with its checks (unconstrained endpoints, constraints that mat
 targets, a pin on the wrong edge that the floorplan check must catch) and `signoff run --early` on both levels; then
 the four-state reset check and the loop latency (on the base's, the tapeout and the metal fix revisions' RTL), the
 partition's scan shift simulation, and each own check on its bad input. It ends with a line `N passed, N failed`. On
-a clean clone of commit b2d93e4 with an empty `HOME` it gave 18 passed, 0 failed in 19.1 minutes, with run 24's sign-off
-and metal fix stage beside it (release 1.2's CI, 13 steps, took 14.6 minutes with nothing beside it): the partition's
+a clean clone of commit e441c0b with an empty `HOME` it gave 18 passed, 0 failed in 15.3 minutes, with the metal fix
+stage's route beside it (b2d93e4: the same in 19.1 minutes beside run 24's sign-off; release 1.2's CI, 13 steps, took
+14.6 minutes): the partition's
 synthesis and placement on 8 threads beside the top's mutant runs on 6, then the two revisions' function checks on 7
 threads each. The views' M7 check runs on its two bad abstracts there too (`make views-selftest`).
