@@ -102,6 +102,12 @@ counts those apart and stops on any other. Release then found the cut net's unit
 no other start net changed, but the restart's copy ``net5408`` (28 loads, routed again whole) had come back with M5
 and V4 shapes, and the stage stopped there. F7 keeps every joined start net's wire that only gains pins, too, and
 routes its new pin as a branch: two branches, to ``net5408`` on M2 (6.9 um) and to ``snapshot._0250_`` on M4 (6.2 um).
+The route (about 25 min at 4 threads) again ended with 5 markers, all at the ``snapshot._0250_`` branch joint. Release
+found 0 other start nets changed, 0 nets unrouted and the cut net's units on V4 and above as at the start, but the branch
+to ``net5408`` (14 units) went up to M5 through V4 although no global-route guide offers M5: the detailed router leaves
+the guides where it needs to. The stage stopped there, so the metal fix revision has no final layout yet. Holding the
+router off M5 by ``set_routing_layers`` stops it on every net that already has upper wires (DRT-0415); routing
+blockages on V4 and M5 over the branches' boxes, taken out again after the route, are the next step to try.
 
 Trials F1 to F4 ran on run 24b's routed layout before its repair (``6_snapshot_route.odb``) as a stand-in start, in
 ``build/scratch/fixtrial``; their design-wide slacks are those of an unrepaired layout and mean nothing. F4 is what the

@@ -23,8 +23,8 @@ run 24d's layout the tapeout revision gives `SIGNOFF FAIL`: 29 checks pass (`equ
 pins over the slew limit on two address registers' nets; both stand in signoff/pending with their cause, and the
 layout itself came from a stage with a bug fixed since (the record says how). The metal fix revision's RTL, model and
 bench pass sign-off's function checks (bench 16 of 16, 100% of lines and branches, four of four faults caught), and
-`make metal-fix` builds it on one spare `OR2x2` with two revision bits moved, no cell changed, keeping every wire on V4
-and above; its layout and sign-off on run 24d are under What is open. `make signoff` of all five configurations from a
+`make metal-fix` maps it onto one spare `OR2x2` with two revision bits moved and no cell changed, but its route still
+adds a shape on V4 and M5, so it stops before a final layout (What is open). `make signoff` of all five configurations from a
 clean checkout and release 1.3 are not done. The figures below up to the Releases table are release 1.2's and describe
 the tapeout revision before the spares.
 
@@ -176,9 +176,10 @@ Toward release 1.3 (run 24, runs/20-spares-and-metal-fix.rst):
   keeps that wire less the stub to the cut pin and routes the new pin as a branch net to a port on the wire's nearest
   M4 segment. On run 24d's tapeout layout the router first stopped (DRT-0206) on the kept wire, held as FIXED with a
   gap for the port (F5); held as a special net it routed, but the restart net, routed again whole, came back with M5
-  and V4 shapes (F6). The stage now keeps every joined net's wire that only gains pins as well (F7; its outcome is in
-  the record). The fix revision's layout has not been through sign-off, so its `frozen` check with `layers`, its
-  timing, its equivalence and its own checks are not shown yet.
+  and V4 shapes (F6). Keeping every joined net's wire that only gains pins as well (F7), the router still took one new
+  branch up to M5 through V4, outside its guides, and the stage stopped on it; routing blockages on V4 and M5 over the
+  branches are the next step. So the metal fix revision has no final layout yet, and its sign-off (`frozen` with
+  `layers`, timing, equivalence) and own checks are not shown.
 - `make signoff` of five configurations in six hours is not shown: run 24's stages took 1 h 42 min for the tapeout
   revision's ECO on 8 threads (two route sessions in its repair) and about 30 min for the metal fix on 4, beside the
   sign-off of the finished levels that `make signoff` now starts in parallel.
