@@ -247,10 +247,10 @@ to +17.0 ps on the outline change.
 Reset
 -----
 
-``rst_n`` is the block's only reset and is active low. It is asserted asynchronously and released synchronously. The
-synchronizer ``u_reset_sync`` (``cpr_reset_sync``, two flops with asynchronous clear at the west end of the channel) clears
-at once when ``rst_n`` falls, and releases on the second ``clk`` edge after ``rst_n`` rises. From there the reset is
-synchronous and travels one register per level:
+``rst_n`` is the block's only reset and is active low. The synchronizer ``u_reset_sync`` (``cpr_reset_sync``, two flops
+with asynchronous clear at the west end of the channel) clears at once when ``rst_n`` falls, and releases on the second
+``clk`` edge after ``rst_n`` rises. From there the reset is synchronous and takes one edge in ``rst_spine`` and one in
+each level's ``rst_local``:
 
 ================  ========================  ==============================================================================
 register          where                     what it resets
@@ -266,10 +266,12 @@ pointers, counters, window sums, the estimate E, the gain and the configuration 
 not. Every clock gate is held open while the reset lasts.
 
 The minimum reset length is 16 ``clk`` cycles with ``clk`` running. It covers the two synchronizer stages, the two
-distribution stages and 12 cycles for the deepest control chain. During reset, and on the edge where it is released inside,
-``eqK_ready`` and ``cfg_in_ready`` are 0, and ``dmK_valid`` and ``cfg_out_valid`` are 0. In the first cycle after the release
-the configuration link takes a header, and the equalizer links stay closed until software sets ``CTRL.ENABLE``. A reset loses
-the lanes' alignment and any packet in flight (the interface specification, sections Reset and Configuration link).
+distribution stages and 12 cycles for the deepest control chain. The logic behind the ports enters reset on the second
+``clk`` edge after ``rst_n`` falls. Up to that edge the ports still transfer, and what they take is lost with the block's
+contents. From the third edge until the release on the fourth edge after ``rst_n`` rises, ``eqK_ready`` and
+``cfg_in_ready`` are 0, and ``dmK_valid`` and ``cfg_out_valid`` are 0. The configuration link takes a header from the fifth
+edge on, and the equalizer links stay closed until software sets ``CTRL.ENABLE``. A reset loses the lanes' alignment and any
+packet in flight (the interface specification, sections Reset and Configuration link).
 
 ``rst_n`` has no budget. It is bounded by a maximum delay of 1.111 ns from the port, counted without clock latency, and has
 no hold check.

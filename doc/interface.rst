@@ -150,7 +150,7 @@ address  name               type  reset     fields
 0x05     ``DISCARD1``       RW    0         [6:0] the same for lane 1
 0x06     ``DISCARD2``       RW    0         [6:0] the same for lane 2
 0x07     ``DISCARD3``       RW    0         [6:0] the same for lane 3
-0x08     ``STATUS``         RO    0         [0] deskew enabled; [1] restart pending; [2] estimate live;
+0x08     ``STATUS``         RO    0         [0] ``CTRL.ENABLE``; [1] restart pending; [2] estimate live;
                                             [3] ``SNAPSHOT_VALID`` (tapeout revision)
 0x09     ``ACTIVE``         RO    see text  [2:0] window code in use; [15:8] slicer level in use; [23:16] gain step in use
 0x0A     ``GAIN``           RO    G0(3)     [11:0] gain G
@@ -172,8 +172,8 @@ Unused bits read 0. Other addresses read 0 and ignore writes. ``ACTIVE`` reads 0
 
 ``WINDOW``, ``SLICER`` and ``GAIN_STEP`` take effect at the next restart, and ``ACTIVE`` shows what is in use. ``DISCARDk`` is loaded
 into the lane's discard counter while ``ENABLE`` is 0 and counts down from the rising edge of ``ENABLE``. Clearing ``ENABLE`` empties
-the deskew at once and holds every ``eqK_ready`` at 0; words already inside the pipeline stay where they are, since no advance takes
-place without deskew words. Software sets ``ENABLE`` and ``RESTART`` together in one write when it starts traffic.
+the deskew and holds every ``eqK_ready`` at 0. Up to two advances already launched still take place, each taking its lane's next
+word, and then the pipeline holds. Software sets ``ENABLE`` and ``RESTART`` together in one write when it starts traffic.
 
 Estimate snapshot
 ~~~~~~~~~~~~~~~~~
@@ -231,7 +231,7 @@ the lane's word a-1, counting words from 0 after the discards.
 
 A restart empties the estimation window and seeds the estimate, so that new settings start cleanly. Writing ``CTRL.RESTART`` = 1
 sets a pending flag (``STATUS[1]``). The restart is applied on an advance two clock edges after its launch (see below), so a restart
-requested while the core is stalled waits for the traffic to resume. The settings in use from that advance on (shown in ``ACTIVE``)
+requested while the core is stalled waits for the traffic to resume. The settings that the restart brings in (shown in ``ACTIVE``)
 are the values of ``WINDOW``, ``SLICER`` and ``GAIN_STEP`` written before the write that requested the restart. A settings write
 accepted after the restart request, while it is still pending, may or may not be included: the order is free, and software should
 wait for ``STATUS[1]`` to clear first. A restart requested while one is pending merges with it. ``RESTART_ADV`` gives the number of
@@ -249,10 +249,11 @@ On the advance r that applies a restart:
 The clock edge of advance r is the restart's application edge, and every outcome below refers to it. The restart leaves for the
 partitions two clock edges earlier, at the launch edge. That is the first edge after the request was stored that ends a cycle in
 which the advance conditions hold (``ENABLE``, 3 words in every lane and no output FIFO almost full). ``STATUS[1]`` clears at the
-launch edge, so it reads 0 for two edges before the restart is applied. No stall can fall between the two edges, because the launch
-edge starts advance r. In steady traffic a request stored at edge e is launched at e+1 and applied at e+3. A request stored while
-another is pending, up to and including that one's launch edge, merges with it. A request stored after the launch edge is a restart
-of its own, even before the first is applied.
+launch edge, so it reads 0 for two edges before the restart is applied. ``ACTIVE`` and the gain loop's step take the new settings at
+the launch edge, two edges before the restart is applied, so a gain move on advance r-1 already uses the new step. No stall can fall
+between the two edges, because the launch edge starts advance r. In steady traffic a request stored at edge e is launched at e+1 and
+applied at e+3. A request stored while another is pending, up to and including that one's launch edge, merges with it. A request
+stored after the launch edge is a restart of its own, even before the first is applied.
 
 Snapshot at a restart
 ~~~~~~~~~~~~~~~~~~~~~
@@ -278,7 +279,7 @@ restart requested while the core is stalled    E and ``ADV_COUNT`` hold while th
                                                held estimate and its number, E(r-1) and r-1
 restart requested while one is pending         the two merge into one restart, applied on A, with one copy
 (stored on the launch edge or earlier)
-restart request stored on A-1 or on A          a second restart, applied two or more advances after A, whose copy
+restart request stored on A-1 or on A          a second restart, applied one or more advances after A, whose copy
                                                replaces the first; in steady traffic it holds the seed
 restart that starts traffic after reset        applied on advance 1, with a copy of the seed and ``ESTIMATE_ADV`` = 0;
 (``ENABLE`` and ``RESTART`` in one write)      ``STATUS[3]`` is set from then on
@@ -290,16 +291,18 @@ reset in the middle of any of these            a restart not applied before the 
 Reset
 -----
 
-``rst_n`` is the block's only reset and resets everything clocked by ``clk``. It is asserted asynchronously and released through a
-two-stage synchronizer, then distributed by one register stage to each level, so that the top and the four partitions leave reset on
-the same clock edge. The minimum reset length is 16 ``clk`` cycles with ``clk`` running. It covers the synchronizer, the
-distribution and the deepest control chain, because every clock gate is held open for the whole reset.
+``rst_n`` is the block's only reset and resets everything clocked by ``clk``. It clears a two-stage synchronizer at once and is
+released through it, then distributed by two register stages (``rst_spine``, then each level's own), so that the top and the four
+partitions enter and leave reset on the same clock edge. The minimum reset length is 16 ``clk`` cycles with ``clk`` running. It
+covers the synchronizer, the distribution and the deepest control chain, because every clock gate is held open for the whole reset.
 
-During reset and on the edge at which the internal reset is released, no port accepts a transfer: ``eqK_ready`` and ``cfg_in_ready``
-are 0, and ``dmK_valid`` and ``cfg_out_valid`` are 0. After reset every register of the map holds its reset value, the deskew is
-disabled and empty, the output FIFOs are empty, the window is empty, the estimate is the seed, and the gain is G0 of the reset
-window. Words that were inside the block are lost. In the first cycle after the reset has been released internally, the
-configuration link accepts a header. The equalizer links stay closed until ``CTRL.ENABLE`` is set.
+The reset takes hold on the second ``clk`` edge after ``rst_n`` falls. Up to that edge the ports still transfer, and what they take
+is lost with the block's contents. From the third edge until the release, no port accepts a transfer: ``eqK_ready`` and
+``cfg_in_ready`` are 0, and ``dmK_valid`` and ``cfg_out_valid`` are 0. The internal reset is released on the fourth ``clk`` edge
+after ``rst_n`` rises, so the configuration link takes a header from the fifth edge on. After reset every register of the map holds
+its reset value, the deskew is disabled and empty, the output FIFOs are empty, the window is empty, the estimate is the seed, and the
+gain is G0 of the reset window. Words that were inside the block are lost. The equalizer links stay closed until ``CTRL.ENABLE`` is
+set.
 
 Processing
 ----------
@@ -350,7 +353,7 @@ P(a) is the sum of the products of both symbols of word r(a), with their decisio
 * otherwise S = S + P(a) - P(a-W/2).
 
 The window is full once F = W/2, and the sums then hold the products of the last W/2 words (W symbols). The sums cannot overflow:
-their magnitude stays below 64 x 1,524.
+their magnitude is at most 64 x 1,536 = 98,304.
 
 Estimate
 ~~~~~~~~
@@ -405,10 +408,14 @@ Acquisition range
 ~~~~~~~~~~~~~~~~~
 
 The estimator is decision-directed and starts from the seed, so it acquires only a channel that lies near the seed. The model finds
-the limit at about 19 degrees of common phase or polarization angle, at every window length and without noise. Beyond it the loop
-locks to a rotated copy of the constellation, and the decisions are wrong. Once locked it tracks any rotation that is slow against
-the window, through 45 degrees and beyond. A restart seeds the estimate again, so software restarts only while the channel is within
-the acquisition range, which normally means right after the equalizers have converged.
+the limit at about 19 degrees of common phase or polarization angle, at every window length and without noise. The limit holds at
+the nominal levels. With the levels 7 to 10% low it falls to about 15 degrees. Beyond it the loop locks to a rotated copy of the
+constellation, and the decisions are wrong. Once locked it tracks any rotation that is slow against the window, through 45 degrees
+and beyond. A restart seeds the estimate again, so software restarts only while the channel is within the acquisition range, which
+normally means right after the equalizers have converged.
+
+At W = 16 and 32 the decisions' own cross terms leave wrong decisions even on a clean signal, about 2e-3 and 1e-4 of the
+demapper's decisions. From W = 48 up there are none.
 
 Cases where requests meet
 -------------------------
@@ -429,12 +436,13 @@ reset in mid-packet                                    the packet is lost; the n
 restart while the core is stalled                      pending until the next advance, then applied with its settings
 two restart requests, the second stored no later       they merge into one restart
 than the first one's launch edge
-a restart request stored after another's launch        a restart of its own, applied two or more advances after the other
+a restart request stored after another's launch        a restart of its own, applied one or more advances after the other
 edge, before or after that one is applied
-``ENABLE`` cleared while words are in flight           the deskew empties, the pipeline holds; set ``ENABLE`` and
-                                                       ``RESTART`` together to start again
-a snapshot and a restart in the same cycle or in one   the snapshot holds the estimate before the restart is applied, and
-packet (revisions before the fix)                      keeps it, ``ESTIMATE_ADV`` and ``STATUS[3]`` afterwards
+``ENABLE`` cleared while words are in flight           the deskew empties, and after the advances already launched the
+                                                       pipeline holds; set ``ENABLE`` and ``RESTART`` together to start
+                                                       again
+a snapshot and a restart in one packet (revisions      the snapshot holds E(n) of the edge that stores its word, as any
+before the fix)                                        snapshot does; the restart changes neither it nor ``STATUS[3]``
 a snapshot and a restart (metal fix revision)          decided by where the snapshot's copy falls against the restart's
                                                        application edge (see Snapshot at a restart)
 a snapshot while the core is stalled (tapeout          E and ``ADV_COUNT`` are held, so the snapshot equals them
