@@ -249,11 +249,12 @@ On the advance r that applies a restart:
 The clock edge of advance r is the restart's application edge, and every outcome below refers to it. The restart leaves for the
 partitions two clock edges earlier, at the launch edge. That is the first edge after the request was stored that ends a cycle in
 which the advance conditions hold (``ENABLE``, 3 words in every lane and no output FIFO almost full). ``STATUS[1]`` clears at the
-launch edge, so it reads 0 for two edges before the restart is applied. ``ACTIVE`` and the gain loop's step take the new settings at
-the launch edge, two edges before the restart is applied, so a gain move on advance r-1 already uses the new step. No stall can fall
-between the two edges, because the launch edge starts advance r. In steady traffic a request stored at edge e is launched at e+1 and
-applied at e+3. A request stored while another is pending, up to and including that one's launch edge, merges with it. A request
-stored after the launch edge is a restart of its own, even before the first is applied.
+launch edge, so it reads 0 for two edges before the restart is applied. ``ACTIVE`` and the gain loop's step take the new settings
+at the launch edge, so a gain move on the edge after it already uses the new step. That edge is an advance (r-1) only if the
+advance conditions also held in the cycle before the launch edge, as in steady traffic. Advance r always falls on the application
+edge, because the launch edge starts it. In steady traffic a request stored at edge e is launched at e+1 and applied at e+3. A
+request stored while another is pending, up to and including that one's launch edge, merges with it. A request stored after the
+launch edge is a restart of its own, even before the first is applied.
 
 Snapshot at a restart
 ~~~~~~~~~~~~~~~~~~~~~
@@ -414,8 +415,10 @@ constellation, and the decisions are wrong. Once locked it tracks any rotation t
 and beyond. A restart seeds the estimate again, so software restarts only while the channel is within the acquisition range, which
 normally means right after the equalizers have converged.
 
-At W = 16 and 32 the decisions' own cross terms leave wrong decisions even on a clean signal, about 2e-3 and 1e-4 of the
-demapper's decisions. From W = 48 up there are none.
+On a clean signal the decisions' own cross terms leave a few wrong decisions at short windows: about 2e-3 of the demapper's
+decisions at W = 16, 5e-5 at W = 32, 2e-6 at W = 48 and 1e-7 at W = 64, and fewer from W = 80 up. At W = 16 the loop also slips,
+about once in 200,000 advances, into a false lock in which a quarter to a third of the decisions are wrong for hundreds to tens of
+thousands of advances, or until the next restart.
 
 Cases where requests meet
 -------------------------

@@ -13,11 +13,6 @@ The tapeout revision's ECO is the estimate snapshot (`SNAPSHOT` at 0x0E, `ESTIMA
 0x14, `STATUS[3]`; doc/interface.rst, section Estimate snapshot), made on the outline change's routed, signed-off
 database (runs/19-snapshot-eco.rst).
 
-The interface document and the integration notes were corrected in ten statements (the edges on which the reset takes
-hold and is released, restarts one advance apart, clearing `ENABLE`, the launch edge's settings, a snapshot and a restart
-in one packet, short windows, the acquisition limit at low levels, the window sums' bound and `STATUS[0]`;
-runs/21-interface-corrections.rst). Only the documents changed, so every figure below stands.
-
 **In progress toward release 1.3 (run 24, runs/20-spares-and-metal-fix.rst): spare cells and a revision number in the
 tapeout revision, and a fifth configuration, the metal fix revision (`sarnen_cpr_metal_fix`). Not signed off yet.** The
 tapeout revision's ECO stage now also places 16 groups of spare cells (288 spares and 32 tie cells, 1.09% of the top's
